@@ -1,0 +1,89 @@
+===============================
+Glencoe-PDR Slice Design Review
+===============================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work began, against the requirements and the
+plan alone. Concrete cases were worked through it step by step, and its budgets were
+recomputed. Only faults that could be shown with a failing case were kept. The plan was
+corrected for each of them, and the *Glencoe-PDR Slice Specification* carries the corrected
+design. The findings are listed below with the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A credit is spent when the frame read issues in cycle 0, and the beat is at the pins in
+       cycle 2. A serializer that answers 8 cycles later raises ``link_credit`` in cycle 10,
+       and the next read issues in cycle 12. Eight credits then carry 8 beats in 12 cycles
+       (0.67 beats per cycle).
+     - High
+     - The loop is the return time plus 4 cycles. The counter starts and saturates at 12, and
+       the return time is at most 8 cycles (Specification, section 3.6).
+     - ``+test=workload``, with every credit returned after 8 cycles, must print
+       ``sustained_beats_per_cycle`` 1.000. ``+test=credit_margin``, at 9 cycles, must show
+       12 beats in 13 cycles.
+   * - R2
+     - With every tile at 256 rasterizer cycles, a blur buffer of 64 pixels reads the plane's
+       last word 256 to 259 cycles after its last write, while tile n + 2 needs the plane at
+       257. The rasterizer stalls every second tile, and the link carries about 0.99 beats per
+       cycle.
+     - High
+     - The blur buffer holds R rows, chosen from the RTL's latency L so that the plane is
+       released within L + 256 - 8 R <= 240 cycles of its last write (Specification, section
+       3.5).
+     - ``+test=workload``, whose tiles each cost exactly 256 rasterizer cycles, with the blur's
+       release assertion and 1.000 beats per cycle.
+   * - R3
+     - The serializer holds 8 beats when ``rst_n`` is asserted for 4 cycles. After the reset
+       the block has 12 credits again and overflows the serializer's buffer. With no frame
+       marker, the next tile's first beat is counted in the old tile, and the tile parity
+       restarts at 0 while the beamlet schedule does not.
+     - High
+     - The serializer's receive side and beamlet schedule are reset by the same ``rst_n``
+       (Interface, section 6). The counter saturates, so late credits cannot lift it above 12.
+     - ``+test=core_reset``. The link model has a 12-entry buffer that flags overflow and
+       counts 256 beats per tile. It resets with the block, and a record and a register access
+       follow in the first cycle after the reset.
+   * - R4
+     - From an all-unknown start the clock-gate enables are unknown, so the gated registers
+       see no clean edge during reset and ``link_valid`` stays unknown. In mid-traffic, a core
+       reset with the register block's gate closed leaves ``GAIN`` at its old value.
+     - Medium
+     - Every clock-gate enable is ORed with the synchronized reset of its domain, as well as
+       with ``test_mode`` (Specification, section 4.2).
+     - The four-state reset simulation, which starts with every register unknown and allows
+       no unknown control output after reset. ``+test=core_reset`` writes ``GAIN``, applies a
+       core reset without a register access and reads ``GAIN`` as 0.
+   * - R5
+     - A write's acknowledge level rises in the core at 13 ns and the core reset clears it at
+       15 ns. Depending on the ``reg_clk`` phase, ``reg_ack`` either pulses while ``reg_req``
+       is still high or is missed, and the write is repeated after the reset.
+     - Medium
+     - The core side's acknowledge level falls only after its synchronized request has fallen,
+       and the outcome of an access that meets a core reset is specified (Interface, section
+       4.4).
+     - ``+test=core_reset`` applies the core reset 0 to 4 core cycles after the acknowledge
+       rises, over several ``reg_clk`` phases, with a four-phase protocol assertion, and checks
+       the register's value.
+   * - R6
+     - At the fast corner a scan flop's clock-to-output delay is about 29 ps after the early
+       derate, while each macro input needs 50 ps of hold and 8 ps of uncertainty. Each of the
+       1,042 inputs needs 2 or 3 delay cells, 2,000 to 3,000 in all and 1,150 or more in the
+       plane channel, none of them in the area that fixes the outline.
+     - Low
+     - The macros' clock pins are clocked about 50 ps ahead of the registers. The remaining
+       hold cells, the scan swap and the clock trees are counted in the area estimate and in
+       the plane channel width (Specification, sections 6.2 to 6.4).
+     - The fast-corner hold report to the macro pins after clock-tree synthesis, with the count
+       of hold cells and the placed density in the plane channel, recorded in ``runs/``.
+
+Later changes to the architecture are reviewed in the same way before they are built.

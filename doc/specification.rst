@@ -1,0 +1,893 @@
+===============================
+Glencoe-PDR Slice Specification
+===============================
+
+1 Design
+========
+
+The Glencoe-PDR slice (``pdr_slice``) is the pixel-dose rasterizer of one of the 32 slices
+in the data path ASIC of a multibeam mask writer, and serves 8,192 beamlets. It takes the
+trapezoids of one 32 x 32 pixel tile at a time from the fracture engine, rasterizes them into
+an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes around
+defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The block
+is flat, built in ASAP7 for a 1.0 GHz clock, and contains about 48,000 standard cells
+(estimate) and nine SRAM macros. Data enters at the west edge and leaves at the east edge.
+
+Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
+per cycle, or one tile every 256 cycles. Every other stage is built to keep up with that
+rate as long as a tile needs at most 256 rasterizer cycles (section 2.3). This is the
+workload condition.
+
+The units are listed below in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 44 14
+
+   * - Unit
+     - Module
+     - Function
+     - Rate
+   * - Figure input
+     - ``pdr_fig_in``
+     - Input register and skid register on the figure link, tile framing, record checks
+     - 1 record per cycle
+   * - Figure buffer
+     - ``pdr_fig_buf``
+     - Two 256 x 64 SRAMs, one filled while the rasterizer reads the other
+     - 1 write and 1 read per cycle
+   * - Rasterizer
+     - ``pdr_raster``, ``pdr_fig_setup``, ``pdr_span_walk``, ``pdr_cov_lane``
+     - Figure setup, row and word walk, exact coverage of the 8 pixels of one dose word
+     - 1 word per cycle
+   * - Accumulator
+     - ``pdr_accum``
+     - Read-modify-write of one 64-bit dose word per cycle with bypass, plane roles
+     - 1 word per cycle
+   * - Blur
+     - ``pdr_blur``
+     - Reads the finished plane, applies the blur correction, releases the plane
+     - 1 plane word per cycle
+   * - Splitter
+     - ``pdr_split``
+     - Fault-map lookup, division over the good passes, clamp and counters
+     - 4 pixels per cycle
+   * - Reorder
+     - ``pdr_reorder``
+     - Transposes pixels into beats, writes and reads the pass frames, credits, output register
+     - 1 beat per cycle
+   * - Registers
+     - ``pdr_regs``
+     - Register port on ``reg_clk``, crossing to ``clk``, configuration, counters, fault-map access
+     - 1 access per handshake
+
+The parameter ``LANES`` sets the number of coverage lanes and defaults to 8. One lane
+computes one pixel of an 8-pixel dose word, so eight lanes give one word per cycle, which is
+all the accumulator can take. Lanes beyond 8 add no throughput, so the useful range is 6 to
+8, and with 6 or 7 lanes a word takes two cycles.
+
+SRAMs, clock gates and synchronizers are instantiated only through the project's wrappers
+(``pdr_sram_256x64``, ``pdr_sram_256x32``, ``pdr_sram_256x128``, ``pdr_rf_1r1w``,
+``pdr_clock_gate``, ``pdr_sync`` and ``pdr_reset_sync``). The ports, the figure record, the
+link format and the register map are specified in the *Glencoe-PDR Slice Interface*.
+
+2 Dose arithmetic
+=================
+
+2.1 Coordinates
+---------------
+
+The dose plane is 34 x 34 pixels, which is the 32 x 32 pixel core with a one-pixel apron on
+every side, so that no tile needs its neighbours. Coordinates are in 1/16 pixel from the
+lower-left corner of the apron and run from 0 to 544 in each axis. Plane pixel (px, py), with
+px and py from 0 to 33, is the square [16 px, 16 px + 16] x [16 py, 16 py + 16]. Core pixel
+(x, y), with x and y from 0 to 31, is plane pixel (x + 1, y + 1). Only core pixels are sent
+out. The apron pixels serve the blur of the edge pixels.
+
+2.2 Coverage
+------------
+
+A valid record describes a trapezoid with horizontal top and bottom edges and the corners
+(xlb, yb), (xrb, yb), (xrt, yt) and (xlt, yt). For each plane pixel, A is the exact area of
+the trapezoid inside the pixel square in units of (1/16 pixel)\ :sup:`2`, which is 1/256 of a
+pixel. The coverage is
+
+    cov = min(255, floor(A + 1/2))
+
+so a tie rounds up and a fully covered pixel (A = 256) is held at 255. Coverage must be exact
+for every legal record. A figure of zero width at one end (a triangle) is legal, and so is a
+figure of zero width at both ends, which covers nothing.
+
+2.3 Rasterizer order and cycles
+-------------------------------
+
+Figures are rasterized in record order. For one figure, the edges are
+xl(y) = xlb + (xlt - xlb)(y - yb) / (yt - yb) and xr(y) likewise, as exact rationals. The
+rows ry run from floor(yb / 16) up to ceil(yt / 16) - 1, bottom to top. Row ry covers the slab
+from ya = max(yb, 16 ry) to yz = min(yt, 16 ry + 16), and in that slab
+
+- xl_min = min(xl(ya), xl(yz)) and xr_max = max(xr(ya), xr(yz)),
+- px0 = min(33, floor(xl_min / 16)) and px1 = max(px0, ceil(xr_max / 16) - 1).
+
+The row visits the words floor(px0 / 8) up to floor(px1 / 8), left to right. Each visited word
+is one update, which carries the coverage of all eight pixels of the word. Pixels of zero
+area and the nonexistent pixels 34 to 39 of word 4 carry 0.
+
+The rasterizer cycles of a tile are its number of updates, which is the sum of the words
+visited by its valid figures. A figure that covers the whole plane costs 34 rows of 5 words,
+or 170 cycles, and a figure that stays within one word of one row costs one cycle.
+
+2.4 Accumulation
+----------------
+
+Each plane starts every tile at zero. For every update and every pixel of its word the
+accumulator computes
+
+    dose = min(255, dose + cov)
+
+Coverage is never negative, so the result does not depend on the order of the figures.
+
+2.5 Blur correction
+-------------------
+
+For core pixel (x, y), let d = D(x + 1, y + 1), n = D(x + 1, y + 2), s = D(x + 1, y),
+e = D(x + 2, y + 1) and w = D(x, y + 1), where D is the accumulated dose of the plane. The
+blurred dose is
+
+    b = min(255, max(0, d + ((g (4d - n - s - e - w) + 32) >>> 6)))
+
+where ``>>>`` is an arithmetic shift (floor) and g is the 6-bit gain (``GAIN[5:0]``, 0 to 63).
+The gain is sampled once when the blur starts a tile, so every pixel of a tile is blurred with
+the same value.
+
+2.6 Split over the passes
+-------------------------
+
+The k-th tile after a core reset (k = 0, 1, 2 and so on) has the tile parity k mod 2. The
+beamlet that exposes core pixel (x, y) in pass p is numbered {parity, y[4:0], x[4:0], p[1:0]},
+which gives 13 bits for the slice's 8,192 beamlets. The fault map holds one bit per beamlet,
+with 1 for a defective beamlet. Its word address is beamlet[12:5] = {parity, y[4:0], x[4:3]}
+and its bit is beamlet[4:0] = {x[2:0], p[1:0]}, so one word serves eight pixels of a row in
+all four passes.
+
+For a pixel with blurred dose b and n good passes, the pass values are as follows.
+
+- With n = 0 all four passes get 0, and the pixel is counted in ``LOST`` when b is not 0.
+- With n of 1 to 4, let q = floor(b / n) and r = b mod n. The first r good passes in pass order
+  get q + 1, the other good passes get q, and the defective passes get 0.
+- A pass value above 127 is sent as 127 and counted in ``CLAMPED``.
+
+The pass values leave in stripe order, which is given with the beat format in the
+*Glencoe-PDR Slice Interface*, section 3.
+
+3 Pipeline and throughput
+=========================
+
+3.1 Figure input and figure buffer
+----------------------------------
+
+``fig_valid`` and ``fig_data`` enter a register next to the pins, and ``fig_ready`` comes from
+a register. After ``fig_ready`` falls one more record can still arrive and another sits in the
+pin register, so the input holds a skid register of two records. The figure input numbers the
+records of each tile, applies the record checks and writes only the valid figures into the
+figure buffer. A tile of at most 256 stored figures fits one 256 x 64 buffer. One buffer is
+filled while the rasterizer reads the other. The rasterizer pulses ``tile_done`` as soon as
+it has read every record that it needs, and the buffer is then free for the next tile. A tile
+of 256 records takes 256 cycles to arrive, which matches the tile period.
+
+3.2 Rasterizer
+--------------
+
+The setup stage computes each figure's edge heights, edge widths and common denominator
+once, and is pipelined to accept one figure per cycle. The walker steps each edge's crossing
+points from row to row exactly, as an integer and a remainder, and hands each word of a row
+to the lanes. Each lane forms the area of its pixel as an integer numerator over the figure's
+denominator and rounds it with a short division that yields nine quotient bits. The record
+reads run ahead of the walker, so a figure that touches one word costs one cycle.
+
+The rasterizer issues one update per cycle, with no gap inside a tile. There is also no gap
+between tiles when the next tile is complete in the figure buffer and its plane is free. It
+claims the next plane with ``tile_start`` while ``plane_ready`` is high, and the planes are
+used strictly in turn. ``upd_last`` marks the last update of a tile, and a tile without
+figures still sends ``upd_last`` (with ``upd_valid`` low), so it produces a whole output tile
+of zero doses.
+
+3.3 Accumulate pipeline
+-----------------------
+
+Each plane consists of two 128 x 64 register files split by word-address bit 7. The word
+address of plane pixel (px, py) is a = 5 py + floor(px / 8), so a tile uses words 0 to 169.
+Pixel px sits in byte px mod 8 of the word. The macro pins are registered on both ports. An
+update that reaches the accumulator in cycle 0 passes the stages listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Pins
+     - 0
+     - The read enable and address are registered at the macro pins.
+   * - A0
+     - 1
+     - The macro reads. The update is compared, by plane and word address, with the four
+       updates ahead of it, and a bypass select is registered. The word is marked as written.
+   * - A1
+     - 2
+     - The read-data register ``rd_q`` takes the macro word, forced to zero when the word was
+       not marked, or the result of the update at distance 2, 3 or 4.
+   * - A2
+     - 3
+     - The accumulate register ``acc_q`` takes ``rd_q``, or its own value for distance 1, plus
+       the eight coverages with saturation.
+   * - A3
+     - 4
+     - The write data and enable are registered at the macro pins.
+   * - Write
+     - 5
+     - The macro writes.
+
+The write depth, from the cycle in which the macro reads to the cycle in which it writes the
+result, is 4 cycles, within the limit of 5. Two updates of the same word that are k cycles
+apart are at distance k. The bypass serves every distance from 1 to 4. Below the write depth
+the read of the later update comes before the write of the earlier one, and at the write depth
+the two meet in one cycle, where the macro returns X. The compare includes the plane bit,
+because updates of both planes are in flight at a tile boundary.
+
+Each plane has a map of 256 written-word bits, which is cleared when the plane starts a tile.
+A word that is not marked reads as zero. The planes therefore need no clearing pass and no
+sweep after reset. A word is marked when its read issues, which is safe because every later
+read within the write depth takes the bypass.
+
+The path from ``acc_q`` through the distance-1 select and the adders back to ``acc_q`` is a
+one-cycle loop. The other distances are settled a cycle earlier, in A1, to keep the loop
+short. The loop is reported as its own path group, ``accum_loop``, and it must show positive
+slack at the slow corner with OCV. Its logic is placed in the channel between the four plane
+macros (section 6.3).
+
+The blur reads a finished plane through the same read-pin registers. Its read data arrives 3
+cycles after the read request, masked by the written-word map in the same way.
+
+3.4 Budget per tile
+-------------------
+
+With one beat per cycle each tile has 256 cycles in every stage. The work of each stage
+within that period is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Stage
+     - Work per tile
+     - Cycles available
+   * - Figure input
+     - Up to 256 records
+     - 256
+   * - Rasterizer
+     - Rasterizer cycles (section 2.3)
+     - 256 (workload condition)
+   * - Accumulator drain
+     - 5 cycles from the last update to its write
+     - Overlaps the next tile
+   * - Blur
+     - 170 plane reads
+     - Plane released within 240 cycles of its last write (section 3.5)
+   * - Splitter
+     - 1,024 pixels at 4 per cycle
+     - 256, no slack
+   * - Reorder write and read
+     - 256 beats each
+     - 256, no slack
+   * - Link
+     - 256 beats
+     - 256 for a credit return of up to 8 cycles (section 3.6)
+
+Because the splitter and the reorder stage have no slack, each stage must hand over between
+tiles without losing a cycle.
+
+3.5 Plane release and the blur buffer
+-------------------------------------
+
+The planes alternate, so the plane of tile n is used again by tile n + 2. The rasterizer sees
+``plane_ready`` one cycle after the blur releases a plane, raises ``tile_start`` in the next
+cycle, and sends the tile's first update 8 cycles after ``tile_start``. With back-to-back tiles
+of 256 rasterizer cycles, the first update of tile n + 2 is due 257 cycles after the last
+update of tile n, which is 252 cycles after its last write (section 3.3). The plane must
+therefore be released within 252 - 10 = 242 cycles of its last write. The budget is set at
+240 cycles.
+
+The blur starts to read a plane in the cycle of its last write and reads faster than the
+splitter takes pixels. The splitter takes its first pixel of the tile L cycles after the
+plane's last write and then one row of 32 pixels every 8 cycles. The last plane word can be
+read only when the buffer between the blur and the splitter has room for the rows not yet
+taken, so a buffer of R rows releases the plane at about
+
+    release = L + 256 - 8 R
+
+and the budget requires R >= (L + 16) / 8. The plan estimated L at 20, which gives R = 5. The
+figures of the RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Figure
+     - Estimate
+     - RTL
+   * - L, last plane write to first pixel taken by the splitter (cycles)
+     - 20
+     - 18
+   * - R, rows held between blur and splitter (``ROWS`` of ``pdr_blur``)
+     - 5
+     - 5
+   * - Buffer, in 64-bit entries of 8 pixels
+     - 20
+     - 20
+   * - Release after the last write (cycles)
+     - 236
+     - 233
+
+The RTL releases the plane 233 cycles after its last write, one cycle before the formula,
+because the last word reserves its buffer entry when it is read. This leaves 9 cycles of
+margin on the 242 cycles that the rasterizer allows. The blur checks the 240-cycle budget with
+an assertion whenever the splitter has been ready in every cycle since the blur started the
+tile.
+
+3.6 Reorder and credit loop
+---------------------------
+
+The transposer collects 16 pixels in four passes and forms four 128-bit beats, which are
+written into a pass frame at address j = 64 p + 2 y + h, the beat's own index in stripe order.
+There are two frames of 256 x 128. The pass frames have a single port, so one frame is written
+while the other is read, and each takes exactly 256 cycles per tile. A frame is read only
+when it is complete, in the order j = 0 to 255.
+
+A beat costs a credit when its frame read is issued, and a read is issued only while the
+credit counter is above zero. The credit comes back around the loop listed below, where the
+read is issued in cycle 0 and t is the return time at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - 0
+     - The read is issued and the credit is spent.
+   * - 1
+     - The macro reads.
+   * - 2
+     - The output register holds the beat, and ``link_valid`` is high at the pins.
+   * - 2 + t
+     - The serializer raises ``link_credit``.
+   * - 3 + t
+     - The entry register holds the credit.
+   * - 4 + t
+     - The counter holds the returned credit, and a read can be issued with it.
+
+The loop is therefore t + 4 cycles, and C credits sustain min(1, C / (t + 4)) beats per
+cycle. The serializer's receive buffer has 12 entries and returns a credit at most 8 cycles
+after its beat, so the counter starts at 12 and one beat per cycle holds for every return
+time up to 8 cycles. A return time of 9 cycles gives 12 beats in 13 cycles (0.923). The
+counter rules are given in the *Glencoe-PDR Slice Interface*, section 3.3.
+
+The beat leaves the macro through at most a little logic into the output register, which
+drives ``link_data`` and ``link_valid`` with nothing after it.
+
+4 Clocks, resets, modes and test
+================================
+
+4.1 Clocks
+----------
+
+The block has two clocks, which are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Every unit, and the core side of the register block
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - The register-port side of the register block
+
+The two clocks are asynchronous to each other in both modes. The only crossing is the
+register-port handshake. The request level enters ``clk`` through ``pdr_sync``, a plain
+two-flop synchronizer. The write flag, address and write data are captured into ``reg_clk``
+registers when the request rises and stay steady until the access is done, and the core side
+reads them under its synchronized request. The core side raises its acknowledge level, which
+returns to ``reg_clk`` through a second ``pdr_sync``, and ``reg_rdata`` is loaded from the core
+side's read register when the synchronized acknowledge is first seen.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` resets the register-port domain. Each is
+asserted asynchronously outside the block and passes through its own ``pdr_reset_sync``, whose
+two flops sample the pin on every edge of their clock, so the reset is asserted and released
+in step with the clock. Its timing at the ports is given in the *Glencoe-PDR Slice
+Interface*, section 5. With ``test_mode`` high the pin drives the reset directly, so that scan
+capture controls it.
+
+Registers use synchronous reset, because the kit's scan flops have none. Only control state
+is reset (valid bits, counters, state machines, pointers, the credit counter, the tile
+parity, the written-word maps and the configuration). Datapath registers carry no reset. Every
+clock-gate enable is ORed with the synchronized reset of its domain, so every gated register
+sees clock edges while its reset is asserted.
+
+A core reset alone has the effects listed below.
+
+- The pipelines, the figure buffers' tile state and both written-word maps are cleared, and
+  every tile in flight is lost.
+- The credit counter returns to 12 and the tile parity to 0.
+- ``GAIN`` and the six counters return to zero.
+- The fault map keeps its contents, because it is an SRAM without reset.
+- No record is accepted and no beat is sent while the reset lasts, and returned credits are
+  ignored.
+- The core side's acknowledge level falls only after its synchronized request has fallen.
+  The core reset therefore never cuts a register handshake short.
+
+The link carries no frame marker. The serializer's receive side and its beamlet schedule
+must therefore be reset by the same ``rst_n``, so that both ends restart at the first beat of
+a tile of parity 0.
+
+A register-port reset alone clears the ``reg_clk`` side (``reg_ack``, ``reg_rdata`` and the
+captured request). The core keeps working and tiles keep flowing. The outcome of a register
+access that meets either reset is given in the *Glencoe-PDR Slice Interface*, section 4.4.
+
+4.3 Modes
+---------
+
+The block has the two modes listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation, ``clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift, both clocks at 100 MHz
+
+4.4 Clock gating
+----------------
+
+Each clock gate is a ``pdr_clock_gate`` around the kit's ``ICGx1_ASAP7_75t_L``. Its enable is
+the unit's own enable ORed with the unit's ``rst``, and its test enable is ``test_mode``. The
+gates are listed below, 12 in all at ``LANES`` = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Registers behind it
+   * - Lane groups (``u_raster.g_group[k].u_gate``, one per lane)
+     - The boundary and coverage registers of lane k
+   * - Blur (``u_blur.u_clock_gate``)
+     - The blur's line history, arithmetic and output buffer
+   * - Splitter and transposer (``u_split.u_clock_gate``)
+     - The splitter and the transposer of the reorder stage
+   * - Reorder read side (``u_reorder.u_read_clock_gate``)
+     - The pass-frame read side, the credit counter and the output register
+   * - Register block (``u_regs.u_clock_gate``)
+     - The configuration, the counters and the read register on ``clk``
+
+4.5 Scan
+--------
+
+Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. The ``clk`` domain has eight chains,
+from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
+domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
+a synchronizer. ``scan_en`` is driven through a buffer tree.
+
+The kit's scan flop has only an inverted output, so a value is inverted once for every flop
+it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and
+``scan_in`` and ``scan_en`` are unused.
+
+5 Memories
+==========
+
+The nine macros are the kit's and are listed below. Every macro has its pins on the left edge
+on M4 and obstructs M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 6 14 14 14
+
+   * - Role
+     - Macro
+     - Wrapper
+     - Count
+     - Ports
+     - Size (um)
+     - Inputs each
+   * - Figure buffer
+     - ``fakeram_256x64``
+     - ``pdr_sram_256x64``
+     - 2
+     - 1RW
+     - 16.72 x 42.0
+     - 74
+   * - Dose plane
+     - ``fakeregfile_128x64``
+     - ``pdr_rf_1r1w``
+     - 4
+     - 1R1W, bit mask
+     - 8.36 x 33.6
+     - 144
+   * - Fault map
+     - ``fakeram7_256x32``
+     - ``pdr_sram_256x32``
+     - 1
+     - 1RW
+     - 8.36 x 42.0
+     - 42
+   * - Pass frame
+     - ``fakeram_256x128``
+     - ``pdr_sram_256x128``
+     - 2
+     - 1RW
+     - 16.72 x 84.0
+     - 138
+
+The macros take 5,688 um\ :sup:`2` and have 1,042 signal inputs besides their clocks. Their
+Liberty is typical only, with a clock-to-output delay of 218 ps and a setup and hold time of
+50 ps at every input, and the same view serves both corners with a 10% derate. Timing figures
+that rest on it are estimates.
+
+The project writes its own model of each macro, because the kit ships no usable model of
+``fakeregfile_128x64``. In every model read data appears in the cycle after the read and holds
+until the next clock edge of the macro. After a cycle without a read it is unknown (X). A
+write of a single-port macro also makes its read data X, and a read and a write of the same
+word of the register file in one cycle return X. Read data is therefore registered in the
+cycle right after the read, and no design path may rely on the order of a read and a write
+of one word.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is sized from the synthesized standard cells, the taps and the macros at 54%
+starting utilization, as a rectangle of 1.4:1. The derivation from the estimate of the plan
+is listed below. The outline is fixed at RTL freeze from the measured area by the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Standard cells, 48,000 at about 0.13 um\ :sup:`2` (estimate)
+     - 6,240
+   * - Taps (estimate)
+     - 120
+   * - Macros
+     - 5,688
+   * - Sum
+     - 12,048
+   * - Core at 54% utilization
+     - 22,311
+   * - Core outline at 1.4:1, 468 rows of 0.27 um
+     - 176.9 x 126.4 um
+
+6.2 Growth after synthesis
+--------------------------
+
+The placed design grows beyond the synthesized cells, and that growth must fit in the
+remaining 46% of the core. The estimate is listed below, with 0.0875 um\ :sup:`2` for a hold
+cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Growth
+     - Area (um\ :sup:`2`)
+   * - Scan swap, about 9,000 flops at 0.073 um\ :sup:`2` each (estimate)
+     - 660
+   * - Clock trees, about 500 buffers (estimate)
+     - 60
+   * - Timing repair, 10% of the cell area (estimate)
+     - 620
+   * - Hold cells at the macro inputs, at most 3 for each of the 1,042 inputs (section 6.4)
+     - 270
+   * - Hold cells on scan paths in ``shift`` mode, one per four flops (estimate)
+     - 200
+   * - Total
+     - 1,810
+
+The utilization then rises from 54% to about 62%.
+
+6.3 Arrangement
+---------------
+
+The floorplan follows the data flow from west to east. The macros are placed by script from
+queries on their master names, on a grid of 0.432 x 2.16 um that keeps their pins on the M4
+and M5 tracks. Their places are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Macros
+     - Place
+     - Pins face
+   * - Figure buffers
+     - West edge, one above the other, around a 10.8 um gap at mid-height that takes the
+       ``fig_`` pins and the input registers
+     - East (mirrored)
+   * - Dose planes
+     - Centre, two stacked 2.16 um apart on each side of the accumulator channel
+     - The channel (west pair mirrored)
+   * - Fault map
+     - North edge above the east pair of planes, turned by 90 degrees
+     - South, toward the splitter
+   * - Pass frames
+     - Side by side near the east edge, centred on its middle, 6.48 um from it
+     - West
+
+The rasterizer fills the west half, with setup and walker next to the figure buffers and the
+lanes toward the centre. The blur, splitter and transposer lie between the planes and the pass
+frames. The register block lies under the ``reg_`` pins on the north edge. The places of the
+pins are listed in the *Glencoe-PDR Slice Interface*, section 6.
+
+The two pass frames cannot stand one above the other, because together they are 168 um tall
+and the core about 126 um. They stand side by side, and the 6.48 um strip between them and
+the east edge holds the output register, the entry register of ``link_credit`` and the link
+buffers. Both registers are then within a few um of the ``link_`` pins. Read data from the
+frames crosses the east frame on M5 to M7.
+
+Each macro keeps a keep-out on its pin side wide enough for one M5 escape track per signal
+pin, shared over M5 and M7, so the pins fan out before the first placed cell. The other sides
+keep 1.08 um. The keep-outs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Macro
+     - Signal pins
+     - Pin-side keep-out, pins x 0.048 um / 2 on the grid (um)
+   * - ``fakeram_256x64``
+     - 139
+     - 3.456
+   * - ``fakeregfile_128x64``
+     - 210
+     - 5.184
+   * - ``fakeram7_256x32``
+     - 75
+     - 2.160
+   * - ``fakeram_256x128``
+     - 267
+     - 6.480
+
+The channel between the plane macros holds the accumulator (about 700 um\ :sup:`2`,
+estimate) and two hold cells for each of the 576 plane inputs (1,152 cells, 100
+um\ :sup:`2`). At 55% local density over the 69.4 um height of the stacked macros the cells
+need 21.0 um, and with the two pin-side keep-outs the channel is 31.5 um wide.
+
+6.4 Clock trees and macro hold
+------------------------------
+
+The ``clk`` tree drives about 9,000 flops (estimate), the clock gates and the nine macros, and
+it is built for a skew of at most 50 ps among the registers at the slow corner. The ``reg_clk``
+tree drives the few registers of the register-port side. Port budgets count from the mean
+clock arrival at the port registers, so the insertion delay is reported but not limited.
+
+Every macro input needs 50 ps of hold, which the typical-only view also gives at the fast
+corner, plus 8 ps of hold uncertainty. A scan flop's clock-to-output delay at the fast corner
+is about 30 ps, or 29 ps after the early derate, so with balanced clocks each of the 1,042
+macro inputs misses hold by about 30 ps. Repaired with delay cells alone this takes 2 or 3
+cells per input, 2,000 to 3,000 cells in all and 1,150 or more of them in the plane channel.
+The macros' clock pins are therefore taken from an earlier point of the tree, about 50 ps
+ahead of the registers' mean arrival at the slow corner. This also shortens the macro read
+paths. The hold cells that remain are counted in section 6.2 and in the plane channel
+width.
+
+6.5 Power grid and static drop
+------------------------------
+
+Signals are routed on M1 to M7, and power uses M8 and M9. The cell rails on M1 and M2 are
+joined by via stacks to straps on M9, 0.4 um wide, with one strap of each net every 2.7 um
+over the whole core. At that pitch every piece of a row between macro keep-outs, down to the
+narrowest, is crossed by both nets. Over the macros, straps on M8 at the same pitch join the
+macros' M4 supply pins to the M9 straps. The block's supply pins are the M9 straps. The
+static drop is analysed at the typical corner (0.7 V) with the activity
+of the workload run, and it must stay within 3% of the supply, or 21 mV, on each rail. The 3%
+is measured from the block's own supply pins, and the chip's grid above them has its own
+share. The power used for the budget is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Load
+     - Count
+     - mW each
+     - mW
+   * - ``fakeram_256x128``
+     - 2
+     - 4.0
+     - 8.0
+   * - ``fakeram_256x64``
+     - 2
+     - 2.5
+     - 5.0
+   * - ``fakeregfile_128x64``
+     - 4
+     - 2.0
+     - 8.0
+   * - ``fakeram7_256x32``
+     - 1
+     - 1.0
+     - 1.0
+   * - Standard cells (estimate)
+     -
+     -
+     - 25
+   * - Total
+     -
+     -
+     - 47
+
+The total draws about 67 mA, or 3 uA per um\ :sup:`2` of core on average. The plane macros
+draw 11 mA over their 1,124 um\ :sup:`2`, about three times the average, so the straps and via
+stacks over the plane area carry the highest density and set the strap pitch.
+
+7 Timing
+========
+
+7.1 Corners and margins
+-----------------------
+
+Setup is analysed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and the fast
+(FF) corners. The margins are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Setup uncertainty
+     - 30 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - OCV derate on cells and nets, early and late
+     - 5%
+   * - Derate on the typical-only macros (section 5)
+     - 10%
+
+7.2 Stage budget
+----------------
+
+A scan flop at the slow corner has a clock-to-output delay of about 70 ps and a setup time of
+about 30 ps (estimate). Of the 1,000 ps period, 30 ps of uncertainty and 100 ps of flop
+overhead leave 870 ps, and the 5% late derate reduces that to about 830 ps. After the derate
+on the unshared part of the clock paths, each stage is designed for about 800 ps of logic.
+
+A macro read path starts 218 ps x 1.10 = 240 ps after the macro clock. The macro clock
+arrives about 50 ps early, so the read-data register has about 1,000 - 30 - 30 - 240 + 50 =
+750 ps less the wire. Read data passes only a small select before its register. A path into
+a macro input must arrive 50 ps before the early macro clock, which leaves about
+1,000 - 30 - 70 - 50 - 50 = 800 ps.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must come
+within 5% of the period (a setup WNS no worse than -50 ps) before the first full layout run.
+
+7.3 Port budgets
+----------------
+
+Every input is registered next to its pin, and every output comes straight from a register
+(except the scan ports). The external delays of the ports are given in the *Glencoe-PDR Slice
+Interface*, section 1, and count from the mean clock arrival at the port registers. They leave
+600 ps inside the block on the figure link, 350 ps on the serializer link, and 6 ns on the
+register port and on every port in ``shift`` mode.
+
+The 650 ps of the serializer link come from the chip floorplan. The serializers sit at the far
+edge of the die beside the beam-data transmitters, and the top level repeats the bus without
+flops. The block's 350 ps cover the path from the output register to ``link_data`` and
+``link_valid`` and the path from ``link_credit`` to its entry register. About 70 ps of
+clock-to-output and the buffers over at most 40 um of wire fit within them, so the output
+register and the entry register are placed within 40 um of the ``link_`` pins.
+
+7.4 Exceptions
+--------------
+
+The timing exceptions are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Exception
+     - Reason
+   * - Maximum delay of 1.0 ns between ``clk`` and ``reg_clk``, both ways, without clock
+       latency
+     - The captured fields and the read data must settle within one ``clk`` period, which is
+       less than the two-flop synchronizer takes to pass the request or the acknowledge.
+   * - No hold check between ``clk`` and ``reg_clk``
+     - The clocks are asynchronous, and the crossing is covered by the synchronizers and the
+       maximum delay above.
+   * - Maximum delay of 1.0 ns from ``rst_n`` and ``reg_rst_n``, without a hold check
+     - The resets are asserted asynchronously outside and enter through their own reset
+       synchronizers, so only the wire to the first stage is bounded.
+   * - ``scan_in`` and ``scan_out`` not timed in ``func``
+     - They carry chain data only while ``scan_en`` is high, and ``shift`` mode times them.
+   * - Constant ``scan_en`` and ``test_mode`` in each mode (section 4.3)
+     - Each mode is analysed with its own values.
+
+7.5 Cell mix
+------------
+
+Cells are LVT, including the flops and clock buffers. SLVT is used only where a path needs
+it, and the SLVT cells must be at most 35% of all cells.
+
+8 Verification
+==============
+
+The reference model is written in SystemVerilog. It computes coverage with exact integer
+arithmetic by a method different from that of the RTL, and gives the pass values, the 256
+beats of each tile, the counters, the rasterizer cycles and the sequence of word updates of
+each tile. The top-level testbench checks the design against the model on every beat and
+register read, and checks the four-phase order of every register access with an assertion.
+Every run first writes the whole fault map. The runs are selected with ``+test=NAME`` and are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``figures``
+     - Hand-computed figures, random figures of every slope class, ties and full coverage,
+       dose clamps, empty, full and overlong tiles, every class of malformed record
+   * - ``bypass``
+     - Updates of one dose word at every distance from 1 to 6, counted, and the same word
+       across a tile boundary
+   * - ``faults``
+     - Fault maps with 0 to 4 good passes, clamps and lost pixels, ``GAIN`` and fault-map
+       accesses during traffic
+   * - ``credits``
+     - Credit returns from 1 to 24 cycles and random credit stalls
+   * - ``registers``
+     - Reset values, every register, read-only and unmapped addresses, ``CLEAR``
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, with the link model reset with it, an access in the
+       first cycle after it, and the reset at several phases of a register access
+   * - ``reg_reset``
+     - Register-port reset alone in mid-traffic, with an access in the first cycle after it
+   * - ``workload``
+     - Tiles of exactly 256 rasterizer cycles back to back, credits returned after 8 cycles.
+       It prints ``FIGURE sustained_beats_per_cycle``, which must be 1.000, and gives the
+       activity for power.
+   * - ``credit_margin``
+     - The workload with credits returned after 9 cycles, which must give 12 beats in 13
+       cycles
+
+The findings of the design review and the runs that cover them are listed in the
+*Glencoe-PDR Slice Design Review*.

@@ -1,0 +1,173 @@
+# ==============================================================================
+# Makefile  Synthesis, layout through placement, and checks
+# ==============================================================================
+
+include tools/tools.mk
+
+LANES   ?= 8
+RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BUILD   := build
+FLOW    := $(BUILD)/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+LOGS    := $(FLOW)/logs
+STAMPS  := $(FLOW)/stamps
+SIGNOFF := signoff/pdr_slice.toml
+
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl
+
+export FLOW_RESULTS := $(abspath $(RESULTS))
+export FLOW_REPORTS := $(abspath $(REPORTS))
+export FLOW_SDC     := $(abspath constraints/func.sdc)
+
+.PHONY: all synth floorplan scan global place timing-modes check-constraints-bad \
+        check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates: each
+# stamp holds a hash of the inputs and is rewritten only when that hash moves
+define content_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@echo "$(LANES) $(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc,synth))
+$(eval $(call content_stamp,floorplan,$(FLOW)/synth/pdr_slice.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl,floorplan))
+$(eval $(call content_stamp,scan,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS) flow/scan.tcl,scan))
+$(eval $(call content_stamp,global,$(RESULTS)/3_scan.def $(FLOW_SCRIPTS) flow/global_place.tcl,global))
+$(eval $(call content_stamp,place,$(RESULTS)/4_global.def $(FLOW_SCRIPTS) flow/place.tcl,place))
+$(eval $(call content_stamp,modes,$(RESULTS)/4_global.def constraints/func.sdc constraints/shift.sdc flow/untimed.tcl,modes))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW)/synth/pdr_slice.v
+
+$(FLOW)/synth/pdr_slice.v: $(STAMPS)/synth
+	$(call synthesize,$(FLOW)/synth,$(LANES),$(abspath constraints/func.sdc),$(abspath $(RTL)))
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+scan:      $(RESULTS)/3_scan.odb
+global:    $(RESULTS)/4_global.odb timing-modes
+place:     $(RESULTS)/6_placed.odb timing-modes
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS) $(REPORTS)
+	$(call layout_stage,flow/floorplan.tcl,clocked,$(LOGS)/2_floorplan.log,FLOW_NETLIST=$(abspath $(FLOW)/synth/pdr_slice.v))
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/3_scan.odb: $(STAMPS)/scan
+	$(call layout_stage,flow/scan.tcl,clocked,$(LOGS)/3_scan.log)
+
+$(RESULTS)/3_scan.def: $(RESULTS)/3_scan.odb
+
+$(RESULTS)/4_global.odb: $(STAMPS)/global
+	$(call layout_stage,flow/global_place.tcl,clocked,$(LOGS)/4_global.log)
+
+$(RESULTS)/4_global.def $(RESULTS)/4_global.v: $(RESULTS)/4_global.odb
+
+$(RESULTS)/6_placed.odb: $(STAMPS)/place
+	$(call layout_stage,flow/place.tcl,placement power_grid clocked,$(LOGS)/6_placed.log)
+	@cat $(REPORTS)/6_placed_slack.txt
+
+$(RESULTS)/6_placed.def $(RESULTS)/6_placed.v: $(RESULTS)/6_placed.odb
+
+# ------------------------------------------------------------------------------
+# Timing coverage over both modes
+# ------------------------------------------------------------------------------
+
+# An endpoint or clock pin that one mode leaves untimed must be timed by the other
+timing-modes: $(REPORTS)/untimed.txt
+
+$(REPORTS)/untimed.txt: $(STAMPS)/modes
+	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_func.log,FLOW_STAGE=4_global FLOW_MODE=func FLOW_SDC=$(abspath constraints/func.sdc))
+	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_shift.log,FLOW_STAGE=4_global FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc))
+	comm -12 $(REPORTS)/untimed_func.txt $(REPORTS)/untimed_shift.txt > $@.new
+	@if [ -s $@.new ]; then echo "untimed in every mode:"; head -20 $@.new; exit 1; fi
+	@mv $@.new $@
+	@echo "timing: every endpoint and clock pin is timed in some mode"
+
+# Each case breaks both mode files alike, and the stage or the cover must fail
+CONSTRAINT_CASES := $(sort $(wildcard tests/cases/constraints_*.sed))
+
+check-constraints-bad: $(RESULTS)/4_global.odb
+	@mkdir -p $(FLOW)/cases
+	@for case in $(CONSTRAINT_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  for mode in func shift; do sed -E -f $$case constraints/$$mode.sdc > $(FLOW)/cases/$${name}_$$mode.sdc; done; \
+	  if ( $(call layout_stage,flow/untimed.tcl,clocked,$(FLOW)/cases/$${name}_func.log,FLOW_STAGE=4_global FLOW_MODE=func FLOW_REPORTS=$(abspath $(FLOW)/cases) FLOW_SDC=$(abspath $(FLOW)/cases)/$${name}_func.sdc) ) > /dev/null \
+	     && ( $(call layout_stage,flow/untimed.tcl,clocked,$(FLOW)/cases/$${name}_shift.log,FLOW_STAGE=4_global FLOW_MODE=shift FLOW_REPORTS=$(abspath $(FLOW)/cases) FLOW_SDC=$(abspath $(FLOW)/cases)/$${name}_shift.sdc) ) > /dev/null \
+	     && ! comm -12 $(FLOW)/cases/untimed_func.txt $(FLOW)/cases/untimed_shift.txt | grep -q .; then \
+	    echo "$$name: the constraints passed"; exit 1; \
+	  else \
+	    echo "$$name: failed as it should"; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+PLACED_DEF ?= $(RESULTS)/6_placed.def
+
+CHECK_INPUTS = CHECK_DEF=$(abspath $(1)) CHECK_FLOORPLAN=$(abspath $(REPORTS)/floorplan.txt) CHECK_SETTINGS=$(abspath flow/settings.tcl)
+
+check-floorplan: $(PLACED_DEF)
+	$(call layout_script,scripts/check_floorplan.tcl,$(call CHECK_INPUTS,$(PLACED_DEF)))
+
+# Each case holds one fault, and the check must fail on every one
+FAULT_CASES := $(sort $(wildcard tests/cases/floorplan_*.sed))
+
+check-floorplan-bad: $(PLACED_DEF)
+	@mkdir -p $(FLOW)/cases
+	@for case in $(FAULT_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  sed -E -f $$case $(PLACED_DEF) > $(FLOW)/cases/$$name.def; \
+	  if $(call layout_script,scripts/check_floorplan.tcl,$(call CHECK_INPUTS,$(FLOW)/cases/$$name.def)) \
+	       > $(FLOW)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; exit 1; \
+	  else \
+	    echo "$$name: failed as it should ($$(grep -m1 FAIL $(FLOW)/cases/$$name.log))"; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+equivalence: $(RESULTS)/6_placed.v
+	$(call prove_equivalence,$(FLOW)/equivalence,$(RESULTS)/6_placed.v,$(LANES),$(abspath $(RTL)),$(FLOW)/synth/stages)
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed layout
+# ------------------------------------------------------------------------------
+
+early: $(RESULTS)/6_placed.def
+	signoff run $(SIGNOFF) --early $(RESULTS)/6_placed.def --out $(BUILD)/signoff-early
+
+# ------------------------------------------------------------------------------
+# CI and housekeeping
+# ------------------------------------------------------------------------------
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(FLOW) $(BUILD)/signoff-early $(BUILD)/signoff-ci
+
+FORCE:

@@ -1,0 +1,110 @@
+# ==============================================================================
+# settings.tcl  Layout settings of pdr_slice by flow stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set platform_dir  $::env(PLATFORM_DIR)
+set site_name     asap7sc7p5t
+set row_height    0.270
+set tap_master    TAPCELL_ASAP7_75t_L
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128}
+
+# Macro corners and pins land on a grid that is a whole number of rows and
+# sites and of the M4 and M5 track pitches (0.048 um), so macro pins sit on tracks
+set grid_x 0.432
+set grid_y 2.160
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization 0.54
+set core_aspect      1.4
+set core_margin      2.160
+
+# Pin-side keep-out: one M5 track of escape per signal pin, split over M5 and
+# M7, so the pins fan out before the first placed cell
+set escape_pitch  0.048
+set escape_layers 2
+
+# Keep-out on the three sides without pins
+set macro_side_halo 1.080
+
+# Figure buffers: the fig_ pins enter between the two macros
+set figure_channel 10.800
+
+# Dose planes: the channel between the two macro pairs holds the accumulator and
+# the hold cells of the 576 plane inputs, two per input at the fast corner
+set accumulator_area   700.0
+set plane_hold_cells   1152
+set hold_cell_area     0.0875
+set channel_density    0.55
+set plane_column_gap   2.160
+
+# Pass frames: a strip at the east edge for the output register and link buffers
+set link_strip 6.480
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set pin_spacing_tracks    2
+
+# Half-widths of the pin windows at the middle of their edges. The fig_ pins
+# take the figure channel.
+set link_pin_window 20.0
+set reg_pin_window  25.0
+set test_pin_window 8.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# One strap of each net every 2.7 um, so that every row piece between macro
+# keep-outs, down to the 5.4 um east strip, is crossed by both nets
+set rail_width        0.018
+set strap_width       0.400
+set strap_pitch       2.700
+set strap_offset      0.675
+set strap_cut_pitch   0.114
+set stack_max_columns 2
+set supply_pin_layer  M9
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_distance 25
+set tap_halo     1.080
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set core_chains        8
+set register_chain     8
+set scan_enable_fanout 48
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set scan_buffer        BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layer_bottom M2
+set signal_layer_top    M7
+set place_density       0.62
+set port_buffer         BUFx2_ASAP7_75t_L
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}

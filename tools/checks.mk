@@ -1,0 +1,19 @@
+# ==============================================================================
+# checks.mk  Simulator and cell model commands of the own checks
+# ==============================================================================
+
+CHECK_SIM_THREADS ?= 2
+
+# $(call cell_models,output file): simulation models of every standard cell
+# that synthesis and layout may use, from the slow Liberty. Clock gates and
+# macros get none, and their models come from the project.
+define cell_models
+mkdir -p $(dir $(1))
+gatesyn models $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) -o $(1) > $(1:.v=.log) 2>&1 \
+  || { tail -20 $(1:.v=.log); exit 1; }
+endef
+
+# $(call check_simulation,file list,top): one four-state run, from every
+# register at X, which exits non-zero on $$error, $$fatal or a failed assertion.
+# Cell models and netlists carry no time unit of their own.
+check_simulation = poppy sim -f $(1) --top $(2) --threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps

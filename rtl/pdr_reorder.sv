@@ -223,8 +223,10 @@ module pdr_reorder (
     end
   end
 
+  // A beat read just before the reset is not sent, so its data must not reach
+  // the pins either: link_data changes only together with link_valid.
   always_ff @(posedge read_clk) begin
-    if (read_issue_q) begin
+    if (read_issue_q & ~rst) begin
       link_data <= frame_rdata[read_frame_q];
     end
   end

@@ -3,6 +3,8 @@
 // ============================================================================
 
 // Used by the project's own simulation runs; the sign-off command brings its own model.
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off LATCH */
 module ICGx1_ASAP7_75t_L (
   GCLK,
   ENA,
@@ -26,3 +28,6 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+/* verilator lint_on LATCH */
+/* verilator lint_on DECLFILENAME */

@@ -1,0 +1,99 @@
+# ==============================================================================
+# pdr_slice.toml  Sign-off configuration of the slice
+# ==============================================================================
+
+include = "signoff/pdr_slice.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/pdr_slice.v"
+def   = "build/flow/results/6_placed.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan port budgets
+# ------------------------------------------------------------------------------
+
+# The scan ports carry no functional data, but keep half a core period in func
+# mode so that every port stays timed there too
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes each reset pin straight to its domain, so the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_level_q", "u_regs.ack_level_q"]
+reason = "register request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_we_q", "u_regs.held_addr_q", "u_regs.held_wdata_q", "u_regs.read_word_q"]
+reason = "held steady from before the request level rises until after the acknowledge level falls"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"

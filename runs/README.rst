@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Each run below is one build of the flow at the commit named, and each that decided
+something has a record in this folder. Slacks are at the slow corner with OCV and
+uncertainty unless the record says otherwise. The placed picture of the README is
+``placed.png``, drawn from the placed DEF of run r02 by ``flow/picture.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+     - Record
+   * - r01
+     - e7f7619
+     - synthesis, LANES 8 and 6
+     - -133.6 (estimate)
+     - -21,106 (estimate)
+     - not run
+     - not run
+     - not run
+     - 13,949.9 (cells and macros)
+     - ``r01_lanes.rst``
+   * - r02
+     - e7f7619
+     - detailed placement
+     - +24.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,177.1 (cells, taps and macros)
+     - ``r02_placed.rst``

@@ -28,9 +28,9 @@ design. The findings are listed below with the test or run that covers each one.
      - High
      - The loop is the return time plus 4 cycles. The counter starts and saturates at 12, and
        the return time is at most 8 cycles (Specification, section 3.6).
-     - ``+test=workload``, with every credit returned after 8 cycles, must print
-       ``sustained_beats_per_cycle`` 1.000. ``+test=credit_margin``, at 9 cycles, must show
-       12 beats in 13 cycles.
+     - ``+test=workload +seed=1``, with every credit returned after 8 cycles, must print
+       ``sustained_beats_per_cycle`` 1.000. ``+test=credit_margin +seed=1``, at 9 cycles, must
+       give 12 beats per 13 cycles.
    * - R2
      - With every tile at 256 rasterizer cycles, a blur buffer of 64 pixels reads the plane's
        last word 256 to 259 cycles after its last write, while tile n + 2 needs the plane at
@@ -38,10 +38,10 @@ design. The findings are listed below with the test or run that covers each one.
        cycle.
      - High
      - The blur buffer holds R rows, chosen from the RTL's latency L so that the plane is
-       released within L + 256 - 8 R <= 240 cycles of its last write (Specification, section
-       3.5).
-     - ``+test=workload``, whose tiles each cost exactly 256 rasterizer cycles, with the blur's
-       release assertion and 1.000 beats per cycle.
+       released within 240 cycles of its last write. The RTL holds 5 rows and releases at 233
+       cycles (Specification, section 3.5).
+     - ``+test=workload +seed=1``, whose tiles each cost exactly 256 rasterizer cycles, with the
+       blur's release assertion and 1.000 beats per cycle.
    * - R3
      - The serializer holds 8 beats when ``rst_n`` is asserted for 4 cycles. After the reset
        the block has 12 credits again and overflows the serializer's buffer. With no frame
@@ -50,9 +50,9 @@ design. The findings are listed below with the test or run that covers each one.
      - High
      - The serializer's receive side and beamlet schedule are reset by the same ``rst_n``
        (Interface, section 6). The counter saturates, so late credits cannot lift it above 12.
-     - ``+test=core_reset``. The link model has a 12-entry buffer that flags overflow and
-       counts 256 beats per tile. It resets with the block, and a record and a register access
-       follow in the first cycle after the reset.
+     - ``+test=core_reset +seed=1``. The link model has a 12-entry buffer that flags overflow
+       and counts 256 beats per tile. It resets with the block, and a record and a register
+       access follow in the first cycle after the reset.
    * - R4
      - From an all-unknown start the clock-gate enables are unknown, so the gated registers
        see no clean edge during reset and ``link_valid`` stays unknown. In mid-traffic, a core
@@ -60,9 +60,10 @@ design. The findings are listed below with the test or run that covers each one.
      - Medium
      - Every clock-gate enable is ORed with the synchronized reset of its domain, as well as
        with ``test_mode`` (Specification, section 4.2).
-     - The four-state reset simulation, which starts with every register unknown and allows
-       no unknown control output after reset. ``+test=core_reset`` writes ``GAIN``, applies a
-       core reset without a register access and reads ``GAIN`` as 0.
+     - ``+test=core_reset +seed=1`` writes ``GAIN``, applies core resets in mid-traffic without
+       a register access and reads ``GAIN`` as 0 after each. ``make reset-sim`` simulates the
+       RTL and the netlist in four states from every register unknown, and allows no unknown
+       control output or gated clock after reset.
    * - R5
      - A write's acknowledge level rises in the core at 13 ns and the core reset clears it at
        15 ns. Depending on the ``reg_clk`` phase, ``reg_ack`` either pulses while ``reg_req``
@@ -71,19 +72,21 @@ design. The findings are listed below with the test or run that covers each one.
      - The core side's acknowledge level falls only after its synchronized request has fallen,
        and the outcome of an access that meets a core reset is specified (Interface, section
        4.4).
-     - ``+test=core_reset`` applies the core reset 0 to 4 core cycles after the acknowledge
-       rises, over several ``reg_clk`` phases, with a four-phase protocol assertion, and checks
-       the register's value.
+     - ``+test=core_reset +seed=1`` applies the core reset 0 to 39 core cycles after the
+       request and 0 to 4 core cycles after the acknowledge, over four ``reg_clk`` phases, with
+       four-phase protocol assertions, and checks the value of ``GAIN`` or of the fault-map
+       word.
    * - R6
      - At the fast corner a scan flop's clock-to-output delay is about 29 ps after the early
        derate, while each macro input needs 50 ps of hold and 8 ps of uncertainty. Each of the
        1,042 inputs needs 2 or 3 delay cells, 2,000 to 3,000 in all and 1,150 or more in the
        plane channel, none of them in the area that fixes the outline.
      - Low
-     - The macros' clock pins are clocked about 50 ps ahead of the registers. The remaining
-       hold cells, the scan swap and the clock trees are counted in the area estimate and in
-       the plane channel width (Specification, sections 6.2 to 6.4).
-     - The fast-corner hold report to the macro pins after clock-tree synthesis, with the count
-       of hold cells and the placed density in the plane channel, recorded in ``runs/``.
+     - The macros' clock pins lead the registers by about 50 ps (30 to 70 ps at the slow
+       corner). The remaining hold cells, the scan swap and the clock trees are counted in the
+       outline and in the plane channel width (Specification, sections 6.2 to 6.4).
+     - Run r03, the fast-corner hold report to the macro pins after clock-tree synthesis, with
+       the count of hold cells and the placed density in the plane channel.
+       ``make clock-check`` holds the lead within 30 to 70 ps.
 
 Later changes to the architecture are reviewed in the same way before they are built.

@@ -138,7 +138,9 @@ The north edge carries the register port, whose ports are listed below.
      - Read data
 
 The south edge carries the clock, the core reset and the test ports, which are listed below.
-In ``shift`` mode every port has 4 ns of input and output delay on its 10 ns clock.
+In ``shift`` mode every port has 4 ns of input and output delay on its 10 ns clock. In ``func``
+mode the scan ports keep half a period of their clock, so that every port is timed in both
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +179,14 @@ In ``shift`` mode every port has 4 ns of input and output delay on its 10 ns clo
    * - ``scan_in``
      - in
      - 9
-     -
-     -
+     - ``clk``, ``reg_clk``
+     - 500 ps, 5 ns
      - Scan chain inputs, bits 7:0 on ``clk`` and bit 8 on ``reg_clk``
    * - ``scan_out``
      - out
      - 9
-     -
-     -
+     - ``clk``, ``reg_clk``
+     - 500 ps, 5 ns
      - Scan chain outputs, in the same order
 
 2 Figure input
@@ -194,8 +196,15 @@ In ``shift`` mode every port has 4 ns of input and output delay on its 10 ns clo
 -------------
 
 A record is accepted at each rising edge of ``clk`` at which ``fig_valid`` and ``fig_ready`` are
-both high. ``fig_ready`` is low while the core is in reset and while both figure buffers are
-taken, and it may fall in any cycle. The source may offer a record in any cycle.
+both high. The source may offer a record in any cycle, and every record accepted is kept.
+
+``fig_ready`` comes from a register and may fall in any cycle. It falls in the cycle after a
+record could not pass into a figure buffer because both were taken. The record accepted at the
+edge where ``fig_ready`` falls and the one accepted at the edge before it wait in a skid register
+of two records, and
+``fig_ready`` rises again once at most one record waits. While a figure buffer is free,
+``fig_ready`` stays high and a record can be accepted in every cycle. ``fig_ready`` is low during
+a core reset (section 5).
 
 2.2 Record
 ----------
@@ -267,6 +276,11 @@ A record is malformed when any coordinate field is above 544, when ``y_top`` is 
 figure at all (for example one record with ``empty`` and ``last`` set), and it still produces a
 whole output tile of 256 beats.
 
+``TILES_IN`` counts a tile at the acceptance of its last record, even while that record still
+waits in the skid register. ``FIG_DROPPED`` and ``FIG_MALFORMED`` count a record when it leaves
+the skid register for the figure buffer, which is later than its acceptance while both buffers
+are taken.
+
 The tile's figures are rasterized in record order. How they become doses and pass values is
 given in the *Glencoe-PDR Slice Specification*, section 2.
 
@@ -277,9 +291,10 @@ given in the *Glencoe-PDR Slice Specification*, section 2.
 ---------
 
 A beat is sent in each cycle in which ``link_valid`` is high, and ``link_valid`` is high for
-exactly one cycle per beat. Every tile is sent as exactly 256 beats, and tiles leave in the
-order in which they arrived. While ``link_valid`` is low, ``link_data`` holds the last beat. It is
-unknown until the first beat after power-up.
+exactly one cycle per beat. Every tile is sent as 256 beats, and tiles leave in the order in
+which they arrived. While ``link_valid`` is low, ``link_data`` holds the last beat, through a core
+reset too. It is unknown until the first beat after power-up. ``TILES_OUT`` counts a tile when
+its last beat is sent.
 
 3.2 Beat format and stripe order
 --------------------------------
@@ -354,11 +369,12 @@ follows.
 4. The block drops ``reg_ack``. The requester may raise ``reg_req`` for the next access once it
    has seen ``reg_ack`` low.
 
-Outside both resets, with ``clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz, ``reg_ack`` must rise
-within 8 ``reg_clk`` cycles of the edge that first samples ``reg_req`` high, and fall within 8
-cycles of the edge that first samples it low. ``reg_rdata`` holds the value of the last read
-until the next read is acknowledged, and a write leaves it unchanged. It is 0 after the
-register-port reset. ``reg_addr[1:0]`` are ignored.
+With ``clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz, ``reg_ack`` must rise within 8 ``reg_clk``
+cycles of the edge that first samples ``reg_req`` high, and fall within 8 cycles of the edge
+that first samples it low. When ``reg_req`` is high as a reset of either domain ends, the 8
+cycles count from the first ``reg_clk`` edge after edge F + 2 of that reset (section 5).
+``reg_rdata`` holds the value of the last read until the next read is acknowledged, and a write
+leaves it unchanged. It is 0 after the register-port reset. ``reg_addr[1:0]`` are ignored.
 
 4.2 Register map
 ----------------
@@ -390,8 +406,7 @@ is ignored, and every access is acknowledged.
      - ``STATUS``
      - RO
      - 0x0000_000C
-     - Bits 3:0 the credit counter, bit 4 the parity of the next tile whose first pixel has
-       not yet entered the splitter
+     - Bits 3:0 the credit counter, bit 4 the tile parity (below)
    * - 0x000C
      - ``GAIN``
      - RW
@@ -401,7 +416,7 @@ is ignored, and every access is acknowledged.
      - ``TILES_IN``
      - RO
      - 0
-     - Tiles whose last record was accepted
+     - Tiles whose last record was accepted (section 2.3)
    * - 0x0014
      - ``TILES_OUT``
      - RO
@@ -421,7 +436,7 @@ is ignored, and every access is acknowledged.
      - ``CLAMPED``
      - RO
      - 0
-     - Pass values clamped to 127
+     - Pass values clamped to 127, at most one per pixel
    * - 0x0024
      - ``LOST``
      - RO
@@ -433,7 +448,13 @@ is ignored, and every access is acknowledged.
      - Kept, unknown after power-up
      - 256 words of the fault map (section 4.3)
 
-The six counters are 32 bits wide and wrap. Bits of ``STATUS`` above bit 4 read 0.
+The six counters are 32 bits wide and wrap. ``CLAMPED`` and ``LOST`` count the events of a tile
+after its last record is accepted and before its first beat is sent. Bits of ``STATUS`` above
+bit 4 read 0. ``STATUS[4]`` is the parity of the next tile whose first pixels have not yet entered the
+splitter. It reads 0 after the core reset and toggles once for each tile, after the tile's last
+record is accepted and before its first beat is sent. With no tile in the block and every credit
+returned, ``STATUS[4]`` is the number of tiles since the core reset, mod 2, and ``STATUS[3:0]``
+reads 12.
 
 4.3 Fault map
 -------------
@@ -442,7 +463,9 @@ Word k of the fault map (k from 0 to 255) is at address 0x1000 + 4 k. It serves 
 parity k[7], core row y = k[6:2] and the eight core pixels x = 8 k[1:0] to 8 k[1:0] + 7. Bit
 4 (x mod 8) + p of the word belongs to pass p of pixel x, and a 1 marks its beamlet as
 defective. The mapping is derived in the *Glencoe-PDR Slice Specification*, section 2.6. The
-fault map is an SRAM, which neither reset clears and which is unknown after power-up.
+fault map is an SRAM, which neither reset clears and which is unknown after power-up. The
+splitter reads each word once per tile, for the first four pixels of its eight, and uses it for
+all eight.
 
 4.4 Requests that meet
 ----------------------
@@ -458,32 +481,36 @@ case is listed below. Where the order is free, any of the outcomes given is corr
      - Outcome
    * - ``GAIN`` written while tiles are in flight
      - Every tile is blurred with one gain value. A tile whose first record is accepted after
-       the write's ``reg_ack`` rose uses the new value. A tile accepted earlier uses the old or
-       the new value (order free), and once one tile uses the new value every later tile does.
+       the write's ``reg_ack`` rose uses the new value, and a tile whose last beat was sent
+       before ``reg_req`` rose uses the old one. A tile in between uses the old or the new value
+       (order free), and once one tile uses the new value every later tile does.
    * - ``FAULT_MAP`` written while tiles are in flight
-     - A tile whose first record is accepted after the write's ``reg_ack`` rose uses the new word.
-       The splitter reads each word once per tile, so for a tile in flight the eight pixels of
-       that word use either the old or the new word (order free).
+     - A tile whose first record is accepted after the write's ``reg_ack`` rose uses the new word,
+       and a tile whose last beat was sent before ``reg_req`` rose uses the old one. For a tile in
+       between, the eight pixels of that word use either the old or the new word (order free).
    * - ``FAULT_MAP`` read while the splitter reads the fault map
      - The read returns the current word. The splitter is never disturbed, and the access waits
-       a few cycles at most for a free port cycle.
+       at most one core cycle for a free port cycle.
    * - Counter read while the counter counts
      - The value lies between the count before ``reg_req`` rose and the count when ``reg_ack``
-       rose.
+       rose, with each event counted at the time that sections 2.3, 3.1 and 4.2 give.
    * - ``CLEAR`` while a counter counts
      - Increments in the clearing cycle may be lost (order free).
    * - Request during a core reset
-     - Not acknowledged until the core reset ends, then served.
+     - Not acknowledged until the core reset ends, then served (section 4.1).
    * - Core reset during an access
-     - The handshake completes in order, because the core side's acknowledge level falls only
-       after its synchronized request has fallen. An access that the core side performed before
-       the reset took effect stays performed (a ``GAIN`` write is then cleared by the reset and
-       a fault-map write is kept). Any other access is performed after the reset ends.
+     - The handshake completes in order. A fault-map write keeps its value. A ``GAIN`` write whose
+       ``reg_ack`` rose before ``rst_n`` fell reads 0 after the reset. A ``GAIN`` write whose
+       ``reg_ack`` rises after ``rst_n`` fell reads 0 or the written value (order free). A read
+       returns the value from before or after the reset (order free).
    * - Register-port reset during an access
-     - ``reg_ack`` goes low and ``reg_rdata`` to 0. The access may or may not take effect (order
-       free), and the core keeps working.
+     - ``reg_ack`` goes low and ``reg_rdata`` to 0 (section 5). The access may or may not take
+       effect (order free), and it returns no data. An access that the core side finishes after
+       the reset withdrew its request is not acknowledged, so no late acknowledge meets the next
+       request. The core keeps working.
    * - ``reg_req`` held high across the end of a register-port reset
-     - A new access starts once the core side has dropped its old acknowledge level.
+     - A new access starts once the core side has dropped its old acknowledge level, and it is
+       performed and acknowledged as any other.
    * - Records offered during a core reset
      - Not accepted. Records accepted before the reset took effect are lost with their tile.
 
@@ -493,8 +520,10 @@ case is listed below. Where the order is free, any of the outcomes given is corr
 Each reset pin is sampled by its own clock, and the pin must stay low for at least two cycles
 of that clock while the clock runs. Let E be the first rising edge that samples the pin low
 and F the first that samples it high again. The domain's registers are reset at the edges
-from E + 2 to F + 1, and the domain runs normally from edge F + 2. In ``shift`` mode
-(``test_mode`` high) the pins drive the resets directly. The outputs behave as listed below.
+from E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from
+edge E + 2 shows its reset value just after that edge. Edges E and E + 1 still belong to normal operation, so a
+record can be accepted and a beat sent there. In ``shift`` mode (``test_mode`` high) the pins
+drive the resets directly. The outputs behave as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -505,11 +534,11 @@ from E + 2 to F + 1, and the domain runs normally from edge F + 2. In ``shift`` 
      - Register-port reset
      - After power-up
    * - ``fig_ready``
-     - Low from edge E + 2, rises from edge F + 2 at the earliest
+     - Low from edge E + 2, high from edge F + 2
      - Unaffected
      - Unknown until the core reset
    * - ``link_valid``
-     - Low from edge E + 2
+     - Low from edge E + 2 until the first beat of a tile accepted after the reset
      - Unaffected
      - Unknown until the core reset
    * - ``link_data``
@@ -525,19 +554,22 @@ from E + 2 to F + 1, and the domain runs normally from edge F + 2. In ``shift`` 
      - 0 from edge E + 2
      - Unknown until the register-port reset
 
-No control output (``fig_ready``, ``link_valid``, ``reg_ack``) may be unknown once both resets have
-been applied, even when every register starts unknown. What a core reset clears inside the
-block is given in the *Glencoe-PDR Slice Specification*, section 4.2.
+No port accepts a transfer while the logic behind it is in reset. The credit counter is held
+at 12 from edge E + 2 to F + 1 of the core reset, so ``link_credit`` is ignored there. No control
+output (``fig_ready``, ``link_valid``, ``reg_ack``) may be unknown once both resets have been
+applied, even when every register starts unknown. What a core reset clears inside the block is
+given in the *Glencoe-PDR Slice Specification*, section 4.2.
 
 6 Integration notes
 ===================
 
 The link carries no frame marker. The serializer's receive side and its beamlet schedule
 must therefore be reset by the same ``rst_n`` as the block. After the core reset the first beat
-is beat 0 of a tile of parity 0, and beats that the serializer held when the reset came are
-dropped with it. The serializer must hold ``link_credit`` low while ``rst_n`` is low and must
-return no credit for a beat sent before the reset. The tile parity then alternates with every
-tile, and the serializer's beamlet schedule must follow it.
+is beat 0 of a tile of parity 0, and beats that the serializer held when the reset came, or
+that reach it at edges E and E + 1, are dropped with it. The serializer must hold
+``link_credit`` low while ``rst_n`` is low and must return no credit for a beat sent before the
+reset. The tile parity then alternates with every tile, and the serializer's beamlet schedule
+must follow it.
 
 The fault map is unknown after power-up and is kept by both resets. Software must write all
 256 words, both parities, before the first tile. ``GAIN`` returns to 0 with every core reset
@@ -548,8 +580,8 @@ flops, and it must deliver ``link_data``, ``link_valid`` and ``link_credit`` wit
 external delay. ``clk`` and ``reg_clk`` are asynchronous. In ``func`` mode ``scan_en`` and
 ``test_mode`` must be held low.
 
-The pins are placed as listed below. The block's supply pins are on M9, and signal pins use
-the routing layers up to M7.
+The pins are placed as listed below. The block's supply pins are on M9. Signal pins are on M4
+and M6 on the west and east edges, and on M5 and M7 on the north and south edges.
 
 .. list-table::
    :header-rows: 1

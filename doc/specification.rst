@@ -8,10 +8,11 @@ Glencoe-PDR Slice Specification
 The Glencoe-PDR slice (``pdr_slice``) is the pixel-dose rasterizer of one of the 32 slices
 in the data path ASIC of a multibeam mask writer, and serves 8,192 beamlets. It takes the
 trapezoids of one 32 x 32 pixel tile at a time from the fracture engine, rasterizes them into
-an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes around
-defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The block
-is flat, built in ASAP7 for a 1.0 GHz clock, and contains about 48,000 standard cells
-(estimate) and nine SRAM macros. Data enters at the west edge and leaves at the east edge.
+an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes
+around defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The
+block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 57,992 standard cells after
+synthesis (run r01) and nine SRAM macros. Data enters at the west edge and leaves at the east
+edge.
 
 Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
 per cycle, or one tile every 256 cycles. Every other stage is built to keep up with that
@@ -30,14 +31,16 @@ The units are listed below in data-flow order.
      - Rate
    * - Figure input
      - ``pdr_fig_in``
-     - Input register and skid register on the figure link, tile framing, record checks
+     - Pin registers and a two-record skid register on the figure link, tile framing, record
+       checks
      - 1 record per cycle
    * - Figure buffer
      - ``pdr_fig_buf``
      - Two 256 x 64 SRAMs, one filled while the rasterizer reads the other
      - 1 write and 1 read per cycle
    * - Rasterizer
-     - ``pdr_raster``, ``pdr_fig_setup``, ``pdr_span_walk``, ``pdr_cov_lane``
+     - ``pdr_raster``, ``pdr_fig_setup``, ``pdr_span_walk``, ``pdr_raster_edge``,
+       ``pdr_cov_lane``
      - Figure setup, row and word walk, exact coverage of the 8 pixels of one dose word
      - 1 word per cycle
    * - Accumulator
@@ -46,30 +49,54 @@ The units are listed below in data-flow order.
      - 1 word per cycle
    * - Blur
      - ``pdr_blur``
-     - Reads the finished plane, applies the blur correction, releases the plane
+     - Reads the finished plane, applies the blur correction, buffers rows, releases the plane
      - 1 plane word per cycle
    * - Splitter
      - ``pdr_split``
      - Fault-map lookup, division over the good passes, clamp and counters
      - 4 pixels per cycle
    * - Reorder
-     - ``pdr_reorder``
+     - ``pdr_reorder``, ``pdr_reorder_transpose``
      - Transposes pixels into beats, writes and reads the pass frames, credits, output register
      - 1 beat per cycle
    * - Registers
      - ``pdr_regs``
-     - Register port on ``reg_clk``, crossing to ``clk``, configuration, counters, fault-map access
+     - Register port on ``reg_clk``, crossing to ``clk``, configuration, counters, fault-map
+       access
      - 1 access per handshake
 
-The parameter ``LANES`` sets the number of coverage lanes and defaults to 8. One lane
-computes one pixel of an 8-pixel dose word, so eight lanes give one word per cycle, which is
-all the accumulator can take. Lanes beyond 8 add no throughput, so the useful range is 6 to
-8, and with 6 or 7 lanes a word takes two cycles.
+The parameter ``LANES`` sets the number of coverage lanes. One lane computes one pixel of an
+8-pixel dose word, so eight lanes give one word per cycle, which is all the accumulator can
+take. Lanes beyond 8 add no throughput, and with 6 or 7 lanes a word takes two cycles. The
+lane count was settled at the first synthesis of the complete RTL (run r01), whose results
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Full-plane figure
+   * - 8
+     - 57,992
+     - 10,349
+     - 170 rasterizer cycles
+   * - 6
+     - 53,111
+     - 10,057
+     - 340 rasterizer cycles
+
+Six lanes save 8.4% of the cells, but a full-plane figure alone would then break the
+workload condition. ``LANES`` is therefore 8, and the measured cell count replaces the plan's
+estimate of 48,000 in the outline (section 6.1).
 
 SRAMs, clock gates and synchronizers are instantiated only through the project's wrappers
 (``pdr_sram_256x64``, ``pdr_sram_256x32``, ``pdr_sram_256x128``, ``pdr_rf_1r1w``,
 ``pdr_clock_gate``, ``pdr_sync`` and ``pdr_reset_sync``). The ports, the figure record, the
-link format and the register map are specified in the *Glencoe-PDR Slice Interface*.
+link format, the register map and the timing at the pins are specified in the *Glencoe-PDR
+Slice Interface*.
 
 2 Dose arithmetic
 =================
@@ -137,8 +164,8 @@ blurred dose is
     b = min(255, max(0, d + ((g (4d - n - s - e - w) + 32) >>> 6)))
 
 where ``>>>`` is an arithmetic shift (floor) and g is the 6-bit gain (``GAIN[5:0]``, 0 to 63).
-The gain is sampled once when the blur starts a tile, so every pixel of a tile is blurred with
-the same value.
+The blur takes the gain from its register when the first word of a tile arrives, so every
+pixel of a tile is blurred with the same value.
 
 2.6 Split over the passes
 -------------------------
@@ -157,6 +184,10 @@ For a pixel with blurred dose b and n good passes, the pass values are as follow
   get q + 1, the other good passes get q, and the defective passes get 0.
 - A pass value above 127 is sent as 127 and counted in ``CLAMPED``.
 
+Only a pixel with one good pass and a dose of 128 or more, or with two good passes and a dose
+of 255, has a value above 127, and it has exactly one. ``CLAMPED`` therefore also counts the
+pixels with a clamped pass.
+
 The pass values leave in stripe order, which is given with the beat format in the
 *Glencoe-PDR Slice Interface*, section 3.
 
@@ -166,31 +197,58 @@ The pass values leave in stripe order, which is given with the beat format in th
 3.1 Figure input and figure buffer
 ----------------------------------
 
-``fig_valid`` and ``fig_data`` enter a register next to the pins, and ``fig_ready`` comes from
-a register. After ``fig_ready`` falls one more record can still arrive and another sits in the
-pin register, so the input holds a skid register of two records. The figure input numbers the
-records of each tile, applies the record checks and writes only the valid figures into the
-figure buffer. A tile of at most 256 stored figures fits one 256 x 64 buffer. One buffer is
-filled while the rasterizer reads the other. The rasterizer pulses ``tile_done`` as soon as
-it has read every record that it needs, and the buffer is then free for the next tile. A tile
-of 256 records takes 256 cycles to arrive, which matches the tile period.
+``fig_valid`` and ``fig_data`` enter registers next to the pins, and ``fig_ready`` comes from a
+register. After ``fig_ready`` falls one more record can still be accepted and another already
+sits in the pin register, so the input holds a skid register of two records (*Glencoe-PDR Slice
+Interface*, section 2.1). The figure input numbers the records of each tile, applies the record checks and writes
+only the valid figures into the figure buffer. A tile of at most 256 stored figures fits one
+256 x 64 buffer, and one buffer is filled while the rasterizer reads the other. A tile of 256
+records takes 256 cycles to arrive, which matches the tile period.
+
+A buffer is marked full one cycle after the write of its last record is issued, so that the
+rasterizer never reads a word that the macro is still writing. The rasterizer pulses
+``tile_done`` in the cycle in which it issues the read of the tile's last record, and the
+buffer takes the next tile's first write in that cycle.
 
 3.2 Rasterizer
 --------------
 
-The setup stage computes each figure's edge heights, edge widths and common denominator
-once, and is pipelined to accept one figure per cycle. The walker steps each edge's crossing
-points from row to row exactly, as an integer and a remainder, and hands each word of a row
-to the lanes. Each lane forms the area of its pixel as an integer numerator over the figure's
-denominator and rounds it with a short division that yields nine quotient bits. The record
-reads run ahead of the walker, so a figure that touches one word costs one cycle.
+The setup stage computes each figure's height h, edge widths and common denominator
+D = 2 h w\ :sub:`l` w\ :sub:`r` once, in three pipelined stages that accept one figure per
+cycle. Each edge crossing is held as the exact integer h x, which is an integer at every
+integer y. The walker steps it by 16 dx from row to row, and finds the row's words by
+comparing the crossings with the word boundaries 128 j h (j = 1 to 4), so no division is
+needed. The left edge has reached word j when its crossing is at 128 j or beyond, and the
+right edge when its crossing is beyond 128 j, which gives the word range of section 2.3.
+
+Each lane forms the area of its pixel times D as an integer from the edge terms of the word,
+adds D / 2, and divides by D in a restoring division that yields two quotient bits per stage.
+A quotient of 256 is held at 255.
+
+The record reads run ahead of the walk as far as a four-entry record FIFO and the three setup
+stages can hold, so ``tile_done`` comes with the tile's last record read and a figure that
+touches one word costs one cycle. The latencies of the rasterizer are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Interval
+     - Cycles
+   * - Record read to the figure's first update
+     - 16
+   * - ``tile_start`` to the tile's first update
+     - 10
+   * - Least distance between two ``tile_start`` pulses
+     - 2
 
 The rasterizer issues one update per cycle, with no gap inside a tile. There is also no gap
-between tiles when the next tile is complete in the figure buffer and its plane is free. It
-claims the next plane with ``tile_start`` while ``plane_ready`` is high, and the planes are
-used strictly in turn. ``upd_last`` marks the last update of a tile, and a tile without
-figures still sends ``upd_last`` (with ``upd_valid`` low), so it produces a whole output tile
-of zero doses.
+between tiles when the next tile is complete in the figure buffer and its plane is free,
+except after a tile of at most one update, because ``tile_start`` never comes in two
+consecutive cycles. The rasterizer claims the next plane with ``tile_start`` while
+``plane_ready`` is high, and the planes are used strictly in turn. ``upd_last`` marks the last
+update of a tile. A tile without figures still sends ``upd_last`` (with ``upd_valid`` low), so
+it produces a whole output tile of zero doses.
 
 3.3 Accumulate pipeline
 -----------------------
@@ -233,8 +291,9 @@ The write depth, from the cycle in which the macro reads to the cycle in which i
 result, is 4 cycles, within the limit of 5. Two updates of the same word that are k cycles
 apart are at distance k. The bypass serves every distance from 1 to 4. Below the write depth
 the read of the later update comes before the write of the earlier one, and at the write depth
-the two meet in one cycle, where the macro returns X. The compare includes the plane bit,
-because updates of both planes are in flight at a tile boundary.
+the two meet in one cycle, where the macro returns X. From distance 5 on the macro returns the
+written word. The compare includes the plane bit, because updates of both planes are in flight
+at a tile boundary.
 
 Each plane has a map of 256 written-word bits, which is cleared when the plane starts a tile.
 A word that is not marked reads as zero. The planes therefore need no clearing pass and no
@@ -248,7 +307,9 @@ slack at the slow corner with OCV. Its logic is placed in the channel between th
 macros (section 6.3).
 
 The blur reads a finished plane through the same read-pin registers. Its read data arrives 3
-cycles after the read request, masked by the written-word map in the same way.
+cycles after the read request, masked by the written-word map in the same way. The plane is
+marked full in the cycle of its last write, and the blur issues its first read in that cycle,
+so the macro reads the first word in the cycle after the last write.
 
 3.4 Budget per tile
 -------------------
@@ -291,33 +352,34 @@ tiles without losing a cycle.
 3.5 Plane release and the blur buffer
 -------------------------------------
 
-The planes alternate, so the plane of tile n is used again by tile n + 2. The rasterizer sees
-``plane_ready`` one cycle after the blur releases a plane, raises ``tile_start`` in the next
-cycle, and sends the tile's first update 8 cycles after ``tile_start``. With back-to-back tiles
-of 256 rasterizer cycles, the first update of tile n + 2 is due 257 cycles after the last
-update of tile n, which is 252 cycles after its last write (section 3.3). The plane must
-therefore be released within 252 - 10 = 242 cycles of its last write. The budget is set at
-240 cycles.
+The planes alternate, so the plane of tile n is used again by tile n + 2. With back-to-back
+tiles of 256 rasterizer cycles, the first update of tile n + 2 is due 257 cycles after the last
+update of tile n, which is 252 cycles after its last write (section 3.3). After the blur
+releases a plane, ``plane_ready`` rises in the next cycle, ``tile_start`` follows one cycle
+later, and the tile's first update comes 10 cycles after ``tile_start`` (section 3.2). The
+plane must therefore be released within 252 - 12 = 240 cycles of its last write.
 
-The blur starts to read a plane in the cycle of its last write and reads faster than the
-splitter takes pixels. The splitter takes its first pixel of the tile L cycles after the
-plane's last write and then one row of 32 pixels every 8 cycles. The last plane word can be
-read only when the buffer between the blur and the splitter has room for the rows not yet
-taken, so a buffer of R rows releases the plane at about
+The blur reads faster than the splitter takes pixels. The splitter takes its first pixels of
+the tile L cycles after the plane's last write and then one row of 32 pixels every 8 cycles.
+The buffer between the blur and the splitter holds R rows, as 4 R entries of 8 pixels. A read
+that produces an entry reserves it when the read is issued, and the last plane word can be read
+only when fewer than 4 R entries are reserved. If b entries of the previous tile are still held
+when the blur starts, the release comes at
 
-    release = L + 256 - 8 R
+    release = max(L, 2 b) + 255 - 8 R
 
-and the budget requires R >= (L + 16) / 8. The plan estimated L at 20, which gives R = 5. The
-figures of the RTL are listed below.
+cycles after the last write. The plan's estimate, L + 256 - 8 R, is one cycle later, because
+the last word reserves its buffer entry when it is read. With b small, the budget requires
+R >= (L + 15) / 8. The figures of the RTL are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 64 18 18
 
    * - Figure
-     - Estimate
+     - Plan
      - RTL
-   * - L, last plane write to first pixel taken by the splitter (cycles)
+   * - L, last plane write to the first pixels taken by the splitter (cycles)
      - 20
      - 18
    * - R, rows held between blur and splitter (``ROWS`` of ``pdr_blur``)
@@ -326,15 +388,18 @@ figures of the RTL are listed below.
    * - Buffer, in 64-bit entries of 8 pixels
      - 20
      - 20
+   * - b, entries of the previous tile held in steady traffic
+     -
+     - 9
    * - Release after the last write (cycles)
      - 236
      - 233
 
-The RTL releases the plane 233 cycles after its last write, one cycle before the formula,
-because the last word reserves its buffer entry when it is read. This leaves 9 cycles of
-margin on the 242 cycles that the rasterizer allows. The blur checks the 240-cycle budget with
-an assertion whenever the splitter has been ready in every cycle since the blur started the
-tile.
+In the workload run every tile releases its plane 233 cycles after its last write, which
+leaves 7 cycles of margin on the 240. A backlog b of up to 4 R - 8 = 12 entries keeps the
+release within 240 cycles. The blur checks the 240-cycle budget with an assertion for every
+tile that starts with at most 12 entries held and during which the splitter is ready in every
+cycle.
 
 3.6 Reorder and credit loop
 ---------------------------
@@ -342,8 +407,10 @@ tile.
 The transposer collects 16 pixels in four passes and forms four 128-bit beats, which are
 written into a pass frame at address j = 64 p + 2 y + h, the beat's own index in stripe order.
 There are two frames of 256 x 128. The pass frames have a single port, so one frame is written
-while the other is read, and each takes exactly 256 cycles per tile. A frame is read only
-when it is complete, in the order j = 0 to 255.
+while the other is read, and each takes exactly 256 cycles per tile. A frame is read only when
+it is complete, in the order j = 0 to 255, and either hand-over costs no cycle. A tile's first
+beat reaches the pins 12 cycles after the splitter takes the tile's last pixels, when credits
+are available.
 
 A beat costs a credit when its frame read is issued, and a read is issued only while the
 credit counter is above zero. The credit comes back around the loop listed below, where the
@@ -364,7 +431,7 @@ read is issued in cycle 0 and t is the return time at the pins.
    * - 2 + t
      - The serializer raises ``link_credit``.
    * - 3 + t
-     - The entry register holds the credit.
+     - The entry register ``credit_q`` holds the credit.
    * - 4 + t
      - The counter holds the returned credit, and a read can be issued with it.
 
@@ -374,8 +441,10 @@ after its beat, so the counter starts at 12 and one beat per cycle holds for eve
 time up to 8 cycles. A return time of 9 cycles gives 12 beats in 13 cycles (0.923). The
 counter rules are given in the *Glencoe-PDR Slice Interface*, section 3.3.
 
-The beat leaves the macro through at most a little logic into the output register, which
-drives ``link_data`` and ``link_valid`` with nothing after it.
+The beat leaves the macro into the output register, which drives ``link_data`` and
+``link_valid`` with nothing after it. ``link_data`` is loaded only together with ``link_valid``,
+so a beat read just before a core reset does not reach the pins. ``credit_q`` has no reset and
+no logic before it, to keep the 350 ps input budget free.
 
 4 Clocks, resets, modes and test
 ================================
@@ -403,12 +472,14 @@ The block has two clocks, which are listed below.
      - The register-port side of the register block
 
 The two clocks are asynchronous to each other in both modes. The only crossing is the
-register-port handshake. The request level enters ``clk`` through ``pdr_sync``, a plain
-two-flop synchronizer. The write flag, address and write data are captured into ``reg_clk``
-registers when the request rises and stay steady until the access is done, and the core side
-reads them under its synchronized request. The core side raises its acknowledge level, which
-returns to ``reg_clk`` through a second ``pdr_sync``, and ``reg_rdata`` is loaded from the core
-side's read register when the synchronized acknowledge is first seen.
+register-port handshake. The write flag, address and write data are captured into ``reg_clk``
+registers when the request is first seen, and they stay steady until the access is done. The
+request level enters ``clk`` through ``pdr_sync``, a plain two-flop synchronizer, and the core
+side reads the captured fields under its synchronized request. A fault-map access copies them
+into ``clk`` registers first, so that a register-port reset cannot change them while the access
+waits for the fault-map port. The core side raises its acknowledge level, which returns to
+``reg_clk`` through a second ``pdr_sync``, and ``reg_rdata`` is loaded from the core side's read
+register when the synchronized acknowledge is first seen.
 
 4.2 Resets
 ----------
@@ -435,16 +506,14 @@ A core reset alone has the effects listed below.
 - The fault map keeps its contents, because it is an SRAM without reset.
 - No record is accepted and no beat is sent while the reset lasts, and returned credits are
   ignored.
-- The core side's acknowledge level falls only after its synchronized request has fallen.
-  The core reset therefore never cuts a register handshake short.
-
-The link carries no frame marker. The serializer's receive side and its beamlet schedule
-must therefore be reset by the same ``rst_n``, so that both ends restart at the first beat of
-a tile of parity 0.
+- The core side's acknowledge level falls only after its synchronized request has fallen, so
+  the core reset never cuts a register handshake short. An access that the core side has not
+  yet performed waits until the reset ends.
 
 A register-port reset alone clears the ``reg_clk`` side (``reg_ack``, ``reg_rdata`` and the
 captured request). The core keeps working and tiles keep flowing. The outcome of a register
-access that meets either reset is given in the *Glencoe-PDR Slice Interface*, section 4.4.
+access that meets either reset, and what the serializer must do at a core reset, are given in
+the *Glencoe-PDR Slice Interface*, sections 4.4 and 6.
 
 4.3 Modes
 ---------
@@ -477,20 +546,21 @@ gates are listed below, 12 in all at ``LANES`` = 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - Gate
      - Registers behind it
-   * - Lane groups (``u_raster.g_group[k].u_gate``, one per lane)
-     - The boundary and coverage registers of lane k
+   * - Lanes (``u_raster.g_lane[k].u_gate``, one per lane)
+     - The coverage registers of lane k. All lane gates share one enable, which is high while
+       any word is in the rasterizer's update pipeline.
    * - Blur (``u_blur.u_clock_gate``)
-     - The blur's line history, arithmetic and output buffer
+     - The blur's read counters, line history, arithmetic and output buffer
    * - Splitter and transposer (``u_split.u_clock_gate``)
-     - The splitter and the transposer of the reorder stage
+     - The splitter and the transposer of the reorder stage, which runs on the same gated clock
    * - Reorder read side (``u_reorder.u_read_clock_gate``)
      - The pass-frame read side, the credit counter and the output register
    * - Register block (``u_regs.u_clock_gate``)
-     - The configuration, the counters and the read register on ``clk``
+     - The configuration, the counters, the read register and the fault-map request fields
 
 4.5 Scan
 --------
@@ -499,7 +569,8 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
 stitched by location after the first global placement. The ``clk`` domain has eight chains,
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
-a synchronizer. ``scan_en`` is driven through a buffer tree.
+a synchronizer. ``scan_en`` is driven through a buffer tree. Run r02 swapped all 10,349 flops
+and stitched eight ``clk`` chains of 1,282 to 1,283 flops and one ``reg_clk`` chain of 86.
 
 The kit's scan flop has only an inverted output, so a value is inverted once for every flop
 it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and
@@ -551,10 +622,10 @@ on M4 and obstructs M1 to M4.
      - 16.72 x 84.0
      - 138
 
-The macros take 5,688 um\ :sup:`2` and have 1,042 signal inputs besides their clocks. Their
-Liberty is typical only, with a clock-to-output delay of 218 ps and a setup and hold time of
-50 ps at every input, and the same view serves both corners with a 10% derate. Timing figures
-that rest on it are estimates.
+The macros take 5,688.1 um\ :sup:`2` by their outlines and have 1,042 signal inputs besides
+their clocks. Their Liberty is typical only, with a clock-to-output delay of 218 ps and a setup
+and hold time of 50 ps at every input, and the same view serves both corners with a 10% derate.
+Timing figures that rest on it are estimates.
 
 The project writes its own model of each macro, because the kit ships no usable model of
 ``fakeregfile_128x64``. In every model read data appears in the cycle after the read and holds
@@ -571,34 +642,41 @@ of one word.
 -----------
 
 The core is sized from the synthesized standard cells, the taps and the macros at 54%
-starting utilization, as a rectangle of 1.4:1. The derivation from the estimate of the plan
-is listed below. The outline is fixed at RTL freeze from the measured area by the same rule.
+starting utilization, as a rectangle of 1.4:1, and its sides are rounded up to the macro grid
+of 0.432 x 2.16 um (section 6.3). The derivation from the synthesis of run r01 is listed below.
+Synthesis reports 13,949.9 um\ :sup:`2` including 5,572.6 um\ :sup:`2` of macro area from the
+Liberty, which leaves the standard cells. The outline is fixed at RTL freeze by the same rule.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 64 36
 
    * - Item
      - Area (um\ :sup:`2`)
-   * - Standard cells, 48,000 at about 0.13 um\ :sup:`2` (estimate)
-     - 6,240
-   * - Taps (estimate)
-     - 120
-   * - Macros
-     - 5,688
+   * - Standard cells, 57,992 after synthesis (run r01)
+     - 8,377.3
+   * - Taps, about 4,900 at 0.029 um\ :sup:`2` (estimate)
+     - 143.3
+   * - Macros, by their outlines
+     - 5,688.1
    * - Sum
-     - 12,048
+     - 14,208.7
    * - Core at 54% utilization
-     - 22,311
-   * - Core outline at 1.4:1, 468 rows of 0.27 um
-     - 176.9 x 126.4 um
+     - 26,312
+   * - Core at 1.4:1
+     - 191.9 x 137.1 um
+   * - Core on the macro grid, 512 rows of 0.27 um (run r02)
+     - 192.240 x 138.240 um
+
+The rounded core is 26,575 um\ :sup:`2` at 1.39:1. With the taps as placed, run r02 starts at
+53.35% utilization.
 
 6.2 Growth after synthesis
 --------------------------
 
 The placed design grows beyond the synthesized cells, and that growth must fit in the
-remaining 46% of the core. The estimate is listed below, with 0.0875 um\ :sup:`2` for a hold
-cell.
+remaining 46% of the core. The growth is listed below, with 0.073 um\ :sup:`2` for the swap of
+a flop to a scan flop and 0.0875 um\ :sup:`2` for a hold cell.
 
 .. list-table::
    :header-rows: 1
@@ -606,27 +684,33 @@ cell.
 
    * - Growth
      - Area (um\ :sup:`2`)
-   * - Scan swap, about 9,000 flops at 0.073 um\ :sup:`2` each (estimate)
-     - 660
-   * - Clock trees, about 500 buffers (estimate)
-     - 60
-   * - Timing repair, 10% of the cell area (estimate)
-     - 620
-   * - Hold cells at the macro inputs, at most 3 for each of the 1,042 inputs (section 6.4)
-     - 270
+   * - Scan swap, 10,349 flops (run r02)
+     - 755
+   * - Port buffers, about 300 (estimate)
+     - 22
+   * - Timing repair, 5% of the cell area (estimate)
+     - 419
+   * - Clock trees, about 300 buffers (estimate)
+     - 69
+   * - Hold cells at the macro inputs, at most two for each of the 1,042 inputs (section 6.4)
+     - 182
    * - Hold cells on scan paths in ``shift`` mode, one per four flops (estimate)
-     - 200
+     - 226
    * - Total
-     - 1,810
+     - 1,673
 
-The utilization then rises from 54% to about 62%.
+The utilization then rises from 53.35% to about 60%. The clock trees and the hold cells are
+recorded after clock-tree synthesis in run r03.
 
 6.3 Arrangement
 ---------------
 
 The floorplan follows the data flow from west to east. The macros are placed by script from
 queries on their master names, on a grid of 0.432 x 2.16 um that keeps their pins on the M4
-and M5 tracks. Their places are listed below.
+and M5 tracks. A macro whose pins face west stands half an M5 pitch (0.024 um) east of the
+grid, so that its pins lie between M5 tracks. On a track, the via dropped onto a pin would come
+too close to the supply stripe inside the register file. The places of the macros are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +727,8 @@ and M5 tracks. Their places are listed below.
      - Centre, two stacked 2.16 um apart on each side of the accumulator channel
      - The channel (west pair mirrored)
    * - Fault map
-     - North edge above the east pair of planes, turned by 90 degrees
-     - South, toward the splitter
+     - North edge, upright, just east of the keep-out of the east pair of planes
+     - West, toward the splitter
    * - Pass frames
      - Side by side near the east edge, centred on its middle, 6.48 um from it
      - West
@@ -654,8 +738,9 @@ lanes toward the centre. The blur, splitter and transposer lie between the plane
 frames. The register block lies under the ``reg_`` pins on the north edge. The places of the
 pins are listed in the *Glencoe-PDR Slice Interface*, section 6.
 
-The two pass frames cannot stand one above the other, because together they are 168 um tall
-and the core about 126 um. They stand side by side, and the 6.48 um strip between them and
+The fault map stands upright because its M4 pins, turned to face south, could not be reached by
+the router. The two pass frames cannot stand one above the other, because together they are
+168 um tall and the core 138 um. They stand side by side, and the 6.48 um strip between them and
 the east edge holds the output register, the entry register of ``link_credit`` and the link
 buffers. Both registers are then within a few um of the ``link_`` pins. Read data from the
 frames crosses the east frame on M5 to M7.
@@ -685,27 +770,34 @@ keep 1.08 um. The keep-outs are listed below.
      - 6.480
 
 The channel between the plane macros holds the accumulator (about 700 um\ :sup:`2`,
-estimate) and two hold cells for each of the 576 plane inputs (1,152 cells, 100
-um\ :sup:`2`). At 55% local density over the 69.4 um height of the stacked macros the cells
-need 21.0 um, and with the two pin-side keep-outs the channel is 31.5 um wide.
+estimate) and two hold cells for each of the 576 plane inputs (1,152 cells, 100.8
+um\ :sup:`2`). At 55% local density over the 69.36 um height of the stacked macros the cells
+need 21.0 um. With the two pin-side keep-outs and rounding to the grid, the channel is 31.536 um
+wide.
 
 6.4 Clock trees and macro hold
 ------------------------------
 
-The ``clk`` tree drives about 9,000 flops (estimate), the clock gates and the nine macros, and
-it is built for a skew of at most 50 ps among the registers at the slow corner. The ``reg_clk``
-tree drives the few registers of the register-port side. Port budgets count from the mean
-clock arrival at the port registers, so the insertion delay is reported but not limited.
+Each clock has one tree of LVT buffers, with trunks on M5 to M7. The ``clk`` tree drives the
+10,349 flops, the clock gates and the nine macros. Its skew among the registers must be at
+most 50 ps at the slow corner, measured as the spread of the register clock-pin arrivals
+taken midway between early and late. The ``reg_clk`` tree drives the few registers of the
+register-port side. Skew at the fast corner and on ``reg_clk`` is reported without a limit. Port
+budgets count from the mean clock arrival at the port registers, so the insertion delay is
+reported but not limited.
 
 Every macro input needs 50 ps of hold, which the typical-only view also gives at the fast
 corner, plus 8 ps of hold uncertainty. A scan flop's clock-to-output delay at the fast corner
 is about 30 ps, or 29 ps after the early derate, so with balanced clocks each of the 1,042
 macro inputs misses hold by about 30 ps. Repaired with delay cells alone this takes 2 or 3
 cells per input, 2,000 to 3,000 cells in all and 1,150 or more of them in the plane channel.
-The macros' clock pins are therefore taken from an earlier point of the tree, about 50 ps
-ahead of the registers' mean arrival at the slow corner. This also shortens the macro read
-paths. The hold cells that remain are counted in section 6.2 and in the plane channel
-width.
+
+The macros' clock pins are therefore taken off the tree and fed after it, each by a driver of
+its own tapped from an earlier point of the tree. At the slow corner each macro clock pin must
+lead the registers' mean arrival by 30 to 70 ps, with 50 ps as the aim. Below 30 ps the macro
+inputs miss hold again, and beyond 70 ps the paths into the macros lose the setup margin of
+section 7.2. The lead also shortens the macro read paths. The hold cells that remain are
+counted in section 6.2 and in the plane channel width.
 
 6.5 Power grid and static drop
 ------------------------------
@@ -713,12 +805,12 @@ width.
 Signals are routed on M1 to M7, and power uses M8 and M9. The cell rails on M1 and M2 are
 joined by via stacks to straps on M9, 0.4 um wide, with one strap of each net every 2.7 um
 over the whole core. At that pitch every piece of a row between macro keep-outs, down to the
-narrowest, is crossed by both nets. Over the macros, straps on M8 at the same pitch join the
-macros' M4 supply pins to the M9 straps. The block's supply pins are the M9 straps. The
-static drop is analysed at the typical corner (0.7 V) with the activity
-of the workload run, and it must stay within 3% of the supply, or 21 mV, on each rail. The 3%
-is measured from the block's own supply pins, and the chip's grid above them has its own
-share. The power used for the budget is listed below.
+5.4 um of the east strip, is crossed by both nets. Over the macros, straps on M8 at the same
+pitch join the macros' M4 supply pins to the M9 straps. The block's supply pins are the M9
+straps. The static drop is analysed at the typical corner (0.7 V) with the activity of the
+workload run, and it must stay within 3% of the supply, or 21 mV, on each rail. The 3% is
+measured from the block's own supply pins, and the chip's grid above them has its own share.
+The power used for the budget is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -744,17 +836,17 @@ share. The power used for the budget is listed below.
      - 1
      - 1.0
      - 1.0
-   * - Standard cells (estimate)
+   * - Standard cells, 58,000 (estimate)
      -
      -
-     - 25
+     - 30
    * - Total
      -
      -
-     - 47
+     - 52
 
-The total draws about 67 mA, or 3 uA per um\ :sup:`2` of core on average. The plane macros
-draw 11 mA over their 1,124 um\ :sup:`2`, about three times the average, so the straps and via
+The total draws about 74 mA, or 2.8 uA per um\ :sup:`2` of core on average. The plane macros
+draw 11 mA over their 1,124 um\ :sup:`2`, about 3.6 times the average, so the straps and via
 stacks over the plane area carry the highest density and set the strap pitch.
 
 7 Timing
@@ -797,6 +889,25 @@ a macro input must arrive 50 ps before the early macro clock, which leaves about
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must come
 within 5% of the period (a setup WNS no worse than -50 ps) before the first full layout run.
+The placed run r02, with ideal clocks, gave the slacks listed below. The worst ``clk`` paths lie
+in the rasterizer's edge-term and lane stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path group
+     - WNS (ps)
+     - TNS (ps)
+   * - ``clk``
+     - +24.4
+     - 0
+   * - ``reg_clk``
+     - +893.6
+     - 0
+   * - ``accum_loop``
+     - +387.8
+     - 0
 
 7.3 Port budgets
 ----------------
@@ -804,8 +915,8 @@ within 5% of the period (a setup WNS no worse than -50 ps) before the first full
 Every input is registered next to its pin, and every output comes straight from a register
 (except the scan ports). The external delays of the ports are given in the *Glencoe-PDR Slice
 Interface*, section 1, and count from the mean clock arrival at the port registers. They leave
-600 ps inside the block on the figure link, 350 ps on the serializer link, and 6 ns on the
-register port and on every port in ``shift`` mode.
+600 ps inside the block on the figure link, 350 ps on the serializer link, 6 ns on the register
+port and on every port in ``shift`` mode, and half a period on the scan ports in ``func`` mode.
 
 The 650 ps of the serializer link come from the chip floorplan. The serializers sit at the far
 edge of the die beside the beam-data transmitters, and the top level repeats the bus without
@@ -832,11 +943,10 @@ The timing exceptions are listed below with their reasons.
    * - No hold check between ``clk`` and ``reg_clk``
      - The clocks are asynchronous, and the crossing is covered by the synchronizers and the
        maximum delay above.
-   * - Maximum delay of 1.0 ns from ``rst_n`` and ``reg_rst_n``, without a hold check
+   * - Maximum delay of 1.0 ns from ``rst_n`` and ``reg_rst_n`` in ``func``, without a hold check
      - The resets are asserted asynchronously outside and enter through their own reset
-       synchronizers, so only the wire to the first stage is bounded.
-   * - ``scan_in`` and ``scan_out`` not timed in ``func``
-     - They carry chain data only while ``scan_en`` is high, and ``shift`` mode times them.
+       synchronizers, so only the wire to the first stage is bounded. In ``shift`` they are
+       timed as ordinary inputs, because ``test_mode`` passes them straight to their domains.
    * - Constant ``scan_en`` and ``test_mode`` in each mode (section 4.3)
      - Each mode is analysed with its own values.
 
@@ -844,50 +954,79 @@ The timing exceptions are listed below with their reasons.
 ------------
 
 Cells are LVT, including the flops and clock buffers. SLVT is used only where a path needs
-it, and the SLVT cells must be at most 35% of all cells.
+it, and the SLVT cells must be at most 35% of all cells, taps, fillers and decaps not counted.
 
 8 Verification
 ==============
 
 The reference model is written in SystemVerilog. It computes coverage with exact integer
-arithmetic by a method different from that of the RTL, and gives the pass values, the 256
-beats of each tile, the counters, the rasterizer cycles and the sequence of word updates of
-each tile. The top-level testbench checks the design against the model on every beat and
-register read, and checks the four-phase order of every register access with an assertion.
-Every run first writes the whole fault map. The runs are selected with ``+test=NAME`` and are
-listed below.
+arithmetic by clipping the trapezoid to each pixel square, a method different from that of the
+RTL, and gives the pass values, the 256 beats of each tile, the counters, the rasterizer cycles
+and the sequence of word updates of each tile. The top-level testbench checks the design
+against the model on every beat and register read, and checks the four-phase order of every
+register access with assertions. Every run first writes the whole fault map. The runs, as the
+sign-off configuration names them, are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
    * - Run
      - Content
-   * - ``figures``
-     - Hand-computed figures, random figures of every slope class, ties and full coverage,
-       dose clamps, empty, full and overlong tiles, every class of malformed record
-   * - ``bypass``
+   * - ``+test=figures +seed=1``, ``+test=figures +seed=2``
+     - Hand-computed figures, random figures of every slope class with random gains, ties and
+       full coverage, dose clamps, empty, full and overlong tiles, every class of malformed
+       record
+   * - ``+test=bypass +seed=1``
      - Updates of one dose word at every distance from 1 to 6, counted, and the same word
        across a tile boundary
-   * - ``faults``
+   * - ``+test=faults +seed=1``, ``+test=faults +seed=2``
      - Fault maps with 0 to 4 good passes, clamps and lost pixels, ``GAIN`` and fault-map
-       accesses during traffic
-   * - ``credits``
-     - Credit returns from 1 to 24 cycles and random credit stalls
-   * - ``registers``
-     - Reset values, every register, read-only and unmapped addresses, ``CLEAR``
-   * - ``core_reset``
-     - Core reset alone in mid-traffic, with the link model reset with it, an access in the
-       first cycle after it, and the reset at several phases of a register access
-   * - ``reg_reset``
+       accesses, counter reads and ``CLEAR`` during traffic
+   * - ``+test=credits +seed=1``
+     - Credit returns from 1 to 24 cycles, random credit stalls and gaps in the figure link,
+       with the receive buffer filled
+   * - ``+test=registers +seed=1``
+     - Reset values, every register, read-only and unmapped addresses, ``CLEAR``, a core reset
+       without traffic and ``test_mode`` while idle
+   * - ``+test=core_reset +seed=1``
+     - Core reset alone in mid-traffic, with the link model reset with it, a record and an
+       access in the first cycle after it, and the reset at many points of a register access
+   * - ``+test=reg_reset +seed=1``
      - Register-port reset alone in mid-traffic, with an access in the first cycle after it
-   * - ``workload``
+       and a request held across it
+   * - ``+test=workload +seed=1``
      - Tiles of exactly 256 rasterizer cycles back to back, credits returned after 8 cycles.
        It prints ``FIGURE sustained_beats_per_cycle``, which must be 1.000, and gives the
        activity for power.
-   * - ``credit_margin``
-     - The workload with credits returned after 9 cycles, which must give 12 beats in 13
-       cycles
+   * - ``+test=credit_margin +seed=1``
+     - The workload with credits returned after 9 cycles, which must give 12 beats per 13
+       cycles within 0.002
+
+The project's own checks cover what the sign-off command does not. The floorplan check runs on
+the placed layout, and the others on the newest layout stage that has both a netlist and a DEF.
+Each has a twin target, with ``-bad`` added to its name, that must fail on faulty inputs. The
+checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Check
+   * - ``make check-floorplan``
+     - Utilization and outline against section 6.1, keep-outs, macro orientation, pin sides and
+       layers, routing and supply layers, SLVT share, chains, chain cover and balance
+   * - ``make scan-shift``
+     - A shift simulation of the netlist through every chain traced from the layout
+   * - ``make reset-sim``
+     - A four-state simulation of the RTL and the netlist from an unknown start, with the reset
+       windows of the *Glencoe-PDR Slice Interface*, section 5, and no unknown control output
+       or gated clock after reset
+   * - ``make clock-check``
+     - Skew and the macro clock lead of section 6.4
+   * - ``make targets-check``
+     - SLVT share and positive ``accum_loop`` slack at the slow corner
 
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.

@@ -42,8 +42,8 @@ package pdr_model_pkg;
   } record_kind_e;
 
   // Pixels whose exact area hit k + 1/2 or a whole pixel, over the whole run
-  int stat_ties;
-  int stat_full;
+  int stat_ties = 0;
+  int stat_full = 0;
 
   // ==========================================================================
   // Records

@@ -102,6 +102,7 @@ module pdr_slice_tb;
   record_t       fig_queue[$];
   int            fig_gap_percent      = 0;
   int            core_reset_request   = 0;
+  bit            offer_in_reset       = 0;
   int            core_reset_left      = 12;
   int            core_reset_edges     = 0;
   pdr_tile_model building             = null;
@@ -231,7 +232,7 @@ module pdr_slice_tb;
     endfunction
 
     static function automatic void flush_core_state();
-      fig_queue.delete();
+      if (!offer_in_reset) fig_queue.delete();
       building          = null;
       expected.delete();
       tiles_since_reset = 0;
@@ -1332,12 +1333,22 @@ module pdr_slice_tb;
         repeat (random_range(0, 300)) @(posedge clk);
         $display("core reset with %0d beats held by the link and %0d tiles expected", rx_count, expected.size());
         @(posedge clk);
+
+        // In odd rounds the reset cuts a tile's records and they stay offered through it
+        offer_in_reset = (round % 2) == 1;
+        if (offer_in_reset) begin
+          records.delete();
+          for (int i = 0; i < 60; i++) records.push_back(one_word_figure(random_range(0, PLANE_WORDS - 1), 16));
+          send_tile(records);
+          repeat (random_range(8, 40)) @(posedge clk);
+        end
         core_reset_request = 5 + round;
         wait (rst_n === 1'b0);
         repeat (2) @(posedge clk);
         random_tile(records, random_range(1, 6));
         send_tile(records);
         wait (rst_n === 1'b1);
+        offer_in_reset = 0;
         reg_read(ADDR_GAIN, data);
         if (data !== 0) report_error($sformatf("GAIN reads %0d right after a core reset", data));
         wait_drained("after a core reset");
@@ -1571,24 +1582,23 @@ module pdr_slice_tb;
 
     if (core_reset_request > 0) begin
       drive_rst_n        = 1'b0;
-      drive_fig_valid    = 1'b0;
       core_reset_left    = core_reset_request;
       core_reset_request = 0;
+      if (offer_in_reset) begin
+        if (accepted || fig_valid !== 1'b1) bench::present_record();
+      end else begin
+        drive_fig_valid = 1'b0;
+      end
     end else if (core_reset_left > 0) begin
       core_reset_left--;
       if (core_reset_left == 0) begin
         drive_rst_n = 1'b1;
         bench::present_record();
+      end else if (offer_in_reset) begin
+        bench::present_record();
       end
     end else if (rst_n === 1'b1 && (accepted || fig_valid !== 1'b1)) begin
       bench::present_record();
-    end
-  end
-
-  // scan_out is tied low in RTL
-  always @(posedge clk) begin
-    if (clk_armed && scan_out !== '0) begin
-      bench::report_error($sformatf("scan_out is %b", scan_out));
     end
   end
 

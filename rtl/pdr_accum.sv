@@ -5,7 +5,9 @@
 module pdr_accum (
   input  logic        clk,
   input  logic        rst,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        plane_ready,
   output logic        plane_id,
@@ -29,31 +31,31 @@ module pdr_accum (
   // --------------------------------------------------------------------------
 
   // Plane roles
-  logic             fill_plane_q;
-  logic             finish_plane_q;
-  logic             blur_plane_q;
-  logic [1:0]       busy_q;
-  logic [1:0]       full_q;
-  logic             ready_q;
-  logic             full_out_q;
-  logic             fill_plane_next;
-  logic             finish_plane_next;
-  logic             blur_plane_next;
-  logic [1:0]       busy_next;
-  logic [1:0]       full_next;
+  logic              fill_plane_q;
+  logic              finish_plane_q;
+  logic              blur_plane_q;
+  logic [1:0]        busy_q;
+  logic [1:0]        full_q;
+  logic              ready_q;
+  logic              full_out_q;
+  logic              fill_plane_next;
+  logic              finish_plane_next;
+  logic              blur_plane_next;
+  logic [1:0]        busy_next;
+  logic [1:0]        full_next;
 
   // Macro pins, indexed {plane, address bit 7}
-  logic [3:0]       read_en_q;
-  logic [1:0][7:0]  read_addr_q;
-  logic [3:0]       write_en_q;
-  logic             write_valid_q;
-  logic             write_plane_q;
-  logic [7:0]       write_addr_q;
-  logic [63:0]      write_data_q;
-  logic [3:0][63:0] macro_rdata;
-  logic [3:0]       upd_macro;
-  logic [3:0]       blur_macro;
-  logic [1:0]       upd_to_plane;
+  logic [3:0]        read_en_q;
+  logic [1:0][7:0]   read_addr_q;
+  logic [3:0]        write_en_q;
+  logic              write_valid_q;
+  logic              write_plane_q;
+  logic [7:0]        write_addr_q;
+  logic [63:0]       write_data_q;
+  logic [3:0][63:0]  macro_rdata;
+  logic [3:0]        upd_macro;
+  logic [3:0]        blur_macro;
+  logic [1:0]        upd_to_plane;
 
   // Written-word maps
   logic [1:0][255:0] written_q;
@@ -62,65 +64,64 @@ module pdr_accum (
   logic [1:0]        mark_plane;
 
   // A0
-  logic             stage0_valid;
-  logic             stage0_last;
-  logic             stage0_plane;
-  logic [7:0]       stage0_addr;
-  logic [63:0]      stage0_cov;
-  logic [4:1]       hit;
+  logic              stage0_valid;
+  logic              stage0_last;
+  logic              stage0_plane;
+  logic [7:0]        stage0_addr;
+  logic [63:0]       stage0_cov;
+  logic [4:1]        hit;
 
   // A1
-  logic             stage1_valid;
-  logic             stage1_last;
-  logic             stage1_plane;
-  logic             stage1_half;
-  logic [7:0]       stage1_addr;
-  logic [63:0]      stage1_cov;
-  logic             stage1_from_loop;
-  logic             stage1_from_acc;
-  logic             stage1_from_write;
-  logic             stage1_from_hold;
-  logic             stage1_from_memory;
-  logic [3:0]       memory_select;
-  logic [63:0]      read_merge;
-  logic [63:0]      rd_q;
+  logic              stage1_valid;
+  logic              stage1_last;
+  logic              stage1_plane;
+  logic [7:0]        stage1_addr;
+  logic [63:0]       stage1_cov;
+  logic              stage1_from_loop;
+  logic              stage1_from_acc;
+  logic              stage1_from_write;
+  logic              stage1_from_previous;
+  logic              stage1_from_memory;
+  logic [3:0]        memory_select;
+  logic [63:0]       read_merge;
+  logic [63:0]       rd_q;
 
   // A2
-  logic             stage2_valid;
-  logic             stage2_last;
-  logic             stage2_plane;
-  logic [7:0]       stage2_addr;
-  logic [63:0]      stage2_cov;
-  logic             stage2_from_loop;
-  logic [63:0]      loop_source;
-  logic [63:0]      acc_next;
-  logic [63:0]      acc_q;
+  logic              stage2_valid;
+  logic              stage2_last;
+  logic              stage2_plane;
+  logic [7:0]        stage2_addr;
+  logic [63:0]       stage2_cov;
+  logic              stage2_from_loop;
+  logic [63:0]       acc_next;
+  logic [63:0]       acc_q;
 
   // A3
-  logic             stage3_valid;
-  logic             stage3_last;
-  logic             stage3_plane;
-  logic [7:0]       stage3_addr;
-  logic [63:0]      hold_q;
+  logic              stage3_valid;
+  logic              stage3_last;
+  logic              stage3_plane;
+  logic [7:0]        stage3_addr;
+  logic [63:0]       previous_write_q;
 
   // Blur reads
-  logic             blur0_valid;
-  logic             blur0_plane;
-  logic             blur0_half;
-  logic             blur1_valid;
-  logic             blur1_plane;
-  logic             blur1_half;
-  logic [3:0]       blur_select;
-  logic [63:0]      blur_merge;
-  logic             blur_rvalid_q;
-  logic [63:0]      blur_rdata_q;
+  logic              blur0_valid;
+  logic              blur0_plane;
+  logic              blur0_half;
+  logic              blur1_valid;
+  logic              blur1_plane;
+  logic              blur1_half;
+  logic [3:0]        blur_select;
+  logic [63:0]       blur_merge;
+  logic              blur_rvalid_q;
+  logic [63:0]       blur_rdata_q;
 
   // ==========================================================================
   // Plane roles
   // ==========================================================================
 
-  // Planes go FREE -> filled by the raster -> full -> read by the blur -> FREE,
-  // strictly alternating. Each side keeps its own pointer.
+  // A plane is claimed by tile_start, marked full by its last update and freed
+  // by the blur's release. Because planes strictly alternate, the raster side,
+  // the drain and the blur each keep a plane pointer of their own.
   always_comb begin
     fill_plane_next   = fill_plane_q ^ tile_start;
     finish_plane_next = finish_plane_q ^ stage3_last;
@@ -142,8 +143,8 @@ module pdr_accum (
     end
   end
 
-  // The full flag is raised one cycle before the last write, so that the
-  // blur's first read reaches the macro in the cycle after that write.
+  // The full flag rises one cycle before the last write. The blur's first read
+  // then reaches the macro in the cycle after that write.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_plane_q   <= 1'b0;
@@ -184,7 +185,7 @@ module pdr_accum (
     end
   end
 
-  // A plane is read either by the accumulator or by the blur, never both
+  // Read address per plane
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (upd_to_plane[p]) begin
@@ -244,7 +245,7 @@ module pdr_accum (
     stage0_cov   <= upd_cov;
   end
 
-  // Distance k is the update k cycles ahead, now in stage k (stage 4 writes)
+  // Update at distance k, now in stage k
   always_comb begin
     hit[1] = stage1_valid && stage1_plane == stage0_plane && stage1_addr == stage0_addr;
     hit[2] = stage2_valid && stage2_plane == stage0_plane && stage2_addr == stage0_addr;
@@ -268,27 +269,26 @@ module pdr_accum (
 
   // Bypass select, newest first
   always_ff @(posedge clk) begin
-    stage1_plane       <= stage0_plane;
-    stage1_half        <= stage0_addr[7];
-    stage1_addr        <= stage0_addr;
-    stage1_cov         <= stage0_cov;
-    stage1_from_loop   <= hit[1];
-    stage1_from_acc    <= hit[2];
-    stage1_from_write  <= !hit[2] && hit[3];
-    stage1_from_hold   <= !hit[2] && !hit[3] && hit[4];
-    stage1_from_memory <= !hit[2] && !hit[3] && !hit[4];
+    stage1_plane         <= stage0_plane;
+    stage1_addr          <= stage0_addr;
+    stage1_cov           <= stage0_cov;
+    stage1_from_loop     <= hit[1];
+    stage1_from_acc      <= hit[2];
+    stage1_from_write    <= !hit[2] && hit[3];
+    stage1_from_previous <= !hit[2] && !hit[3] && hit[4];
+    stage1_from_memory   <= !hit[2] && !hit[3] && !hit[4];
   end
 
-  // Distances 2 to 4 are settled here, so the loop below sees only distance 1
+  // Distances 2 to 4 are settled here. The loop below sees only distance 1.
   always_comb begin
     memory_select = 4'b0000;
     if (stage1_from_memory && plane_written_q[stage1_plane]) begin
-      memory_select = 4'b0001 << {stage1_plane, stage1_half};
+      memory_select = 4'b0001 << {stage1_plane, stage1_addr[7]};
     end
 
     read_merge = ({64{stage1_from_acc}} & acc_q)
                | ({64{stage1_from_write}} & write_data_q)
-               | ({64{stage1_from_hold}} & hold_q);
+               | ({64{stage1_from_previous}} & previous_write_q);
 
     for (int m = 0; m < 4; m++) begin
       read_merge = read_merge | ({64{memory_select[m]}} & macro_rdata[m]);
@@ -322,11 +322,12 @@ module pdr_accum (
 
   // Saturating add per pixel
   always_comb begin
-    loop_source = stage2_from_loop ? acc_q : rd_q;
-
     for (int i = 0; i < 8; i++) begin
+      logic [7:0] source;
       logic [8:0] sum;
-      sum = {1'b0, loop_source[8*i +: 8]} + {1'b0, stage2_cov[8*i +: 8]};
+
+      source = stage2_from_loop ? acc_q[8*i +: 8] : rd_q[8*i +: 8];
+      sum    = {1'b0, source} + {1'b0, stage2_cov[8*i +: 8]};
       acc_next[8*i +: 8] = sum[8] ? 8'hFF : sum[7:0];
     end
   end
@@ -354,12 +355,12 @@ module pdr_accum (
   end
 
   always_ff @(posedge clk) begin
-    stage3_plane  <= stage2_plane;
-    stage3_addr   <= stage2_addr;
-    write_plane_q <= stage3_plane;
-    write_addr_q  <= stage3_addr;
-    write_data_q  <= acc_q;
-    hold_q        <= write_data_q;
+    stage3_plane     <= stage2_plane;
+    stage3_addr      <= stage2_addr;
+    write_plane_q    <= stage3_plane;
+    write_addr_q     <= stage3_addr;
+    write_data_q     <= acc_q;
+    previous_write_q <= write_data_q;
   end
 
   // ==========================================================================
@@ -414,8 +415,8 @@ module pdr_accum (
   // Blur read data
   // ==========================================================================
 
-  // The blur pointer may move on with the release of the last read, so each
-  // read carries its own plane.
+  // Each read carries its own plane, because the blur pointer moves on with the
+  // release of the last read.
   always_ff @(posedge clk) begin
     if (rst) begin
       blur0_valid   <= 1'b0;

@@ -26,12 +26,15 @@ module pdr_blur #(
   // Sizes
   // --------------------------------------------------------------------------
 
+  // Release comes at L + 256 - 8 x ROWS cycles after the plane's last write,
+  // with L = 18 from that write to the first pixel.
   localparam int ENTRIES       = 4 * ROWS;
   localparam int LAST_WORD     = 169;
   localparam int ROW_WORDS     = 5;
   localparam int FIRST_OUTPUT  = 2 * ROW_WORDS;
   localparam int RELEASE_LIMIT = 240;
-  localparam int BACKLOG_LIMIT = ENTRIES - 8;
+  localparam int TILE_ENTRIES  = 128;
+  localparam int BACKLOG_LIMIT = ENTRIES + RELEASE_LIMIT / 2 - TILE_ENTRIES;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -42,7 +45,7 @@ module pdr_blur #(
 
   // Read issue
   logic [7:0]               issue_addr_q;
-  logic [2:0]               issue_col_q;
+  logic [2:0]               issue_column_q;
   logic                     issue_last;
   logic                     issue_produces;
   logic                     issue_allowed;
@@ -50,7 +53,7 @@ module pdr_blur #(
 
   // Arrival
   logic [7:0]               arrive_addr_q;
-  logic [2:0]               arrive_col_q;
+  logic [2:0]               arrive_column_q;
   logic                     arrive_produces;
   logic [10:0][63:0]        history_q;
   logic [127:0]             north_window;
@@ -59,7 +62,7 @@ module pdr_blur #(
   logic [5:0]               gain_q;
 
   // Laplacian stage
-  logic                     lap_valid_q;
+  logic                     laplacian_valid_q;
   logic signed [10:0]       laplacian [8];
   logic signed [10:0]       laplacian_q [8];
   logic [7:0][7:0]          center_q;
@@ -97,7 +100,7 @@ module pdr_blur #(
   assign gate_enable = rst
                      | plane_full
                      | blur_rvalid
-                     | lap_valid_q
+                     | laplacian_valid_q
                      | product_valid_q
                      | (reserved_q != 6'd0)
                      | pix_valid_q;
@@ -117,7 +120,7 @@ module pdr_blur #(
   // A read that will produce a buffer entry reserves it at issue, because read
   // data cannot wait once the macro has been read.
   assign issue_last     = issue_addr_q == 8'(LAST_WORD);
-  assign issue_produces = issue_addr_q >= 8'(FIRST_OUTPUT) && issue_col_q != 3'd0;
+  assign issue_produces = issue_addr_q >= 8'(FIRST_OUTPUT) && issue_column_q != 3'd0;
   assign issue_allowed  = !issue_produces || reserved_q != 6'(ENTRIES);
   assign tile_begin     = plane_full && issue_addr_q == 8'd0;
 
@@ -128,11 +131,11 @@ module pdr_blur #(
 
   always_ff @(posedge blur_clk) begin
     if (rst) begin
-      issue_addr_q <= 8'd0;
-      issue_col_q  <= 3'd0;
+      issue_addr_q   <= 8'd0;
+      issue_column_q <= 3'd0;
     end else if (blur_ren) begin
-      issue_addr_q <= issue_last ? 8'd0 : issue_addr_q + 8'd1;
-      issue_col_q  <= issue_col_q == 3'(ROW_WORDS - 1) ? 3'd0 : issue_col_q + 3'd1;
+      issue_addr_q   <= issue_last ? 8'd0 : issue_addr_q + 8'd1;
+      issue_column_q <= issue_column_q == 3'(ROW_WORDS - 1) ? 3'd0 : issue_column_q + 3'd1;
     end
   end
 
@@ -140,19 +143,20 @@ module pdr_blur #(
   // Arrival and line history
   // ==========================================================================
 
-  assign arrive_produces = arrive_addr_q >= 8'(FIRST_OUTPUT) && arrive_col_q != 3'd0;
+  assign arrive_produces = arrive_addr_q >= 8'(FIRST_OUTPUT) && arrive_column_q != 3'd0;
 
   always_ff @(posedge blur_clk) begin
     if (rst) begin
-      arrive_addr_q <= 8'd0;
-      arrive_col_q  <= 3'd0;
+      arrive_addr_q   <= 8'd0;
+      arrive_column_q <= 3'd0;
     end else if (blur_rvalid) begin
-      arrive_addr_q <= arrive_addr_q == 8'(LAST_WORD) ? 8'd0 : arrive_addr_q + 8'd1;
-      arrive_col_q  <= arrive_col_q == 3'(ROW_WORDS - 1) ? 3'd0 : arrive_col_q + 3'd1;
+      arrive_addr_q   <= arrive_addr_q == 8'(LAST_WORD) ? 8'd0 : arrive_addr_q + 8'd1;
+      arrive_column_q <= arrive_column_q == 3'(ROW_WORDS - 1) ? 3'd0 : arrive_column_q + 3'd1;
     end
   end
 
-  // Gain is taken with the first word of each tile
+  // The gain is taken with the first word of a tile, not at its start, so the
+  // last products of the previous tile still use the old gain.
   always_ff @(posedge blur_clk) begin
     if (blur_rvalid && arrive_addr_q == 8'd0) begin
       gain_q <= cfg_gain;
@@ -184,6 +188,7 @@ module pdr_blur #(
       logic [7:0] e;
       logic [7:0] w;
       logic [9:0] neighbours;
+
       d          = center_window[8*lane + 8 +: 8];
       w          = center_window[8*lane +: 8];
       e          = center_window[8*lane + 16 +: 8];
@@ -196,9 +201,9 @@ module pdr_blur #(
 
   always_ff @(posedge blur_clk) begin
     if (rst) begin
-      lap_valid_q <= 1'b0;
+      laplacian_valid_q <= 1'b0;
     end else begin
-      lap_valid_q <= blur_rvalid && arrive_produces;
+      laplacian_valid_q <= blur_rvalid && arrive_produces;
     end
   end
 
@@ -221,12 +226,12 @@ module pdr_blur #(
     if (rst) begin
       product_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= lap_valid_q;
+      product_valid_q <= laplacian_valid_q;
     end
   end
 
   always_ff @(posedge blur_clk) begin
-    if (lap_valid_q) begin
+    if (laplacian_valid_q) begin
       for (int lane = 0; lane < 8; lane++) begin
         product_q[lane] <= gain_signed * laplacian_q[lane];
         dose_q[lane]    <= center_q[lane];
@@ -240,14 +245,14 @@ module pdr_blur #(
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic signed [17:0] rounded;
       logic signed [12:0] correction;
       logic signed [12:0] dose;
       logic signed [12:0] total;
-      rounded    = (product_q[lane] + 18'sd32) >>> 6;
-      correction = rounded[12:0];
+
+      correction = 13'((product_q[lane] + 18'sd32) >>> 6);
       dose       = {5'b00000, dose_q[lane]};
       total      = dose + correction;
+
       if (total[12]) begin
         blurred[8*lane +: 8] = 8'd0;
       end else if (|total[11:8]) begin
@@ -266,7 +271,17 @@ module pdr_blur #(
   assign can_load = !pix_valid_q || pix_ready;
   assign load     = can_load && stored_q != 6'd0;
   assign pop      = load && half_q;
-  assign head     = buffer_q[read_ptr_q];
+
+  // The pointer stays below ENTRIES. The loop keeps the read defined for the
+  // other values of its six bits as well.
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_ptr_q == 6'(entry)) begin
+        head = buffer_q[entry];
+      end
+    end
+  end
 
   always_ff @(posedge blur_clk) begin
     if (product_valid_q) begin
@@ -328,7 +343,7 @@ module pdr_blur #(
       check_armed_q <= 1'b0;
       check_timer_q <= 8'd0;
     end else if (tile_begin) begin
-      check_armed_q <= reserved_q <= 6'(BACKLOG_LIMIT) && pix_ready && !plane_release;
+      check_armed_q <= (reserved_q <= 6'(BACKLOG_LIMIT)) && pix_ready && !plane_release;
       check_timer_q <= 8'd1;
     end else if (check_armed_q) begin
       check_armed_q <= pix_ready && !plane_release;

@@ -40,3 +40,13 @@ uncertainty unless the record says otherwise. The placed picture of the README i
      - not run
      - 14,177.1 (cells, taps and macros)
      - ``r02_placed.rst``
+   * - r04
+     - fff4287
+     - RTL function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r04_function.rst``

@@ -29,8 +29,15 @@ endef
 # Under --no-guess a name in the constraints that matches nothing, and every
 # other dropped or guessed input, stops the stage. MPL-0036 only says that a
 # turned macro is not snapped, which the floorplan does itself. STA-9764 is
-# the unconstrained-endpoint listing that the timing check reads.
-LAYOUT_ALLOW := MPL-0036,STA-9764
+# the unconstrained-endpoint listing that the timing check reads. From the
+# clock tree on, the stages load a slow and a fast corner: STA-1140 is the
+# SRAMs' typical view read for both, and STA-1556 a command without a corner,
+# which takes the slow one. ANT-9700 says that the ASAP7 LEF has no antenna
+# rule, which the routing stage records as its antenna check, and DRT-9890
+# that no step fills metal to the LEF's density rules, which the sign-off
+# decks leave out on ASAP7 unless asked. LPN-0006 says that a timing view
+# leaves out the exceptions between the two clocks, which no port path crosses.
+LAYOUT_ALLOW := MPL-0036,STA-9764,STA-1140,STA-1556,ANT-9700,DRT-9890,LPN-0006
 
 # $(call layout_stage,script,end checks,log,environment)
 define layout_stage

@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile  Synthesis, layout through placement, and checks
+# Makefile  Synthesis, layout, hand-off views and checks
 # ==============================================================================
 
 include tools/tools.mk
@@ -19,9 +19,11 @@ FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 export FLOW_SDC     := $(abspath constraints/func.sdc)
+export FLOW_SHIFT_SDC := $(abspath constraints/shift.sdc)
 
-.PHONY: all synth floorplan scan global place timing-modes check-constraints-bad \
-        check-floorplan check-floorplan-bad equivalence early ci clean FORCE
+.PHONY: all synth floorplan scan global place cts route eco gds views pictures \
+        timing-modes check-constraints-bad check-floorplan check-floorplan-bad \
+        equivalence early signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -45,6 +47,9 @@ $(eval $(call content_stamp,floorplan,$(FLOW)/synth/pdr_slice.v $(FLOW_SCRIPTS) 
 $(eval $(call content_stamp,scan,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS) flow/scan.tcl,scan))
 $(eval $(call content_stamp,global,$(RESULTS)/3_scan.def $(FLOW_SCRIPTS) flow/global_place.tcl,global))
 $(eval $(call content_stamp,place,$(RESULTS)/4_global.def $(FLOW_SCRIPTS) flow/place.tcl,place))
+$(eval $(call content_stamp,cts,$(RESULTS)/6_placed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,cts))
+$(eval $(call content_stamp,route,$(RESULTS)/7_cts.def $(FLOW_SCRIPTS) flow/summary.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc,route))
+$(eval $(call content_stamp,eco,$(RESULTS)/8_routed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,eco))
 $(eval $(call content_stamp,modes,$(RESULTS)/4_global.def constraints/func.sdc constraints/shift.sdc flow/untimed.tcl,modes))
 
 # ------------------------------------------------------------------------------
@@ -86,6 +91,83 @@ $(RESULTS)/6_placed.odb: $(STAMPS)/place
 	@cat $(REPORTS)/6_placed_slack.txt
 
 $(RESULTS)/6_placed.def $(RESULTS)/6_placed.v: $(RESULTS)/6_placed.odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# ------------------------------------------------------------------------------
+
+cts:   $(RESULTS)/7_cts.odb
+route: $(RESULTS)/8_routed.odb
+eco:   $(RESULTS)/9_eco.odb
+
+$(RESULTS)/7_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,flow/cts.tcl,placement power_grid clocked,$(LOGS)/7_cts.log)
+	@cat $(REPORTS)/7_cts_slack.txt $(REPORTS)/7_cts_macros.txt | head -40
+
+$(RESULTS)/7_cts.def: $(RESULTS)/7_cts.odb
+
+$(RESULTS)/8_routed.odb: $(STAMPS)/route
+	$(call layout_stage,flow/route.tcl,placement power_grid clocked routed route_violations,$(LOGS)/8_routed.log)
+	@cat $(REPORTS)/8_routed_slack.txt
+
+$(RESULTS)/8_routed.def $(RESULTS)/8_routed.spef: $(RESULTS)/8_routed.odb
+
+$(RESULTS)/9_eco.odb: $(STAMPS)/eco
+	$(call layout_stage,flow/eco.tcl,placement power_grid clocked routed route_violations,$(LOGS)/9_eco.log)
+	@cat $(REPORTS)/9_eco_slack.txt
+
+$(RESULTS)/9_eco.def $(RESULTS)/9_eco.v: $(RESULTS)/9_eco.odb
+
+# ------------------------------------------------------------------------------
+# GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(FLOW)/views
+
+gds: $(RESULTS)/pdr_slice.gds
+
+# The cell layouts are merged by KLayout, and the SRAM macros stay empty cells
+$(RESULTS)/pdr_slice.gds: $(RESULTS)/9_eco.def flow/gds.py
+	@mkdir -p $(LOGS)
+	GDS_DEF=$(abspath $<) GDS_OUT=$(abspath $@) klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(LOGS)/gds.log
+
+VIEW_FILES := $(addprefix $(VIEWS)/pdr_slice,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/pdr_slice.gds: $(RESULTS)/pdr_slice.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The timing views come from constraints without the driving cells, which a
+# timing model would count into every arc, and each corner has a session of
+# its own, so that neither takes the other's clock-to-output
+$(VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/pdr_slice_slow.lib $(VIEWS)/pdr_slice_slow.spef $(VIEWS)/pdr_slice.lef $(VIEWS)/pdr_slice.v &: $(RESULTS)/9_eco.odb $(VIEWS)/views.sdc flow/views.tcl
+	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_slow.log,FLOW_CORNER=slow FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEWS)/views.sdc))
+
+$(VIEWS)/pdr_slice_fast.lib $(VIEWS)/pdr_slice_fast.spef &: $(RESULTS)/9_eco.odb $(VIEWS)/views.sdc flow/views.tcl
+	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_fast.log,FLOW_CORNER=fast FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEWS)/views.sdc))
+
+$(VIEWS)/pdr_slice_%.sdc: $(RESULTS)/9_eco.odb constraints/%.sdc flow/views.tcl
+	$(call layout_stage,flow/views.tcl,,$(LOGS)/views_$*.log,FLOW_MODE=$* FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath constraints/$*.sdc))
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+pictures: $(REPORTS)/placed.png $(REPORTS)/routed.png
+
+$(REPORTS)/placed.png: $(RESULTS)/6_placed.def flow/picture.py
+	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/picture.py > $(LOGS)/placed_picture.log 2>&1
+
+$(REPORTS)/routed.png: $(RESULTS)/pdr_slice.gds flow/picture.py
+	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/picture.py > $(LOGS)/routed_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Timing coverage over both modes
@@ -161,6 +243,22 @@ early: $(RESULTS)/6_placed.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/6_placed.def --out $(BUILD)/signoff-early
 
 # ------------------------------------------------------------------------------
+# Full sign-off from a clean build
+# ------------------------------------------------------------------------------
+
+# Rebuilds every stage to the GDS, ECO included, runs every check of the
+# sign-off command, the project's own checks and the hand-off views. Each runs
+# even when one before it failed, and the target fails if any did.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views pictures || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # CI and housekeeping
 # ------------------------------------------------------------------------------
 
@@ -171,3 +269,5 @@ clean:
 	rm -rf $(FLOW) $(BUILD)/signoff-early $(BUILD)/signoff-ci
 
 FORCE:
+
+include scripts/checks.mk

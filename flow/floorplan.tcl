@@ -107,12 +107,18 @@ proc macro_size {inst} {
 }
 
 # Orientation by the side that the pins must face: MY mirrors the left-edge pins
-# east and R90 turns them south
+# east and R90 turns them south.
+# A macro facing west moves half an M5 pitch off the grid, so that its pins lie
+# between M5 tracks. On a track the router drops a via onto each pin, and the
+# via's M4 landing reaches into the end-of-line keep-out of the regfile's supply
+# stripe, which starts 24 nm past the end of the pin.
 set placed_macros {}
 proc put_macro {inst x y facing} {
-  global grid_x grid_y placed_macros
+  global grid_x grid_y placed_macros pin_track_offset
   set orientation [dict get {west R0 east MY south R90} $facing]
-  place_macro -macro_name [$inst getName] -location [list [snap_down $x $grid_x] [snap_down $y $grid_y]] \
+  set shift [expr {$facing eq "west" ? $pin_track_offset : 0.0}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {[snap_down $x $grid_x] + $shift}] [snap_down $y $grid_y]] \
     -orientation $orientation -exact
   lappend placed_macros [list $inst $facing]
 }
@@ -150,16 +156,19 @@ set frame_bottom [expr {$middle_y - $frame_height / 2.0}]
 put_macro [lindex $pass_frames 0] $frame_west $frame_bottom west
 put_macro [lindex $pass_frames 1] $frame_east $frame_bottom west
 
-# Fault map turned along the north edge over the east planes, pins south to the
-# splitter, clear of the pass frames' top keep-out
-lassign [macro_size [lindex $fault_map 0]] fault_height fault_width
+# Fault map upright against the north edge, between the east planes and the
+# pass frames, pins west toward the splitter. Turned on its side, its M4 pins
+# would face south, where the router finds no way into them.
+lassign [macro_size [lindex $fault_map 0]] fault_width fault_height
+set fault_halo   [dict get $pin_halo fakeram7_256x32]
+set fault_left   [snap [expr {$channel_right + $plane_width + $macro_side_halo + $fault_halo}] $grid_x]
 set fault_bottom [expr {$core_top - $fault_height}]
-set frame_top    [expr {$frame_bottom + $frame_height + $macro_side_halo}]
-set fault_reach  [expr {$fault_bottom - [dict get $pin_halo fakeram7_256x32]}]
-if {$fault_reach < $frame_top} {
-  error [format "the fault map's keep-out reaches down to y %.3f, into the pass frames' at %.3f" $fault_reach $frame_top]
+set frame_reach  [expr {[snap_down $frame_west $grid_x] - $frame_halo}]
+if {$fault_left + $fault_width + $macro_side_halo > $frame_reach} {
+  error [format "the fault map's keep-out reaches east to x %.3f, into the pass frames' at %.3f" \
+    [expr {$fault_left + $fault_width + $macro_side_halo}] $frame_reach]
 }
-put_macro [lindex $fault_map 0] $channel_right $fault_bottom south
+put_macro [lindex $fault_map 0] $fault_left $fault_bottom west
 
 # ------------------------------------------------------------------------------
 # Keep-outs

@@ -4,18 +4,19 @@
 
 source [file dirname [info script]]/settings.tcl
 
-proc read_libraries {} {
+proc read_libraries {{process SS} {corner ""}} {
   global platform_dir macro_masters
   set library_dir $platform_dir/lib/NLDM
+  set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach vt {LVT SLVT} {
-    read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty {*}$scene $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$scene $library_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $library_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $library_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   }
-  read_liberty $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  read_liberty {*}$scene $library_dir/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib
   foreach macro $macro_masters {
-    read_liberty $library_dir/$macro.lib
+    read_liberty {*}$scene $library_dir/$macro.lib
   }
 }
 
@@ -35,6 +36,53 @@ proc open_stage {database} {
   read_libraries
   read_db $database
   constrain
+}
+
+# The macros have a typical view only, which serves both corners
+proc read_corners {} {
+  define_corners slow fast
+  read_libraries SS slow
+  read_libraries FF fast
+}
+
+# Names of the libraries of one process corner, the macros' among them
+proc corner_libraries {process} {
+  set names {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[regexp {_(SS|FF|TT)_} $name -> found] && $found ne $process} continue
+    lappend names $name
+  }
+  return $names
+}
+
+# From the clock tree on, setup and hold are repaired at both corners and in
+# both modes. The scenes slow and fast time func, and shift_slow and
+# shift_fast time shift, whose reset and port paths keep a hold check that func
+# cuts.
+proc open_corners {database} {
+  read_corners
+  read_db $database
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [corner_libraries SS]
+  define_scene shift_fast -mode shift -liberty [corner_libraries FF]
+  constrain_modes
+}
+
+# Both modes' constraints, read again once the tree stands so that the port
+# budgets follow it
+proc constrain_modes {} {
+  set_mode func
+  constrain
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode {func shift} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
 }
 
 proc constrain {} {

@@ -41,11 +41,4 @@ add_pdn_stripe  -grid macros -layer M8 -width $strap_width -pitch $strap_pitch -
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $strap_cut_pitch
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $strap_cut_pitch
 
-# A turned macro has its M4 supply pins upright, so the M8 straps reach them
-define_pdn_grid -name turned_macros -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} \
-  -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe  -grid turned_macros -layer M8 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid turned_macros -layers {M4 M8} -cut_pitch $strap_cut_pitch
-add_pdn_connect -grid turned_macros -layers {M8 M9} -cut_pitch $strap_cut_pitch
-
 pdngen

@@ -17,6 +17,9 @@ set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256
 set grid_x 0.432
 set grid_y 2.160
 
+# West-facing macros stand this far off the grid, half an M5 pitch
+set pin_track_offset 0.024
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -108,3 +111,48 @@ set signal_layer_top    M7
 set place_density       0.62
 set port_buffer         BUFx2_ASAP7_75t_L
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# One tree a clock, on LVT buffers only: a BUFx16f at the root, BUFx12f for the
+# branches and BUFx8 where a leaf needs less. Trunks run on M5 to M7 and are
+# estimated with M5's resistance, a third of the platform's clock wire value.
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_layer_bottom M5
+set clock_layer_top    M7
+set clock_max_slew     50
+set clock_max_skew     40
+
+# The SRAM clock pins leave the tree before it is built and are fed after it
+# from an earlier point, so that they see the clock about 50 ps ahead of the
+# registers' mean arrival at the slow corner. Each macro gets its own driver
+# at its clock pin, sized and tapped from a tree net within reach to land there.
+set macro_clock_lead    50
+set macro_clock_reach   50.0
+set macro_clock_drivers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin 10
+set hold_margin  5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# A quarter of each vertical layer's tracks and 15% of each horizontal one's
+# are held back from the global routes for pin access and vias. At a quarter
+# throughout, every edge that overflowed was horizontal, south of the west
+# planes and of the pass frames, by one track, while no vertical layer passed
+# 26% use. At 20%, one to four such edges were left, and the detailed router
+# has closed every route in under ten passes.
+set routing_adjustment            0.25
+set routing_adjustment_horizontal 0.15
+set horizontal_layers             {M2 M4 M6}
+set filler_cells                  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules              $platform_dir/rcx_patterns.rules

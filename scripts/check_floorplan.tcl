@@ -137,7 +137,7 @@ proc wanted_side {inst} {
   switch [[$inst getMaster] getName] {
     fakeram_256x64     { return east }
     fakeram_256x128    { return west }
-    fakeram7_256x32    { return south }
+    fakeram7_256x32    { return west }
     fakeregfile_128x64 { return [expr {[[$inst getBBox] xCenter] < $::plane_x ? "east" : "west"}] }
   }
 }
@@ -306,7 +306,7 @@ proc chain_successor {net number depth} {
   if {$depth == 0} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set found [chain_successor $output $number [expr {$depth - 1}]]
@@ -323,7 +323,7 @@ proc trace_chain {number} {
   set net [$port getNet]
   set flops {}
   while {[llength $flops] <= 100000} {
-    set next [chain_successor $net $number 6]
+    set next [chain_successor $net $number 16]
     if {$next eq "port"} { return [list $flops ""] }
     if {$next eq ""} { return [list $flops "breaks after [llength $flops] flops"] }
     lappend flops $next

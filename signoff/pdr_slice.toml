@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/pdr_slice.v"
-def   = "build/flow/results/6_placed.def"
+def   = "build/flow/results/9_eco.def"
+gds   = "build/flow/results/pdr_slice.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,81 @@
+# ==============================================================================
+# eco.tcl  Last repair round on the routed database
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/summary.tcl
+
+set ::clock_tree_built 1
+open_corners $::env(FLOW_RESULTS)/8_routed.odb
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $::env(FLOW_RESULTS)/8_routed.spef
+}
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+foreach layer $horizontal_layers {
+  set_global_routing_layer_adjustment $layer $routing_adjustment_horizontal
+}
+set_dont_use $dont_use_cells
+
+set reports $::env(FLOW_REPORTS)
+
+# ------------------------------------------------------------------------------
+# What is left
+# ------------------------------------------------------------------------------
+
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set hold_misses  [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+detailed_route -check_only -output_drc $reports/9_eco_drc_before.rpt
+set file [open $reports/9_eco_drc_before.rpt]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "eco: $setup_misses setup, $hold_misses hold, $limit_misses limit misses, $markers router markers"
+
+# ------------------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------------------
+
+# Fillers leave, the edits go through an incremental global route, and only
+# their own nets are routed again
+if {$setup_misses || $hold_misses || $limit_misses || $markers} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+    -output_drc $reports/9_eco_drc.rpt
+  filler_placement $filler_cells
+  global_connect
+}
+
+check_placement -verbose
+check_macros
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+save_stage 9_eco
+write_verilog -remove_cells [concat $tap_master $filler_cells] $::env(FLOW_RESULTS)/9_eco.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(FLOW_RESULTS)/9_eco.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $::env(FLOW_RESULTS)/9_eco.spef
+}
+
+report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew capacitance fanout} -digits 1 \
+  > $reports/9_eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew capacitance fanout} -digits 1 \
+  > $reports/9_eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/9_eco_limits.txt
+write_clock_report 9_eco
+write_summary 9_eco

@@ -14,6 +14,9 @@ LOGS    := $(FLOW)/logs
 STAMPS  := $(FLOW)/stamps
 SIGNOFF := signoff/pdr_slice.toml
 
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl
 
 export FLOW_RESULTS := $(abspath $(RESULTS))
@@ -253,7 +256,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views pictures || status=1; \
 	exit $$status

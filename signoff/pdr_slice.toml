@@ -67,12 +67,6 @@ modes  = ["func"]
 reason = "each reset pin is released through its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode passes each reset pin straight to its domain, so the tester controls it"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.req_level_q", "u_regs.ack_level_q"]
 reason = "register request and acknowledge levels of the four-phase handshake"
@@ -81,6 +75,15 @@ reason = "register request and acknowledge levels of the four-phase handshake"
 scheme = "qualified"
 from   = ["u_regs.held_we_q", "u_regs.held_addr_q", "u_regs.held_wdata_q", "u_regs.read_word_q"]
 reason = "held steady from before the request level rises until after the acknowledge level falls"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored as the interface description says"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -84,9 +84,10 @@ design. The findings are listed below with the test or run that covers each one.
      - Low
      - The macros' clock pins lead the registers by about 50 ps (30 to 70 ps at the slow
        corner). The remaining hold cells, the scan swap and the clock trees are counted in the
-       outline and in the plane channel width (Specification, sections 6.2 to 6.4).
-     - Run r03, the fast-corner hold report to the macro pins after clock-tree synthesis, with
-       the count of hold cells and the placed density in the plane channel.
-       ``make clock-check`` holds the lead within 30 to 70 ps.
+       outline and in the plane channel width (Specification, sections 6.3 to 6.5).
+     - Run r03, the fast-corner hold report to the macro pins after the clock tree, times
+       1,042 macro inputs with a worst slack of +14.2 ps and none failing. Only 27 hold cells
+       serve the macro inputs, against the 2,000 to 3,000 expected. ``make clock-check`` holds
+       the lead within 30 to 70 ps.
 
 Later changes to the architecture are reviewed in the same way before they are built.

@@ -200,11 +200,10 @@ both high. The source may offer a record in any cycle, and every record accepted
 
 ``fig_ready`` comes from a register and may fall in any cycle. It falls in the cycle after a
 record could not pass into a figure buffer because both were taken. The record accepted at the
-edge where ``fig_ready`` falls and the one accepted at the edge before it wait in a skid register
-of two records, and
-``fig_ready`` rises again once at most one record waits. While a figure buffer is free,
-``fig_ready`` stays high and a record can be accepted in every cycle. ``fig_ready`` is low during
-a core reset (section 5).
+edge where ``fig_ready`` falls and the one accepted at the edge before it wait in a skid
+register of two records, and ``fig_ready`` rises again once at most one record waits. While a
+figure buffer is free, ``fig_ready`` stays high and a record can be accepted in every cycle.
+``fig_ready`` is low during a core reset (section 5).
 
 2.2 Record
 ----------
@@ -450,11 +449,11 @@ is ignored, and every access is acknowledged.
 
 The six counters are 32 bits wide and wrap. ``CLAMPED`` and ``LOST`` count the events of a tile
 after its last record is accepted and before its first beat is sent. Bits of ``STATUS`` above
-bit 4 read 0. ``STATUS[4]`` is the parity of the next tile whose first pixels have not yet entered the
-splitter. It reads 0 after the core reset and toggles once for each tile, after the tile's last
-record is accepted and before its first beat is sent. With no tile in the block and every credit
-returned, ``STATUS[4]`` is the number of tiles since the core reset, mod 2, and ``STATUS[3:0]``
-reads 12.
+bit 4 read 0. ``STATUS[4]`` is the parity of the next tile whose first pixels have not yet
+entered the splitter. It reads 0 after the core reset and toggles once for each tile, after the
+tile's last record is accepted and before its first beat is sent. With no tile in the block and
+every credit returned, ``STATUS[4]`` is the number of tiles since the core reset, mod 2, and
+``STATUS[3:0]`` reads 12.
 
 4.3 Fault map
 -------------
@@ -518,12 +517,12 @@ case is listed below. Where the order is free, any of the outcomes given is corr
 =====================
 
 Each reset pin is sampled by its own clock, and the pin must stay low for at least two cycles
-of that clock while the clock runs. Let E be the first rising edge that samples the pin low
-and F the first that samples it high again. The domain's registers are reset at the edges
-from E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from
-edge E + 2 shows its reset value just after that edge. Edges E and E + 1 still belong to normal operation, so a
-record can be accepted and a beat sent there. In ``shift`` mode (``test_mode`` high) the pins
-drive the resets directly. The outputs behave as listed below.
+of that clock while the clock runs. Let E be the first rising edge that samples the pin low and
+F the first that samples it high again. The domain's registers are reset at the edges from
+E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from edge E + 2
+shows its reset value just after that edge. Edges E and E + 1 still belong to normal operation,
+so a record can be accepted and a beat sent there. In ``shift`` mode (``test_mode`` high) the
+pins drive the resets directly. The outputs behave as listed below.
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,8 @@ in the data path ASIC of a multibeam mask writer, and serves 8,192 beamlets. It 
 trapezoids of one 32 x 32 pixel tile at a time from the fracture engine, rasterizes them into
 an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes
 around defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The
-block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 57,992 standard cells after
-synthesis (run r01) and nine SRAM macros. Data enters at the west edge and leaves at the east
+block is flat, built in ASAP7 for a 1.0 GHz clock, and contains about 58,100 standard cells
+after synthesis and nine SRAM macros. Data enters at the west edge and leaves at the east
 edge.
 
 Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
@@ -200,10 +200,10 @@ The pass values leave in stripe order, which is given with the beat format in th
 ``fig_valid`` and ``fig_data`` enter registers next to the pins, and ``fig_ready`` comes from a
 register. After ``fig_ready`` falls one more record can still be accepted and another already
 sits in the pin register, so the input holds a skid register of two records (*Glencoe-PDR Slice
-Interface*, section 2.1). The figure input numbers the records of each tile, applies the record checks and writes
-only the valid figures into the figure buffer. A tile of at most 256 stored figures fits one
-256 x 64 buffer, and one buffer is filled while the rasterizer reads the other. A tile of 256
-records takes 256 cycles to arrive, which matches the tile period.
+Interface*, section 2.1). The figure input numbers the records of each tile, applies the record
+checks and writes only the valid figures into the figure buffer. A tile of at most 256 stored
+figures fits one 256 x 64 buffer, and one buffer is filled while the rasterizer reads the
+other. A tile of 256 records takes 256 cycles to arrive, which matches the tile period.
 
 A buffer is marked full one cycle after the write of its last record is issued, so that the
 rasterizer never reads a word that the macro is still writing. The rasterizer pulses
@@ -304,7 +304,7 @@ The path from ``acc_q`` through the distance-1 select and the adders back to ``a
 one-cycle loop. The other distances are settled a cycle earlier, in A1, to keep the loop
 short. The loop is reported as its own path group, ``accum_loop``, and it must show positive
 slack at the slow corner with OCV. Its logic is placed in the channel between the four plane
-macros (section 6.3).
+macros (section 6.4).
 
 The blur reads a finished plane through the same read-pin registers. Its read data arrives 3
 cycles after the read request, masked by the written-word map in the same way. The plane is
@@ -569,8 +569,8 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
 stitched by location after the first global placement. The ``clk`` domain has eight chains,
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
-a synchronizer. ``scan_en`` is driven through a buffer tree. Run r02 swapped all 10,349 flops
-and stitched eight ``clk`` chains of 1,282 to 1,283 flops and one ``reg_clk`` chain of 86.
+a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,282 to
+1,283 flops each and the ``reg_clk`` chain 86 (run r02).
 
 The kit's scan flop has only an inverted output, so a value is inverted once for every flop
 it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and
@@ -642,10 +642,12 @@ of one word.
 -----------
 
 The core is sized from the synthesized standard cells, the taps and the macros at 54%
-starting utilization, as a rectangle of 1.4:1, and its sides are rounded up to the macro grid
-of 0.432 x 2.16 um (section 6.3). The derivation from the synthesis of run r01 is listed below.
-Synthesis reports 13,949.9 um\ :sup:`2` including 5,572.6 um\ :sup:`2` of macro area from the
-Liberty, which leaves the standard cells. The outline is fixed at RTL freeze by the same rule.
+starting utilization, as a rectangle of 1.4:1. The standard-cell area is measured on the
+synthesis of the frozen RTL in run r03, which reports 58,115 cells and 13,955.9
+um\ :sup:`2`, including 5,572.6 um\ :sup:`2` of macro area from the Liberty. The taps are not
+yet placed when the outline is set, so their number is estimated from the rows and the tap
+distance of 25 um, and the outline is solved again until the estimate settles. The derivation
+is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -653,64 +655,101 @@ Liberty, which leaves the standard cells. The outline is fixed at RTL freeze by 
 
    * - Item
      - Area (um\ :sup:`2`)
-   * - Standard cells, 57,992 after synthesis (run r01)
-     - 8,377.3
+   * - Standard cells after synthesis
+     - 8,383.3
    * - Taps, about 4,900 at 0.029 um\ :sup:`2` (estimate)
      - 143.3
    * - Macros, by their outlines
      - 5,688.1
    * - Sum
-     - 14,208.7
+     - 14,214.7
    * - Core at 54% utilization
-     - 26,312
+     - 26,324
    * - Core at 1.4:1
-     - 191.9 x 137.1 um
-   * - Core on the macro grid, 512 rows of 0.27 um (run r02)
-     - 192.240 x 138.240 um
+     - 191.97 x 137.12 um
 
-The rounded core is 26,575 um\ :sup:`2` at 1.39:1. With the taps as placed, run r02 starts at
-53.35% utilization.
+The sides are rounded up to the macro grid of 0.432 x 2.16 um (section 6.4), which gives 512
+rows of 0.27 um, and a margin of 2.16 um on every side holds the pins. The result is the
+outline of section 6.2. The synthesis of run r01, with 8,377.3 um\ :sup:`2` of standard
+cells, gives the same outline.
 
-6.2 Growth after synthesis
---------------------------
+6.2 RTL freeze
+--------------
 
-The placed design grows beyond the synthesized cells, and that growth must fit in the
-remaining 46% of the core. The growth is listed below, with 0.073 um\ :sup:`2` for the swap of
-a flop to a scan flop and 0.0875 um\ :sup:`2` for a hold cell.
+The RTL is frozen with the outline listed below. It is derived in section 6.1 from the
+measured area of the synthesized RTL at 54% starting utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 28 24 24 24
 
-   * - Growth
+   * - Outline
+     - Width (um)
+     - Height (um)
      - Area (um\ :sup:`2`)
-   * - Scan swap, 10,349 flops (run r02)
-     - 755
-   * - Port buffers, about 300 (estimate)
-     - 22
-   * - Timing repair, 5% of the cell area (estimate)
-     - 419
-   * - Clock trees, about 300 buffers (estimate)
-     - 69
-   * - Hold cells at the macro inputs, at most two for each of the 1,042 inputs (section 6.4)
-     - 182
-   * - Hold cells on scan paths in ``shift`` mode, one per four flops (estimate)
-     - 226
-   * - Total
-     - 1,673
+   * - Die
+     - 196.560
+     - 142.560
+     - 28,022
+   * - Core
+     - 192.240
+     - 138.240
+     - 26,575
 
-The utilization then rises from 53.35% to about 60%. The clock trees and the hold cells are
-recorded after clock-tree synthesis in run r03.
+The core is 1.39:1 after rounding. The outline does not change after the freeze. From then on
+a change of the RTL needs a reason from a report, a review finding or a failing test, and
+that reason is given with the change.
 
-6.3 Arrangement
+6.3 Growth after synthesis
+--------------------------
+
+The placed design grows beyond the synthesized cells, and that growth must fit in the
+remaining 46% of the core. It was measured at each stage of run r03, as listed below. The
+cell counts include the 3,987 taps and leave out the fillers, and the utilization counts the
+cells and the macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Stage
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Utilization
+   * - Synthesis, with the taps as placed
+     - 62,102
+     - 8,499.6
+     - 53.39%
+   * - Placement
+     - 65,224
+     - 9,533.8
+     - 57.28%
+   * - Clock trees and hold repair
+     - 66,053
+     - 9,639.8
+     - 57.68%
+   * - Routing and ECO
+     - 66,077
+     - 9,660.4
+     - 57.75%
+
+Of the 1,034.2 um\ :sup:`2` added at placement, 755.4 um\ :sup:`2` is the swap of the 10,348
+flops to scan flops at 0.073 um\ :sup:`2` each. The rest is port buffers, the scan-enable tree
+and timing repair. The clock-tree stage adds 316 clock buffers, nine SRAM clock drivers and
+855 hold cells (section 6.5), while its setup repair removes buffers, for 106.0
+um\ :sup:`2` in all. The growth up to the ECO is 1,160.8 um\ :sup:`2`. The estimate before
+layout was 1,673 um\ :sup:`2`, because it allowed for about 4,700 hold cells.
+
+6.4 Arrangement
 ---------------
 
 The floorplan follows the data flow from west to east. The macros are placed by script from
 queries on their master names, on a grid of 0.432 x 2.16 um that keeps their pins on the M4
 and M5 tracks. A macro whose pins face west stands half an M5 pitch (0.024 um) east of the
-grid, so that its pins lie between M5 tracks. On a track, the via dropped onto a pin would come
-too close to the supply stripe inside the register file. The places of the macros are listed
-below.
+grid, so that its pins lie between M5 tracks. On the grid the router dropped a via onto each
+pin of the east planes, and the via's M4 landing ran into the end-of-line keep-out of the
+supply stripe 24 nm behind the pin. Off the grid it reaches the pins along M4. The places of
+the macros are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +759,18 @@ below.
      - Place
      - Pins face
    * - Figure buffers
-     - West edge, one above the other, around a 10.8 um gap at mid-height that takes the
-       ``fig_`` pins and the input registers
+     - West edge, one above the other, around a 12.0 um gap at mid-height (10.8 um rounded out
+       to the grid) that takes the ``fig_`` pins and the input registers
      - East (mirrored)
    * - Dose planes
-     - Centre, two stacked 2.16 um apart on each side of the accumulator channel
+     - Centre, two stacked 5.28 um apart (2.16 um rounded up to the grid) on each side of the
+       accumulator channel
      - The channel (west pair mirrored)
    * - Fault map
-     - North edge, upright, just east of the keep-out of the east pair of planes
+     - North edge, upright, between the keep-out of the east pair of planes and the pass frames
      - West, toward the splitter
    * - Pass frames
-     - Side by side near the east edge, centred on its middle, 6.48 um from it
+     - Side by side near the east edge, centred on its middle, at least 6.48 um from it
      - West
 
 The rasterizer fills the west half, with setup and walker next to the figure buffers and the
@@ -738,9 +778,9 @@ lanes toward the centre. The blur, splitter and transposer lie between the plane
 frames. The register block lies under the ``reg_`` pins on the north edge. The places of the
 pins are listed in the *Glencoe-PDR Slice Interface*, section 6.
 
-The fault map stands upright because its M4 pins, turned to face south, could not be reached by
-the router. The two pass frames cannot stand one above the other, because together they are
-168 um tall and the core 138 um. They stand side by side, and the 6.48 um strip between them and
+The fault map stands upright because its M4 pins, turned to face south, had no access point
+for the router. The two pass frames cannot stand one above the other, because together they
+are 168 um tall and the core 138 um. They stand side by side, and the strip between them and
 the east edge holds the output register, the entry register of ``link_credit`` and the link
 buffers. Both registers are then within a few um of the ``link_`` pins. Read data from the
 frames crosses the east frame on M5 to M7.
@@ -769,22 +809,23 @@ keep 1.08 um. The keep-outs are listed below.
      - 267
      - 6.480
 
-The channel between the plane macros holds the accumulator (about 700 um\ :sup:`2`,
-estimate) and two hold cells for each of the 576 plane inputs (1,152 cells, 100.8
-um\ :sup:`2`). At 55% local density over the 69.36 um height of the stacked macros the cells
-need 21.0 um. With the two pin-side keep-outs and rounding to the grid, the channel is 31.536 um
-wide.
+The channel between the plane macros is sized for the accumulator (about 700 um\ :sup:`2`,
+estimate) and two hold cells of 0.0875 um\ :sup:`2` for each of the 576 plane inputs (1,152
+cells, 100.8 um\ :sup:`2`). At 55% local density over the 69.36 um of two macros and a 2.16 um
+gap the cells need 21.0 um. With the two pin-side keep-outs and rounding to the grid, the
+channel is 31.536 um wide. Its placed density is given in section 6.5.
 
-6.4 Clock trees and macro hold
+6.5 Clock trees and macro hold
 ------------------------------
 
-Each clock has one tree of LVT buffers, with trunks on M5 to M7. The ``clk`` tree drives the
-10,349 flops, the clock gates and the nine macros. Its skew among the registers must be at
-most 50 ps at the slow corner, measured as the spread of the register clock-pin arrivals
-taken midway between early and late. The ``reg_clk`` tree drives the few registers of the
-register-port side. Skew at the fast corner and on ``reg_clk`` is reported without a limit. Port
-budgets count from the mean clock arrival at the port registers, so the insertion delay is
-reported but not limited.
+Each clock has one tree of LVT buffers, with a ``BUFx16f`` at the root, ``BUFx12f`` on the
+branches and ``BUFx8`` where a leaf needs less, and trunks on M5 to M7. The ``clk`` tree
+drives the registers of the core domain, directly or through the clock gates, and the
+``reg_clk`` tree the registers of the register-port side. The skew among the ``clk`` registers
+must be at most 50 ps at the slow corner, measured as the spread of the register clock-pin
+arrivals taken midway between early and late. Skew at the fast corner and on ``reg_clk`` is
+reported without a limit. Port budgets count from the mean clock arrival at the port
+registers, so the insertion delay is reported but not limited.
 
 Every macro input needs 50 ps of hold, which the typical-only view also gives at the fast
 corner, plus 8 ps of hold uncertainty. A scan flop's clock-to-output delay at the fast corner
@@ -792,17 +833,76 @@ is about 30 ps, or 29 ps after the early derate, so with balanced clocks each of
 macro inputs misses hold by about 30 ps. Repaired with delay cells alone this takes 2 or 3
 cells per input, 2,000 to 3,000 cells in all and 1,150 or more of them in the plane channel.
 
-The macros' clock pins are therefore taken off the tree and fed after it, each by a driver of
-its own tapped from an earlier point of the tree. At the slow corner each macro clock pin must
-lead the registers' mean arrival by 30 to 70 ps, with 50 ps as the aim. Below 30 ps the macro
-inputs miss hold again, and beyond 70 ps the paths into the macros lose the setup margin of
-section 7.2. The lead also shortens the macro read paths. The hold cells that remain are
-counted in section 6.2 and in the plane channel width.
+The macros' clock pins are therefore taken off the net before the tree is built. Each is then
+fed by a driver of its own, from ``BUFx4f`` to ``BUFx16f``, placed at the pin and tapped from
+the tree net within 50 um whose arrival lands nearest the target. The drivers are tapped
+again after setup repair, because the repair moves the registers' mean. At the slow corner each
+macro clock pin must lead the registers' mean arrival by 30 to 70 ps, with 50 ps as the aim.
+Below 30 ps the macro inputs miss hold again, and beyond 70 ps the paths into the macros lose
+the setup margin of section 7.2. The lead also shortens the macro read paths.
 
-6.5 Power grid and static drop
+The trees as built in run r03 are listed below. Arrivals are taken after the tree, with wires
+estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Value
+   * - ``clk`` sinks
+     - 10,262
+   * - ``clk`` buffers
+     - 313
+   * - ``reg_clk`` buffers
+     - 3
+   * - ``clk`` register arrival at SS
+     - 217.6 to 240.0 ps
+   * - Mean ``clk`` register arrival at SS
+     - 228.0 ps
+   * - ``clk`` skew at SS
+     - 22.4 ps
+   * - Largest distance of a port register from the mean, SS and FF
+     - 11.6 ps and 14.5 ps
+   * - Lead of the SRAM clock pins on the registers' mean at SS
+     - 41.8 to 58.2 ps
+
+Hold was then repaired, and the fast corner was reported at the macro inputs. The results
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Value
+   * - Macro inputs timed
+     - 1,042
+   * - Worst hold slack at a macro input
+     - +14.2 ps
+   * - Macro inputs failing hold
+     - 0
+   * - Hold cells, in all
+     - 855
+   * - Hold cells serving macro inputs
+     - 27
+   * - Hold cells serving scan inputs
+     - 529
+   * - Hold cells in the plane channel
+     - 230
+   * - Plane channel between the macro edges
+     - 31.84 x 72.48 um
+   * - Placed density in the plane channel
+     - 36.3%
+
+With the lead, the macro inputs need only a few dozen of the 2,000 to 3,000 hold cells that
+balanced clocks would have taken, and the plane channel stays well below the 55% density it was
+sized for.
+
+6.6 Power grid and static drop
 ------------------------------
 
-Signals are routed on M1 to M7, and power uses M8 and M9. The cell rails on M1 and M2 are
+Power uses M8 and M9, above the signal layers (section 6.7). The cell rails on M1 and M2 are
 joined by via stacks to straps on M9, 0.4 um wide, with one strap of each net every 2.7 um
 over the whole core. At that pitch every piece of a row between macro keep-outs, down to the
 5.4 um of the east strip, is crossed by both nets. Over the macros, straps on M8 at the same
@@ -836,7 +936,7 @@ The power used for the budget is listed below.
      - 1
      - 1.0
      - 1.0
-   * - Standard cells, 58,000 (estimate)
+   * - Standard cells (estimate)
      -
      -
      - 30
@@ -848,6 +948,17 @@ The power used for the budget is listed below.
 The total draws about 74 mA, or 2.8 uA per um\ :sup:`2` of core on average. The plane macros
 draw 11 mA over their 1,124 um\ :sup:`2`, about 3.6 times the average, so the straps and via
 stacks over the plane area carry the highest density and set the strap pitch.
+
+6.7 Routing
+-----------
+
+Signals are routed on M2 to M7, and M1 is left to the cells. The clock trunks use M5 to M7.
+Global routing holds back a quarter of the tracks on the vertical layers (M3, M5 and M7) and
+15% on the horizontal layers (M2, M4 and M6) for pin access and vias. With a quarter held back
+on every layer, the only edges that overflowed were horizontal ones south of the west planes
+and of the pass frames, each by one track, while no vertical layer passed 26% use. Detailed
+routing starts only from global routes without overflow. In run r03 the global routes have no
+overflow, and the detailed routing and the ECO leave no router marker.
 
 7 Timing
 ========
@@ -1015,7 +1126,7 @@ checks are listed below.
    * - Target
      - Check
    * - ``make check-floorplan``
-     - Utilization and outline against section 6.1, keep-outs, macro orientation, pin sides and
+     - Utilization and outline against section 6.2, keep-outs, macro orientation, pin sides and
        layers, routing and supply layers, SLVT share, chains, chain cover and balance
    * - ``make scan-shift``
      - A shift simulation of the netlist through every chain traced from the layout
@@ -1024,7 +1135,7 @@ checks are listed below.
        windows of the *Glencoe-PDR Slice Interface*, section 5, and no unknown control output
        or gated clock after reset
    * - ``make clock-check``
-     - Skew and the macro clock lead of section 6.4
+     - Skew and the macro clock lead of section 6.5
    * - ``make targets-check``
      - SLVT share and positive ``accum_loop`` slack at the slow corner
 

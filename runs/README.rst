@@ -50,3 +50,23 @@ uncertainty unless the record says otherwise. The placed picture of the README i
      - n/a
      - n/a
      - ``r04_function.rst``
+   * - r03
+     - 99398a5
+     - ECO round and GDS
+     - +25.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 15,348.5 (cells, taps and macros)
+     - ``r03_clock_tree.rst``
+   * - r05
+     - 99398a5
+     - whole sign-off
+     - +37.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 15,232.3 (placed cells and macros)
+     - ``r05_signoff_first.rst``

@@ -4,8 +4,9 @@ Runs
 
 Each run below is one build of the flow at the commit named, and each that decided
 something has a record in this folder. Slacks are at the slow corner with OCV and
-uncertainty unless the record says otherwise. The placed picture of the README is
-``placed.png``, drawn from the placed DEF of run r02 by ``flow/picture.py``.
+uncertainty unless the record says otherwise. The README's picture is
+``routed.png``, drawn from the GDS of run r03 by ``flow/picture.py``, and ``placed.png`` is
+the placed DEF of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,13 @@ uncertainty unless the record says otherwise. The placed picture of the README i
      - 0
      - 15,232.3 (placed cells and macros)
      - ``r05_signoff_first.rst``
+   * - r06
+     - 9555287
+     - whole sign-off, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 15,232.3 (placed cells and macros)
+     - ``r06_signoff.rst``

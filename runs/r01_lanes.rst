@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run r01: Lane count at first synthesis
-=====================================
+======================================
 
 Commit e7f7619, ``make synth`` at ``LANES`` = 8 and at ``LANES`` = 6, slow corner
 libraries, 1000 ps clock, ideal clocks and fan-out wire estimates.

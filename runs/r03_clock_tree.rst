@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run r03: Clock tree, macro clock lead and macro hold
-==================================================
+====================================================
 
 Commit 99398a5, ``make gds`` in a clean checkout (8 threads), the build that the first
 whole sign-off run (r05) judged. This is the review table's run for finding R6.

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run r04: Bench, coverage and mutants on RTL
-==========================================
+===========================================
 
 Commit fff4287, ``signoff run signoff/pdr_slice.toml --only
 lock,design,bench,mutants,coverage``. The gate-level check (gatesim) was run on the

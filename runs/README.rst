@@ -6,7 +6,9 @@ Each run below is one build of the flow at the commit named, and each that decid
 something has a record in this folder. Slacks are at the slow corner with OCV and
 uncertainty unless the record says otherwise. The README's picture is
 ``routed.png``, drawn from the GDS of run r03 by ``flow/picture.py``, and ``placed.png`` is
-the placed DEF of the same run.
+the placed DEF of the same run. ``signoff.csv`` is generated: ``make signoff
+SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main figures
+within 2% of it.
 
 .. list-table::
    :header-rows: 1

@@ -252,7 +252,10 @@ apron, so the legal range is 0 to 544. The fields are listed below.
 
 The records of a tile are numbered 0, 1, 2 and so on in arrival order, and empty and
 malformed records take a number too. A record with ``last`` set ends the tile, whatever else it
-is. Each record is handled by the first rule below that applies to it.
+is. Records carry no first-of-tile mark, so record 0 of a tile is the first record accepted
+after a core reset or after a record with ``last`` set. The tile takes its blur gain from
+``GAIN`` when its record 0 is accepted (section 4.4). Each record is handled by the first
+rule below that applies to it.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +413,8 @@ is ignored, and every access is acknowledged.
      - ``GAIN``
      - RW
      - 0
-     - Bits 5:0 the blur gain g, other bits read 0
+     - Bits 5:0 the blur gain g, other bits read 0. A tile takes the value present
+       when its record 0 is accepted.
    * - 0x0010
      - ``TILES_IN``
      - RO
@@ -479,10 +483,14 @@ case is listed below. Where the order is free, any of the outcomes given is corr
    * - Case
      - Outcome
    * - ``GAIN`` written while tiles are in flight
-     - Every tile is blurred with one gain value. A tile whose first record is accepted after
-       the write's ``reg_ack`` rose uses the new value, and a tile whose last beat was sent
-       before ``reg_req`` rose uses the old one. A tile in between uses the old or the new value
-       (order free), and once one tile uses the new value every later tile does.
+     - Every tile is blurred with the value that ``GAIN`` held when its record 0 was
+       accepted, however long the tile then waits in the block. A tile whose record 0 is
+       accepted after the write's ``reg_ack`` rose uses the new value, and a tile whose record 0
+       was accepted before ``reg_req`` rose uses the old one. A tile whose record 0 is accepted
+       while the access is in flight uses the old or the new value (order free), and once one
+       tile uses the new value every later tile does. The gain for tile n + 1 can therefore be
+       written once the last record of tile n is accepted, provided record 0 of tile n + 1 is
+       offered only after ``reg_ack`` rises.
    * - ``FAULT_MAP`` written while tiles are in flight
      - A tile whose first record is accepted after the write's ``reg_ack`` rose uses the new word,
        and a tile whose last beat was sent before ``reg_req`` rose uses the old one. For a tile in
@@ -511,7 +519,8 @@ case is listed below. Where the order is free, any of the outcomes given is corr
      - A new access starts once the core side has dropped its old acknowledge level, and it is
        performed and acknowledged as any other.
    * - Records offered during a core reset
-     - Not accepted. Records accepted before the reset took effect are lost with their tile.
+     - Not accepted. Records accepted before the reset took effect are lost with their tile,
+       and the first record accepted after the reset is record 0 of a new tile (section 6).
 
 5 Resets at the ports
 =====================
@@ -569,6 +578,11 @@ that reach it at edges E and E + 1, are dropped with it. The serializer must hol
 ``link_credit`` low while ``rst_n`` is low and must return no credit for a beat sent before the
 reset. The tile parity then alternates with every tile, and the serializer's beamlet schedule
 must follow it.
+
+Records carry no first-of-tile mark either. The fracture engine's sending side must be reset
+by the same ``rst_n`` and must restart at record 0 of a tile. It must not go on with the rest of a
+tile that the reset interrupted, because the block would take that rest as a whole tile and
+expose it with its first figures missing, and no counter would show it.
 
 The fault map is unknown after power-up and is kept by both resets. Software must write all
 256 words, both parities, before the first tile. ``GAIN`` returns to 0 with every core reset

@@ -164,8 +164,10 @@ blurred dose is
     b = min(255, max(0, d + ((g (4d - n - s - e - w) + 32) >>> 6)))
 
 where ``>>>`` is an arithmetic shift (floor) and g is the 6-bit gain (``GAIN[5:0]``, 0 to 63).
-The blur takes the gain from its register when the first word of a tile arrives, so every
-pixel of a tile is blurred with the same value.
+The gain of a tile is the value of ``GAIN`` when the tile's record 0 is accepted at the figure
+link. It travels with the tile through the figure buffer, the rasterizer and the dose plane to
+the blur, so every pixel of a tile is blurred with the same value, and a write made while
+earlier tiles are still in the block does not reach them.
 
 2.6 Split over the passes
 -------------------------
@@ -509,6 +511,12 @@ A core reset alone has the effects listed below.
 - The core side's acknowledge level falls only after its synchronized request has fallen, so
   the core reset never cuts a register handshake short. An access that the core side has not
   yet performed waits until the reset ends.
+
+Records carry no first-of-tile mark, so the first record accepted after a core reset is taken
+as record 0 of a new tile. The fracture engine's sending side must therefore be reset by the
+same ``rst_n`` and restart at record 0 of a tile. If it went on with the rest of an interrupted
+tile, that rest would be exposed as a whole tile with its first figures missing, and no counter
+would show it.
 
 A register-port reset alone clears the ``reg_clk`` side (``reg_ack``, ``reg_rdata`` and the
 captured request). The core keeps working and tiles keep flowing. The outcome of a register

@@ -12,6 +12,7 @@ module pdr_accum (
   output logic        plane_ready,
   output logic        plane_id,
   input  logic        tile_start,
+  input  logic [5:0]  plane_gain,
   input  logic        upd_valid,
   input  logic        upd_plane,
   input  logic [7:0]  upd_addr,
@@ -23,7 +24,8 @@ module pdr_accum (
   input  logic [7:0]  blur_raddr,
   input  logic        plane_release,
   output logic        blur_rvalid,
-  output logic [63:0] blur_rdata
+  output logic [63:0] blur_rdata,
+  output logic [5:0]  blur_gain
 );
 
   // --------------------------------------------------------------------------
@@ -168,6 +170,17 @@ module pdr_accum (
   assign plane_ready = ready_q;
   assign plane_id    = fill_plane_q;
   assign plane_full  = full_out_q;
+
+  // Gain of each plane's tile
+  logic [5:0] gain_q [2];
+
+  always_ff @(posedge clk) begin
+    if (tile_start) begin
+      gain_q[fill_plane_q] <= plane_gain;
+    end
+  end
+
+  assign blur_gain = gain_q[blur_plane_q];
 
   // ==========================================================================
   // Read port registers

@@ -8,7 +8,7 @@ module pdr_blur #(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
-  input  logic [5:0]  cfg_gain,
+  input  logic [5:0]  blur_gain,
 
   input  logic        plane_full,
   output logic        blur_ren,
@@ -156,10 +156,10 @@ module pdr_blur #(
   end
 
   // The gain is taken with the first word of a tile, not at its start, so the
-  // last products of the previous tile still use the old gain.
+  // last products of the previous tile still use the previous tile's gain.
   always_ff @(posedge blur_clk) begin
     if (blur_rvalid && arrive_addr_q == 8'd0) begin
-      gain_q <= cfg_gain;
+      gain_q <= blur_gain;
     end
   end
 

@@ -13,8 +13,10 @@ module pdr_fig_buf (
   input  logic        wr_store,
   input  logic        wr_last,
   input  logic [63:0] wr_data,
+  input  logic [5:0]  wr_gain,
   output logic        tile_valid,
   output logic [8:0]  tile_count,
+  output logic [5:0]  tile_gain,
   input  logic        rec_rd_en,
   input  logic [7:0]  rec_rd_index,
   output logic [63:0] rec_rd_data,
@@ -30,6 +32,7 @@ module pdr_fig_buf (
   logic       read_sel_q;
   logic [1:0] full_q;
   logic [8:0] count_q [2];
+  logic [5:0] gain_q [2];
   logic       close_q;
   logic       close_sel_q;
   logic       release_now;
@@ -61,6 +64,7 @@ module pdr_fig_buf (
     close_sel_q <= fill_sel_q;
     if (accept && wr_last) begin
       count_q[fill_sel_q] <= fill_count_q + {8'd0, wr_store};
+      gain_q[fill_sel_q]  <= wr_gain;
     end
   end
 
@@ -86,6 +90,7 @@ module pdr_fig_buf (
 
   assign tile_valid = full_q[read_sel_q];
   assign tile_count = count_q[read_sel_q];
+  assign tile_gain  = gain_q[read_sel_q];
 
   // ==========================================================================
   // Write register

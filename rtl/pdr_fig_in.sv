@@ -11,11 +11,13 @@ module pdr_fig_in (
   input  logic        fig_valid,
   input  logic [63:0] fig_data,
   output logic        fig_ready,
+  input  logic [5:0]  cfg_gain,
   output logic        wr_valid,
   input  logic        wr_ready,
   output logic        wr_store,
   output logic        wr_last,
   output logic [63:0] wr_data,
+  output logic [5:0]  wr_gain,
   output logic        ev_tile_in,
   output logic        ev_dropped,
   output logic        ev_malformed
@@ -52,6 +54,33 @@ module pdr_fig_in (
   assign fig_ready = ready_q;
 
   // ==========================================================================
+  // Tile gain
+  // ==========================================================================
+
+  // A tile keeps the gain that was set when its record 0 arrived, however long
+  // it waits behind earlier tiles. Records carry no first-of-tile mark, so
+  // record 0 is the first arrival after a reset or after a last record.
+  logic       record_zero_q;
+  logic [5:0] tile_gain_q;
+  logic [5:0] arrive_gain;
+
+  assign arrive_gain = record_zero_q ? cfg_gain : tile_gain_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_zero_q <= 1'b1;
+    end else if (arrived) begin
+      record_zero_q <= pin_data_q[60];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrived) begin
+      tile_gain_q <= arrive_gain;
+    end
+  end
+
+  // ==========================================================================
   // Skid register
   // ==========================================================================
 
@@ -59,12 +88,16 @@ module pdr_fig_in (
   logic [1:0]  skid_count_next;
   logic [63:0] skid_first_q;
   logic [63:0] skid_second_q;
+  logic [5:0]  skid_first_gain_q;
+  logic [5:0]  skid_second_gain_q;
   logic        head_valid;
   logic [63:0] head;
+  logic [5:0]  head_gain;
   logic        take;
 
   assign head_valid = (skid_count_q != 2'd0) | arrived;
   assign head       = (skid_count_q != 2'd0) ? skid_first_q : pin_data_q;
+  assign head_gain  = (skid_count_q != 2'd0) ? skid_first_gain_q : arrive_gain;
   assign take       = head_valid & wr_ready;
 
   assign skid_count_next = skid_count_q + {1'b0, arrived} - {1'b0, take};
@@ -72,13 +105,16 @@ module pdr_fig_in (
   // Oldest record first
   always_ff @(posedge clk) begin
     if (take) begin
-      skid_first_q <= (skid_count_q == 2'd2) ? skid_second_q : pin_data_q;
+      skid_first_q      <= (skid_count_q == 2'd2) ? skid_second_q : pin_data_q;
+      skid_first_gain_q <= (skid_count_q == 2'd2) ? skid_second_gain_q : arrive_gain;
     end else if (skid_count_q == 2'd0) begin
-      skid_first_q <= pin_data_q;
+      skid_first_q      <= pin_data_q;
+      skid_first_gain_q <= arrive_gain;
     end
 
     if (!take && skid_count_q == 2'd1) begin
-      skid_second_q <= pin_data_q;
+      skid_second_q      <= pin_data_q;
+      skid_second_gain_q <= arrive_gain;
     end
   end
 
@@ -160,6 +196,7 @@ module pdr_fig_in (
   assign wr_store = !dropped & !empty & !malformed;
   assign wr_last  = last;
   assign wr_data  = head;
+  assign wr_gain  = head_gain;
 
   // ==========================================================================
   // Event pulses

@@ -11,6 +11,7 @@ module pdr_raster #(
 
   input  logic          tile_valid,
   input  logic [8:0]    tile_count,
+  input  logic [5:0]    tile_gain,
   output logic          rec_rd_en,
   output logic [7:0]    rec_rd_index,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,6 +22,7 @@ module pdr_raster #(
   input  logic          plane_ready,
   input  logic          plane_id,
   output logic          tile_start,
+  output logic [5:0]    plane_gain,
   output logic          upd_valid,
   output logic          upd_plane,
   output logic [7:0]    upd_addr,
@@ -73,6 +75,61 @@ module pdr_raster #(
       occupancy_q <= occupancy_q + 4'(fetch_go) - 4'(fig_take);
     end
   end
+
+  // ==========================================================================
+  // Tile gain queue
+  // ==========================================================================
+
+  // The gain of each tile waits here from the fetch of its record 0 to its
+  // tile_start. Every tile holds at least one record in the fetch pipeline until
+  // its tile_start, one cycle after the walk takes record 0, so at most
+  // CAPACITY + 1 gains wait at once.
+  localparam int GAIN_DEPTH = 8;
+
+  logic [5:0]    gain_entry [GAIN_DEPTH];
+  logic [3:0]    gain_write_q;
+  logic [3:0]    gain_read_q;
+  logic          gain_push;
+  logic          gain_empty;
+  logic          gain_full;
+
+  assign gain_push  = fetch_go & !fetch_active_q;
+  assign gain_empty = gain_write_q == gain_read_q;
+  assign gain_full  = gain_write_q == (gain_read_q ^ 4'b1000);
+  assign plane_gain = gain_entry[gain_read_q[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_write_q <= 4'd0;
+      gain_read_q  <= 4'd0;
+    end else begin
+      if (gain_push) begin
+        gain_write_q <= gain_write_q + 4'd1;
+      end
+      if (tile_start) begin
+        gain_read_q <= gain_read_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_push) begin
+      gain_entry[gain_write_q[2:0]] <= tile_gain;
+    end
+  end
+
+  property gain_push_with_room;
+    @(posedge clk) disable iff (rst)
+      gain_push |-> !gain_full;
+  endproperty
+
+  property gain_pop_with_entry;
+    @(posedge clk) disable iff (rst)
+      tile_start |-> !gain_empty;
+  endproperty
+
+  assert property (gain_push_with_room);
+  assert property (gain_pop_with_entry);
 
   // A tile without figures still travels as one empty record
   logic          pending_valid_q;

@@ -69,6 +69,8 @@ module pdr_slice #(
   logic        fig_wr_store;
   logic        fig_wr_last;
   logic [63:0] fig_wr_data;
+  logic [5:0]  fig_wr_gain;
+  logic [5:0]  cfg_gain;
   logic        ev_tile_in;
   logic        ev_dropped;
   logic        ev_malformed;
@@ -80,11 +82,13 @@ module pdr_slice #(
     .fig_valid    (fig_valid),
     .fig_data     (fig_data),
     .fig_ready    (fig_ready),
+    .cfg_gain     (cfg_gain),
     .wr_valid     (fig_wr_valid),
     .wr_ready     (fig_wr_ready),
     .wr_store     (fig_wr_store),
     .wr_last      (fig_wr_last),
     .wr_data      (fig_wr_data),
+    .wr_gain      (fig_wr_gain),
     .ev_tile_in   (ev_tile_in),
     .ev_dropped   (ev_dropped),
     .ev_malformed (ev_malformed)
@@ -92,6 +96,7 @@ module pdr_slice #(
 
   logic        tile_valid;
   logic [8:0]  tile_count;
+  logic [5:0]  tile_gain;
   logic        rec_rd_en;
   logic [7:0]  rec_rd_index;
   logic [63:0] rec_rd_data;
@@ -106,8 +111,10 @@ module pdr_slice #(
     .wr_store     (fig_wr_store),
     .wr_last      (fig_wr_last),
     .wr_data      (fig_wr_data),
+    .wr_gain      (fig_wr_gain),
     .tile_valid   (tile_valid),
     .tile_count   (tile_count),
+    .tile_gain    (tile_gain),
     .rec_rd_en    (rec_rd_en),
     .rec_rd_index (rec_rd_index),
     .rec_rd_data  (rec_rd_data),
@@ -121,6 +128,7 @@ module pdr_slice #(
   logic        plane_ready;
   logic        plane_id;
   logic        tile_start;
+  logic [5:0]  plane_gain;
   logic        upd_valid;
   logic        upd_plane;
   logic [7:0]  upd_addr;
@@ -135,6 +143,7 @@ module pdr_slice #(
     .test_mode    (test_mode),
     .tile_valid   (tile_valid),
     .tile_count   (tile_count),
+    .tile_gain    (tile_gain),
     .rec_rd_en    (rec_rd_en),
     .rec_rd_index (rec_rd_index),
     .rec_rd_data  (rec_rd_data),
@@ -142,6 +151,7 @@ module pdr_slice #(
     .plane_ready  (plane_ready),
     .plane_id     (plane_id),
     .tile_start   (tile_start),
+    .plane_gain   (plane_gain),
     .upd_valid    (upd_valid),
     .upd_plane    (upd_plane),
     .upd_addr     (upd_addr),
@@ -159,7 +169,7 @@ module pdr_slice #(
   logic        plane_release;
   logic        blur_rvalid;
   logic [63:0] blur_rdata;
-  logic [5:0]  cfg_gain;
+  logic [5:0]  blur_gain;
   logic        pix_valid;
   logic        pix_ready;
   logic [31:0] pix_data;
@@ -171,6 +181,7 @@ module pdr_slice #(
     .plane_ready   (plane_ready),
     .plane_id      (plane_id),
     .tile_start    (tile_start),
+    .plane_gain    (plane_gain),
     .upd_valid     (upd_valid),
     .upd_plane     (upd_plane),
     .upd_addr      (upd_addr),
@@ -181,14 +192,15 @@ module pdr_slice #(
     .blur_raddr    (blur_raddr),
     .plane_release (plane_release),
     .blur_rvalid   (blur_rvalid),
-    .blur_rdata    (blur_rdata)
+    .blur_rdata    (blur_rdata),
+    .blur_gain     (blur_gain)
   );
 
   pdr_blur u_blur (
     .clk           (clk),
     .rst           (rst),
     .test_mode     (test_mode),
-    .cfg_gain      (cfg_gain),
+    .blur_gain     (blur_gain),
     .plane_full    (plane_full),
     .blur_ren      (blur_ren),
     .blur_raddr    (blur_raddr),

@@ -212,6 +212,14 @@ rasterizer never reads a word that the macro is still writing. The rasterizer pu
 ``tile_done`` in the cycle in which it issues the read of the tile's last record, and the
 buffer takes the next tile's first write in that cycle.
 
+The figure input samples ``GAIN`` in the cycle after a tile's record 0 is accepted, and each
+record in the skid register keeps its tile's value. Each figure buffer holds the gain of its
+tile beside the record count. Because the rasterizer reads ahead across tile boundaries, it
+keeps the gains in an eight-entry queue from the read of each tile's record 0 to the tile's
+``tile_start``. A tile holds at least one entry of the record FIFO or the setup stages until
+one cycle before its ``tile_start``, so at most eight gains wait at once. Each dose plane then
+holds the gain of its tile for the blur, which takes it with the tile's first word.
+
 3.2 Rasterizer
 --------------
 

@@ -138,8 +138,10 @@ set macro_clock_drivers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Hold is repaired to 12 ps rather than to zero, because flat timing at the
+# chip level reads hold inside a block 4 to 6 ps worse than the block alone
 set setup_margin 10
-set hold_margin  5
+set hold_margin  12
 
 # ------------------------------------------------------------------------------
 # Routing

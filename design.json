@@ -68,7 +68,8 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=workload +seed=1",
-      "+test=credit_margin +seed=1"
+      "+test=credit_margin +seed=1",
+      "+test=tile_gain +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

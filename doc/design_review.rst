@@ -91,3 +91,47 @@ design. The findings are listed below with the test or run that covers each one.
        the lead within 30 to 70 ps.
 
 Later changes to the architecture are reviewed in the same way before they are built.
+
+2 Second review
+===============
+
+A second review read the plan and the requirements again, after the design was built, and
+worked two more cases through them. Each was then run on the design as it stood. Both held,
+and they are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - The fracture engine has sent 100 of a tile's 200 records when ``rst_n`` is asserted. It
+       holds record 101 while ``fig_ready`` is low and sends records 101 to 200 after the
+       reset. Records carry no first-of-tile mark, so the block takes them as a whole tile and
+       exposes it with the first 100 figures missing, and no counter shows it.
+     - High
+     - The block cannot tell record 0 from a later record, so the rule is placed on the
+       sender. Its sending side is reset by the same ``rst_n`` and restarts at record 0 of a
+       tile (Specification, section 4.2, and Interface, sections 2.3 and 6). The design is
+       unchanged.
+     - ``+test=core_reset +seed=1`` asserts the core reset after record 100 of a tile of 200
+       figures, restarts the figure source at record 0 of that tile in the first cycle after
+       the reset, and requires exactly one whole tile that matches the model.
+   * - R8
+     - ``GAIN`` is 10. Tile n's last record is accepted in cycle 0, and ``GAIN`` is then
+       written to 20 for tile n + 1. The write reaches the core at about cycle 60, but the
+       blur took the gain when it began reading a tile, about cycle 260 for tile n, so tile
+       n was blurred with 20. With credit stalls several queued tiles took the new value, and
+       no port shows when a write would be safe.
+     - High
+     - The gain is sampled when a tile's record 0 arrives and travels with the tile through
+       the skid register, the figure buffer, a gain queue in the rasterizer and the dose
+       plane to the blur (Specification, sections 2.5 and 3.1, and Interface, section 4.4).
+     - ``+test=tile_gain +seed=1`` writes a new ``GAIN`` between back-to-back tiles while up
+       to seven tiles queue in the block, and requires each tile to match its own gain. It
+       failed on the design before the fix (commit a0e260e), where 18 tiles were blurred
+       with a later gain before the run reached its error limit, and passes after it.

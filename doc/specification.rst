@@ -1118,7 +1118,10 @@ sign-off configuration names them, are listed below.
        without traffic and ``test_mode`` while idle
    * - ``+test=core_reset +seed=1``
      - Core reset alone in mid-traffic, with the link model reset with it, a record and an
-       access in the first cycle after it, and the reset at many points of a register access
+       access in the first cycle after it, and the reset at many points of a register access.
+       One reset comes after record 100 of a tile of 200 figures, and the figure source
+       restarts at record 0 of that tile in the first cycle after it, so that exactly one
+       whole tile must come out.
    * - ``+test=reg_reset +seed=1``
      - Register-port reset alone in mid-traffic, with an access in the first cycle after it
        and a request held across it
@@ -1129,6 +1132,12 @@ sign-off configuration names them, are listed below.
    * - ``+test=credit_margin +seed=1``
      - The workload with credits returned after 9 cycles, which must give 12 beats per 13
        cycles within 0.002
+   * - ``+test=tile_gain +seed=1``
+     - Back-to-back tiles queued behind slow credits and link stalls, each with its own
+       ``GAIN`` written after the previous tile's last record and acknowledged before its
+       record 0, which must match exactly that gain, and writes whose request falls around a
+       record 0, which must follow the order-free rule of the *Glencoe-PDR Slice Interface*,
+       section 4.4
 
 The project's own checks cover what the sign-off command does not. The floorplan check runs on
 the placed layout, and the others on the newest layout stage that has both a netlist and a DEF.

@@ -479,6 +479,20 @@ package pdr_model_pkg;
       blurred_gain = gain;
     endfunction
 
+    // Whether two gains give the tile different blurred doses
+    function bit gains_differ(int gain, int other);
+      for (int pixel = 0; pixel < CORE_SIZE * CORE_SIZE; pixel++) begin
+        int first;
+        int second;
+        first  = unclamped_blur(pixel % CORE_SIZE, pixel / CORE_SIZE, gain);
+        second = unclamped_blur(pixel % CORE_SIZE, pixel / CORE_SIZE, other);
+        first  = (first < 0) ? 0 : (first > DOSE_LIMIT) ? DOSE_LIMIT : first;
+        second = (second < 0) ? 0 : (second > DOSE_LIMIT) ? DOSE_LIMIT : second;
+        if (first != second) return 1;
+      end
+      return 0;
+    endfunction
+
     // Beats of the blurred tile under one fault map
     function void beats(logic [31:0] fault_map[FAULT_WORDS], output beat_t beat[TILE_BEATS],
                         output int clamped, output int lost);
@@ -527,6 +541,33 @@ package pdr_model_pkg;
 
   function automatic logic [15:0] fault_map_address(int word);
     return ADDR_FAULT_MAP + 16'(word << 2);
+  endfunction
+
+  // ==========================================================================
+  // Register writes and the gain of a tile
+  // ==========================================================================
+  // The acknowledge time stays below zero until reg_ack has risen
+  typedef struct {
+    logic [31:0] value;
+    realtime     request_time;
+    realtime     ack_time;
+  } register_write_t;
+
+  // Writes of GAIN that a tile may be blurred with, as indices into the write
+  // history. The tile takes the value that GAIN holds when its record 0 is
+  // accepted, so a write acknowledged before then is certain and a write still
+  // in flight then may or may not be seen. No tile may take an older write than
+  // the tile before it (previous).
+  function automatic void tile_gain_choices(ref register_write_t writes[$], input realtime record_zero_time,
+                                            input int previous, output int oldest, output int newest);
+    oldest = 0;
+    newest = 0;
+    foreach (writes[i]) begin
+      if (writes[i].ack_time >= 0 && writes[i].ack_time < record_zero_time) oldest = i;
+      if (writes[i].request_time < record_zero_time) newest = i;
+    end
+    if (previous > oldest) oldest = previous;
+    if (newest < oldest) newest = oldest;
   endfunction
 
 endpackage

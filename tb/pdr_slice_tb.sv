@@ -72,12 +72,6 @@ module pdr_slice_tb;
   // Bench state
   // ==========================================================================
   typedef struct {
-    logic [31:0] value;
-    realtime     request_time;
-    realtime     ack_time;
-  } write_t;
-
-  typedef struct {
     realtime first_time;
     realtime done_time;
     int      clamped;
@@ -102,6 +96,8 @@ module pdr_slice_tb;
   record_t       fig_queue[$];
   int            fig_gap_percent      = 0;
   int            core_reset_request   = 0;
+  int            reset_after_records  = 0;
+  int            reset_after_length   = 6;
   bit            offer_in_reset       = 0;
   int            core_reset_left      = 12;
   int            core_reset_edges     = 0;
@@ -146,10 +142,11 @@ module pdr_slice_tb;
   longint  window_beats       = 0;
 
   // Configuration history
-  write_t      gain_writes[$];
-  int          gain_used        = 0;
-  write_t      fault_writes[FAULT_WORDS][$];
-  logic [31:0] fault_current[FAULT_WORDS];
+  register_write_t gain_writes[$];
+  int              gain_used     = 0;
+  bit              gain_distinct = 0;
+  register_write_t fault_writes[FAULT_WORDS][$];
+  logic [31:0]     fault_current[FAULT_WORDS];
 
   // Register port
   bit          reg_abort        = 0;
@@ -170,7 +167,9 @@ module pdr_slice_tb;
   int      last_update_word = -1;
   int      class_count[string];
   int      good_pass_count[5];
-  int      gain_tiles_new   = 0;
+  int      gain_open_tiles  = 0;
+  int      gain_open_newer  = 0;
+  int      gain_narrowed    = 0;
   int      fault_words_new  = 0;
 
   // ==========================================================================
@@ -327,7 +326,7 @@ module pdr_slice_tb;
     // ========================================================================
     // Index range of writes that a tile may use: from the last one acknowledged
     // before its first record to the last one requested before its last beat.
-    static function automatic void write_range(ref write_t writes[$], input realtime first_time,
+    static function automatic void write_range(ref register_write_t writes[$], input realtime first_time,
                                                output int low, output int high);
       low  = 0;
       high = 0;
@@ -390,19 +389,22 @@ module pdr_slice_tb;
     endfunction
 
     static function automatic void check_tile(pdr_tile_model tile, beat_t beats[$]);
-      int low;
-      int high;
+      int alone;
       int first;
+      int high;
       int clamped;
       int lost;
       int newer;
 
-      write_range(gain_writes, tile.first_time, low, high);
-      first = (low > gain_used) ? low : gain_used;
+      tile_gain_choices(gain_writes, tile.first_time, 0, alone, high);
+      tile_gain_choices(gain_writes, tile.first_time, gain_used, first, high);
+      if (high > alone) gain_open_tiles++;
+      if (first > alone) gain_narrowed++;
       for (int g = first; g <= high; g++) begin
         if (g > first && gain_writes[g].value == gain_writes[g-1].value) continue;
         if (tile_matches(tile, beats, int'(gain_writes[g].value), clamped, lost, newer)) begin
-          if (g > low) gain_tiles_new++;
+          if (g > first) gain_open_newer++;
+          if (gain_distinct) check_gain_distinct(tile, beats, int'(gain_writes[g].value));
           fault_words_new += newer;
           gain_used        = g;
           count_clamped += longint'(clamped);
@@ -411,7 +413,28 @@ module pdr_slice_tb;
           return;
         end
       end
+      if (first > alone) begin
+        $display("  tile %0d had record 0 during a GAIN write, and the tile before already took a newer write", tiles_received);
+      end
       report_mismatch(tile, beats, first, high);
+    endfunction
+
+    // A tile that would also match another gain of the run proves nothing about its own
+    static function automatic void check_gain_distinct(pdr_tile_model tile, ref beat_t beats[$], input int gain);
+      int clamped;
+      int lost;
+      int newer;
+      int tried[int];
+      foreach (gain_writes[i]) begin
+        int other;
+        other = int'(gain_writes[i].value);
+        if (other == gain || tried.exists(other)) continue;
+        tried[other] = 1;
+        if (tile_matches(tile, beats, other, clamped, lost, newer)) begin
+          report_error($sformatf("tile %0d matches gain %0d as well as its own gain %0d", tiles_received, other, gain));
+        end
+      end
+      tile.blur(gain);
     endfunction
 
     // First differing bytes against the oldest allowed fault map, under the
@@ -447,6 +470,19 @@ module pdr_slice_tb;
           gain   = int'(gain_writes[g].value);
         end
       end
+      // Gains of the run that the tile does match, outside the allowed writes
+      foreach (gain_writes[g]) begin
+        int other_clamped;
+        int other_lost;
+        int newer;
+        if (g >= first && g <= last) continue;
+        if (tile_matches(tile, beats, int'(gain_writes[g].value), other_clamped, other_lost, newer)) begin
+          $display("  tile %0d matches gain %0d of the write requested at %0.1f ns, outside the writes allowed by its record 0 at %0.1f ns",
+                   tiles_received, gain_writes[g].value, gain_writes[g].request_time, tile.first_time);
+          break;
+        end
+      end
+
       tile.blur(gain);
       tile.beats(fault_map, want, clamped, lost);
 
@@ -1194,7 +1230,8 @@ module pdr_slice_tb;
       wait_drained("tiles during writes");
       check_cleared_counters();
       check_counters("after the writes during traffic");
-      $display("tiles on a new gain %0d, fault words on a new value %0d", gain_tiles_new, fault_words_new);
+      $display("tiles with record 0 during a GAIN write %0d (%0d on the new value), fault words on a new value %0d",
+               gain_open_tiles, gain_open_newer, fault_words_new);
       clamped = 0;
       lost    = 0;
       foreach (tile_counts[i]) begin
@@ -1319,6 +1356,7 @@ module pdr_slice_tb;
       record_t     records[$];
       logic [31:0] data;
       bit          done;
+      int          received;
 
       // Beats outstanding at the reset, then a record and an access in the first cycle after it
       return_min = 8;
@@ -1354,6 +1392,36 @@ module pdr_slice_tb;
         wait_drained("after a core reset");
         check_counters("after a core reset in traffic");
       end
+
+      // Reset after record 100 of a tile of 200 figures. The source is reset with
+      // the core and sends the same tile again from record 0, offering it in the
+      // first cycle after the reset.
+      records.delete();
+      for (int i = 0; i < 200; i++) records.push_back(one_word_figure(random_range(0, PLANE_WORDS - 1), 16));
+      reg_write(ADDR_GAIN, 29);
+      received = tiles_received;
+      reset_after_records = 100;
+      reset_after_length  = 6;
+      send_tile(records);
+      wait (rst_n === 1'b0);
+      repeat (2) @(posedge clk);
+      if (building != null || fig_queue.size() != 0) report_error("figure source not reset with the core");
+      send_tile(records);
+      wait (rst_n === 1'b1);
+      @(posedge clk);
+      if (fig_valid !== 1'b1) report_error("no record offered in the first cycle after the core reset");
+
+      // Written after record 0, so the tile keeps the reset value of GAIN
+      wait (building != null);
+      reg_write(ADDR_GAIN, 45);
+      wait_drained("after a core reset in mid-tile");
+      check_counters("after a core reset in mid-tile");
+      if (tiles_received != received + 1) begin
+        report_error($sformatf("%0d tiles left the block for a tile cut by a core reset and sent again, expected 1",
+                               tiles_received - received));
+      end
+      $display("tile of 200 figures cut after record 100 by a core reset and sent again from record 0: %0d tile out",
+               tiles_received - received);
 
       // Reset at 0 to 39 core cycles after the request, over four reg_clk phases
       for (int offset = 0; offset < 80; offset++) begin
@@ -1465,6 +1533,165 @@ module pdr_slice_tb;
       check_counters("after the register-port resets");
     endtask
 
+    // A strip two units high along one plane row. Each core pixel inside it
+    // blurs to 32 + g, so every gain gives a different dose.
+    static function automatic record_t gain_probe();
+      int row;
+      int left;
+      int right;
+      row   = random_range(2, PLANE_SIZE - 3);
+      left  = 16 * random_range(1, 12);
+      right = left + 16 * random_range(6, 20);
+      return pack_record(16 * row, 16 * row + 2, left, right, left, right);
+    endfunction
+
+    // Probe and random figures, drawn again until the model tells the tile's
+    // gain apart from every other gain of the run
+    static function automatic void gain_tile(output record_t records[$], input int own[$], input int gains[$],
+                                             input int figures);
+      pdr_tile_model probe;
+      bit            distinct;
+      do begin
+        records.delete();
+        records.push_back(gain_probe());
+        for (int i = 0; i < figures; i++) records.push_back(random_figure(random_kind(), 96));
+        probe         = new();
+        probe.records = records;
+        probe.build();
+        distinct = 1;
+        foreach (own[k]) begin
+          if (!probe.gains_differ(own[k], 0)) distinct = 0;
+          foreach (gains[i]) begin
+            if (gains[i] != own[k] && !probe.gains_differ(own[k], gains[i])) distinct = 0;
+          end
+        end
+      end while (!distinct);
+    endfunction
+
+    static task automatic run_tile_gain();
+      localparam int QUEUED_TILES = 16;
+      localparam int OPEN_ROUNDS  = 6;
+      localparam int OPEN_TILES   = 3;
+      int      values[$];
+      int      gains[$];
+      int      lengths[$];
+      int      leads[$];
+      record_t pending[$];
+      record_t records[$];
+      int      accepted_before;
+      int      queued_peak;
+      int      stalled_writes;
+      int      swap;
+
+      // A different gain for every write, none of them the reset value
+      for (int value = 1; value < 64; value++) values.push_back(value);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        int j;
+        j         = random_range(0, i);
+        swap      = values[i];
+        values[i] = values[j];
+        values[j] = swap;
+      end
+      for (int i = 0; i < QUEUED_TILES + OPEN_ROUNDS; i++) gains.push_back(values[i]);
+
+      // Every tile drawn up front, so that the stimulus does not follow the design's timing
+      for (int tile = 0; tile < QUEUED_TILES; tile++) begin
+        gain_tile(records, '{gains[tile]}, gains, random_range(1, 5));
+        lengths.push_back(records.size());
+        foreach (records[i]) pending.push_back(records[i]);
+      end
+      for (int round = 0; round < OPEN_ROUNDS; round++) begin
+        leads.push_back((round % 2 == 0) ? random_range(0, 15) : random_range(0, 40));
+        for (int tile = 0; tile < OPEN_TILES; tile++) begin
+          gain_tile(records, '{gains[QUEUED_TILES + round - 1], gains[QUEUED_TILES + round]}, gains, random_range(0, 1));
+          lengths.push_back(records.size());
+          foreach (records[i]) pending.push_back(records[i]);
+        end
+      end
+      gain_distinct = 1;
+
+      // Tiles queue in the block behind slow credits and link stalls. The gain of
+      // tile n + 1 is written once the last record of tile n is accepted, and
+      // record 0 of tile n + 1 is offered once reg_ack has risen.
+      return_min      = 16;
+      return_max      = 40;
+      stall_percent   = 10;
+      queued_peak     = 0;
+      stalled_writes  = 0;
+      accepted_before = tiles_accepted;
+      reg_write(ADDR_GAIN, gains[0]);
+      for (int tile = 0; tile < QUEUED_TILES; tile++) begin
+        records.delete();
+        repeat (lengths.pop_front()) records.push_back(pending.pop_front());
+        if (tile == 0) begin
+          send_tile(records);
+        end else begin
+          wait (tiles_accepted == accepted_before + tile);
+          repeat (random_range(0, 20)) @(posedge clk);
+          if (tile == 3) stall_left = 2000;
+          if (expected.size() > queued_peak) queued_peak = expected.size();
+          if (stall_left > 0) stalled_writes++;
+          fork
+            reg_write(ADDR_GAIN, gains[tile]);
+            begin
+              wait (reg_req === 1'b1);
+              wait (reg_ack === 1'b1);
+              send_tile(records);
+            end
+          join
+        end
+      end
+      wait_drained("tiles queued behind GAIN writes");
+      check_counters("after the tiles queued behind GAIN writes");
+      if (gain_open_tiles != 0) report_error($sformatf("%0d queued tiles had record 0 during a GAIN write", gain_open_tiles));
+
+      // Record 0 of several short tiles around the request of a write, where
+      // each tile may take either value but none an older one than the tile before
+      return_min      = 8;
+      return_max      = 8;
+      stall_percent   = 0;
+      fig_gap_percent = 75;
+      for (int round = 0; round < OPEN_ROUNDS; round++) begin
+        int lead;
+        lead = leads.pop_front();
+        records.delete();
+        for (int tile = 0; tile < OPEN_TILES; tile++) begin
+          record_t tile_records[$];
+          repeat (lengths.pop_front()) tile_records.push_back(pending.pop_front());
+          tile_records[tile_records.size() - 1][60] = 1'b1;
+          foreach (tile_records[i]) records.push_back(tile_records[i]);
+        end
+        if (round % 2 == 0) begin
+          fork
+            begin
+              repeat (lead) @(posedge clk);
+              reg_write(ADDR_GAIN, gains[QUEUED_TILES + round]);
+            end
+            foreach (records[i]) fig_queue.push_back(records[i]);
+          join
+        end else begin
+          fork
+            reg_write(ADDR_GAIN, gains[QUEUED_TILES + round]);
+            begin
+              wait (reg_req === 1'b1);
+              repeat (lead) @(posedge clk);
+              foreach (records[i]) fig_queue.push_back(records[i]);
+            end
+          join
+        end
+        wait_drained("short tiles around GAIN writes");
+      end
+      fig_gap_percent = 0;
+      check_counters("after the short tiles around GAIN writes");
+
+      $display("tile_gain: queue peak %0d tiles at a GAIN write, %0d writes during a link stall", queued_peak, stalled_writes);
+      $display("tile_gain: %0d tiles with record 0 during a GAIN write, %0d on the new value, %0d held to a newer write by the tile before",
+               gain_open_tiles, gain_open_newer, gain_narrowed);
+      if (queued_peak < 4) report_error($sformatf("at most %0d tiles queued in the block at a GAIN write", queued_peak));
+      if (stalled_writes == 0) report_error("no GAIN write during a link stall");
+      if (gain_open_tiles < OPEN_ROUNDS) report_error($sformatf("only %0d tiles had record 0 during a GAIN write", gain_open_tiles));
+    endtask
+
     static task automatic run_workload(int return_time);
       record_t records[$];
       int      tiles;
@@ -1558,6 +1785,12 @@ module pdr_slice_tb;
         void'(fig_queue.pop_front());
         accepted       = 1;
         progress_cycle = cycle;
+
+        // Reset in mid-tile, with the source dropping fig_valid in the same cycle
+        if (reset_after_records > 0 && building != null && building.records.size() == reset_after_records) begin
+          core_reset_request  = reset_after_length;
+          reset_after_records = 0;
+        end
       end else if (fig_ready !== 1'b0 && clk_armed) begin
         bench::report_error("fig_ready is unknown");
       end
@@ -1754,6 +1987,7 @@ module pdr_slice_tb;
       "registers":     bench::run_registers();
       "core_reset":    bench::run_core_reset();
       "reg_reset":     bench::run_reg_reset();
+      "tile_gain":     bench::run_tile_gain();
       "workload":      bench::run_workload(8);
       "credit_margin": bench::run_workload(credit_return > 0 ? credit_return : 9);
       default:         bench::report_error($sformatf("unknown test %s", test_name));

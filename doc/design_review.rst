@@ -96,8 +96,9 @@ Later changes to the architecture are reviewed in the same way before they are b
 ===============
 
 A second review read the plan and the requirements again, after the design was built, and
-worked two more cases through them. Each was then run on the design as it stood. Both held,
-and they are listed below.
+worked two more cases through them (R7 and R8). Each was then run on the design as it stood,
+and both held. A third case (R9) was found in simulation while the survivors of the mutants
+check were studied. The three are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,16 @@ and they are listed below.
        to seven tiles queue in the block, and requires each tile to match its own gain. It
        failed on the design before the fix (commit a0e260e), where 18 tiles were blurred
        with a later gain before the run reached its error limit, and passes after it.
+   * - R9
+     - ``rst_n`` is low for exactly two cycles, as the interface then allowed, so F is edge
+       E + 2. At that edge ``fig_ready`` and ``link_valid`` still show their values from edge
+       E + 1 while the registers are being reset. A figure source and a serializer reset by
+       the same pin come out of reset there, and a record offered in the first cycle after
+       the reset is lost while a beat from before it is taken. ``reg_rst_n`` of two cycles
+       shows a stale ``reg_ack`` in the same way.
+     - Medium
+     - Each reset pin must stay low for at least three cycles of its clock, which places edge
+       E + 2 while the pin is still low (Interface, section 5). The design is unchanged.
+     - ``+test=core_reset +seed=1`` and ``+test=reg_reset +seed=1`` each apply a reset of
+       exactly three cycles in mid-traffic, with a record or an access in the first cycle
+       after it. Cut to two cycles, the same cases fail.

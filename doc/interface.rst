@@ -525,12 +525,18 @@ case is listed below. Where the order is free, any of the outcomes given is corr
 5 Resets at the ports
 =====================
 
-Each reset pin is sampled by its own clock, and the pin must stay low for at least two cycles
-of that clock while the clock runs. Let E be the first rising edge that samples the pin low and
-F the first that samples it high again. The domain's registers are reset at the edges from
-E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from edge E + 2
-shows its reset value just after that edge. Edges E and E + 1 still belong to normal operation,
-so a record can be accepted and a beat sent there. In ``shift`` mode (``test_mode`` high) the
+Each reset pin is sampled by its own clock, and the pin must stay low for at least three
+cycles of that clock while the clock runs. Let E be the first rising edge that samples the pin
+low and F the first that samples it high again. The domain's registers are reset at the edges
+from E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from
+edge E + 2 shows its reset value just after that edge. Edges E and E + 1 still belong to normal
+operation, so a record can be accepted and a beat sent there. At edge E + 2 the outputs still
+show their values from edge E + 1, and a record accepted at that edge is lost with its tile.
+The three cycles place edge E + 2 before F, while the pin is still low, so a fracture engine,
+serializer or requester that is reset by the same pin never starts a transfer at an edge where
+the block is already in reset. With a pin low for only two cycles, F would be edge E + 2, and a
+record offered or an acknowledge awaited in the first cycle after the reset would meet the
+outputs from before it. In ``shift`` mode (``test_mode`` high) the
 pins drive the resets directly. The outputs behave as listed below.
 
 .. list-table::

@@ -687,7 +687,9 @@ is listed below.
 The sides are rounded up to the macro grid of 0.432 x 2.16 um (section 6.4), which gives 512
 rows of 0.27 um, and a margin of 2.16 um on every side holds the pins. The result is the
 outline of section 6.2. The synthesis of run r01, with 8,377.3 um\ :sup:`2` of standard
-cells, gives the same outline.
+cells, gives the same outline. Since the freeze the floorplan still derives and reports the
+outline but builds the frozen one, and the floorplan check holds the starting utilization
+within one point of 54%.
 
 6.2 RTL freeze
 --------------
@@ -1121,10 +1123,13 @@ sign-off configuration names them, are listed below.
        access in the first cycle after it, and the reset at many points of a register access.
        One reset comes after record 100 of a tile of 200 figures, and the figure source
        restarts at record 0 of that tile in the first cycle after it, so that exactly one
-       whole tile must come out.
+       whole tile must come out. Another holds ``rst_n`` low for exactly three cycles while a
+       record is taken and a beat leaves. A monitor checks the outputs' reset values at
+       edges E + 3 to F + 2 of every reset.
    * - ``+test=reg_reset +seed=1``
      - Register-port reset alone in mid-traffic, with an access in the first cycle after it
-       and a request held across it
+       and a request held across it, and resets of exactly three cycles at and before the
+       acknowledge of a ``GAIN`` write
    * - ``+test=workload +seed=1``
      - Tiles of exactly 256 rasterizer cycles back to back, credits returned after 8 cycles.
        It prints ``FIGURE sustained_beats_per_cycle``, which must be 1.000, and gives the

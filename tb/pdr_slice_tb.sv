@@ -12,6 +12,7 @@ module pdr_slice_tb;
   localparam int  WATCHDOG_CYCLES = 20000;
   localparam int  REG_TIMEOUT     = 400;
   localparam int  ERROR_LIMIT     = 20;
+  localparam int  RESET_MINIMUM   = 3;
   localparam real RUN_LIMIT_NS    = 3.0e6;
 
   string test_name     = "figures";
@@ -98,9 +99,12 @@ module pdr_slice_tb;
   int            core_reset_request   = 0;
   int            reset_after_records  = 0;
   int            reset_after_length   = 6;
+  int            reset_in_flow        = 0;
   bit            offer_in_reset       = 0;
+  record_t       restart_records[$];
   int            core_reset_left      = 12;
   int            core_reset_edges     = 0;
+  int            core_release_edges   = 0;
   pdr_tile_model building             = null;
   pdr_tile_model expected[$];
   int            tiles_since_reset    = 0;
@@ -149,17 +153,18 @@ module pdr_slice_tb;
   logic [31:0]     fault_current[FAULT_WORDS];
 
   // Register port
-  bit          reg_abort        = 0;
-  realtime     ack_rise_time    = 0;
-  int          reg_reset_edges  = 0;
-  int          reg_reset_recent = 0;
-  logic        previous_req     = 1'b0;
-  logic        previous_ack     = 1'b0;
-  logic [31:0] previous_rdata   = '0;
-  bit          request_acked    = 0;
-  int          ack_wait         = 0;
-  int          ack_wait_peak    = 0;
-  realtime     core_reset_seen  = 0;
+  bit          reg_abort         = 0;
+  realtime     ack_rise_time     = 0;
+  int          reg_reset_edges   = 0;
+  int          reg_release_edges = 0;
+  int          reg_reset_recent  = 0;
+  logic        previous_req      = 1'b0;
+  logic        previous_ack      = 1'b0;
+  logic [31:0] previous_rdata    = '0;
+  bit          request_acked     = 0;
+  int          ack_wait          = 0;
+  int          ack_wait_peak     = 0;
+  realtime     core_reset_seen   = 0;
 
   // Statistics
   int      bypass_hits[7]   = '{default: 0};
@@ -232,6 +237,8 @@ module pdr_slice_tb;
 
     static function automatic void flush_core_state();
       if (!offer_in_reset) fig_queue.delete();
+      foreach (restart_records[i]) fig_queue.push_back(restart_records[i]);
+      restart_records.delete();
       building          = null;
       expected.delete();
       tiles_since_reset = 0;
@@ -1357,6 +1364,8 @@ module pdr_slice_tb;
       logic [31:0] data;
       bit          done;
       int          received;
+      int          accepted;
+      int          waited;
 
       // Beats outstanding at the reset, then a record and an access in the first cycle after it
       return_min = 8;
@@ -1392,6 +1401,61 @@ module pdr_slice_tb;
         wait_drained("after a core reset");
         check_counters("after a core reset in traffic");
       end
+
+      // Shortest core reset, at a record taken while a beat leaves. The source
+      // and the link model are reset with the core. Three tiles wait in the
+      // source for the first cycle after the reset, and a GAIN read starts there.
+      reg_write(ADDR_GAIN, random_range(1, 63));
+      for (int tile = 0; tile < 10; tile++) begin
+        records.delete();
+        for (int i = 0; i < 90; i++) records.push_back(one_word_figure(random_range(0, PLANE_WORDS - 1), 16));
+        send_tile(records);
+      end
+      for (int tile = 0; tile < 3; tile++) begin
+        random_tile(records, random_range(2, 8));
+
+        // A wide record 0, so that losing it changes the tile
+        if (tile == 0) records[0] = pack_record(64, 200, 48, 300, 80, 260);
+        records[records.size() - 1][60] = 1'b1;
+        foreach (records[i]) restart_records.push_back(records[i]);
+      end
+      wait (rx_count >= 4);
+      reset_in_flow = RESET_MINIMUM;
+      waited = 0;
+      while (reset_in_flow > 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      // Reset anyway, so that the run goes on
+      if (reset_in_flow > 0) begin
+        report_error("no cycle took a record while a beat left, for the shortest core reset");
+        reset_in_flow = 0;
+        restart_records.delete();
+        core_reset_request = RESET_MINIMUM;
+      end
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+      received = tiles_received;
+      accepted = tiles_accepted;
+      fork
+        reg_access(0, ADDR_GAIN, '0, data, done, 0, 1);
+        begin
+          @(posedge clk);
+          if (fig_valid !== 1'b1) report_error("no record offered in the first cycle after the shortest core reset");
+        end
+      join
+      if (!done || data !== 0) begin
+        report_error($sformatf("GAIN read started in the first cycle after a core reset of %0d cycles reads %0d, expected 0",
+                               RESET_MINIMUM, data));
+      end
+      wait_drained("after the shortest core reset");
+      check_counters("after the shortest core reset");
+      if (tiles_accepted - accepted != 3 || tiles_received - received != 3 || rx_beats.size() != 0) begin
+        report_error($sformatf("after a core reset of %0d cycles: %0d tiles taken and %0d tiles out for 3 sent, %0d beats left over",
+                               RESET_MINIMUM, tiles_accepted - accepted, tiles_received - received, rx_beats.size()));
+      end
+      $display("core reset of %0d cycles at a record taken while a beat left: %0d tiles in, %0d tiles out after it",
+               RESET_MINIMUM, tiles_accepted - accepted, tiles_received - received);
 
       // Reset after record 100 of a tile of 200 figures. The source is reset with
       // the core and sends the same tile again from record 0, offering it in the
@@ -1528,6 +1592,45 @@ module pdr_slice_tb;
         reg_expect(ADDR_ID, ID_VALUE, "after a register-port reset");
         gain = random_range(0, 63);
         reg_write(ADDR_GAIN, gain);
+      end
+
+      // Shortest register-port resets during a GAIN write, at its acknowledge and
+      // while it waits for one, each with a GAIN read in the first reg_clk cycle
+      // after it. reg_rdata holds the ID value before the write, so a read that
+      // meets the outputs from before the reset returns that value.
+      for (int tile = 0; tile < 6; tile++) begin
+        random_tile(records, random_range(1, 8));
+        send_tile(records);
+      end
+      for (int round = 0; round < 2; round++) begin
+        int          value;
+        logic [31:0] after;
+        bit          after_done;
+        string       where;
+        where = (round == 0) ? "at the acknowledge" : "before the acknowledge";
+        value = (gain + random_range(1, 63)) % 64;
+        reg_expect(ADDR_ID, ID_VALUE, "before the shortest register-port reset");
+        fork
+          reg_access(1, ADDR_GAIN, value, data, done);
+          begin
+            wait (reg_req === 1'b1);
+            if (round == 0) begin
+              wait (reg_ack === 1'b1);
+            end else begin
+              repeat (random_range(1, 2)) @(posedge reg_clk);
+            end
+            reg_port_reset(RESET_MINIMUM);
+            reg_access(0, ADDR_GAIN, '0, after, after_done, 0, 1);
+          end
+        join
+
+        // A write acknowledged before the reset has been performed
+        if (!after_done || (after !== value && (round == 0 || after !== gain))) begin
+          report_error($sformatf("GAIN read in the first cycle after a register-port reset of %0d cycles %s reads %0d, expected %0d%s",
+                                 RESET_MINIMUM, where, after, value, (round == 0) ? "" : $sformatf(" or %0d", gain)));
+        end
+        if (after === value) gain = value;
+        $display("register-port reset of %0d cycles %s of a GAIN write: read after it gives %0d", RESET_MINIMUM, where, after);
       end
       wait_drained("register-port resets");
       check_counters("after the register-port resets");
@@ -1791,13 +1894,26 @@ module pdr_slice_tb;
           core_reset_request  = reset_after_length;
           reset_after_records = 0;
         end
+
+        // Reset in mid-traffic, at a record taken while a beat leaves
+        if (reset_in_flow > 0 && link_valid === 1'b1) begin
+          core_reset_request = reset_in_flow;
+          reset_in_flow      = 0;
+        end
       end else if (fig_ready !== 1'b0 && clk_armed) begin
         bench::report_error("fig_ready is unknown");
       end
     end
 
-    // Reset of the core while the bench drives it
+    // Reset of the core while the bench drives it. With E the first edge that
+    // samples rst_n low and F the first that samples it high again, the outputs
+    // are seen at their reset values from edge E + 3 to edge F + 2. In test mode
+    // the pin acts directly, so only the edges while it is low are checked there.
     if (rst_n === 1'b0) begin
+      if (core_release_edges > 0) begin
+        core_reset_edges   = 0;
+        core_release_edges = 0;
+      end
       core_reset_seen = $realtime;
       core_reset_edges++;
       if (core_reset_edges == 1) begin
@@ -1805,12 +1921,19 @@ module pdr_slice_tb;
       end
       if (core_reset_edges >= 4) begin
         clk_armed = 1;
-        if (fig_ready !== 1'b0 || link_valid !== 1'b0) begin
-          bench::report_error($sformatf("fig_ready %b and link_valid %b must be low in reset", fig_ready, link_valid));
-        end
       end
-    end else begin
-      core_reset_edges = 0;
+    end else if (core_reset_edges > 0) begin
+      core_release_edges++;
+    end
+    if (core_reset_edges + core_release_edges >= 4 && (core_release_edges == 0 || test_mode === 1'b0)) begin
+      if (fig_ready !== 1'b0 || link_valid !== 1'b0) begin
+        bench::report_error($sformatf("fig_ready %b and link_valid %b must be low at edge E + %0d of a core reset (%0d edges low)",
+                                      fig_ready, link_valid, core_reset_edges + core_release_edges - 1, core_reset_edges));
+      end
+    end
+    if (core_release_edges == 3) begin
+      core_reset_edges   = 0;
+      core_release_edges = 0;
     end
 
     if (core_reset_request > 0) begin
@@ -1891,19 +2014,31 @@ module pdr_slice_tb;
     bit rose;
     rose = 0;
     if (reg_rst_n !== 1'b1) begin
+      if (reg_release_edges > 0) begin
+        reg_reset_edges   = 0;
+        reg_release_edges = 0;
+      end
       reg_reset_edges++;
       reg_reset_recent = 4;
     end else begin
-      reg_reset_edges = 0;
+      if (reg_reset_edges > 0) reg_release_edges++;
       if (reg_reset_recent > 0) reg_reset_recent--;
     end
-
     if (reg_reset_edges >= 4) begin
       reg_armed = 1;
+    end
+
+    // Reset values from edge E + 3 to edge F + 2, as for the core reset
+    if (reg_reset_edges + reg_release_edges >= 4 && (reg_release_edges == 0 || test_mode === 1'b0)) begin
       if (reg_ack !== 1'b0 || reg_rdata !== 32'd0) begin
-        bench::report_error($sformatf("register-port reset leaves reg_ack %b reg_rdata 0x%08h", reg_ack, reg_rdata));
+        bench::report_error($sformatf("reg_ack %b and reg_rdata 0x%08h at edge E + %0d of a register-port reset (%0d edges low)",
+                                      reg_ack, reg_rdata, reg_reset_edges + reg_release_edges - 1, reg_reset_edges));
       end
       request_acked = 0;
+    end
+    if (reg_release_edges == 3) begin
+      reg_reset_edges   = 0;
+      reg_release_edges = 0;
     end
 
     if (reg_armed) begin

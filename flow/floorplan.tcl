@@ -53,6 +53,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set core_width  [snap $core_width $grid_x]
 set core_height [snap $core_height $grid_y]
+puts [format "outline: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+  $core_width $core_height $frozen_core_width $frozen_core_height]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 
 set core_left   $core_margin
 set core_bottom $core_margin

@@ -28,6 +28,12 @@ set core_utilization 0.54
 set core_aspect      1.4
 set core_margin      2.160
 
+# Core outline frozen with the RTL. The floorplan still derives the outline from
+# the synthesized area and reports it, but builds this one, so that a later RTL
+# change cannot move the block's edges under the chip floorplan.
+set frozen_core_width  192.240
+set frozen_core_height 138.240
+
 # Pin-side keep-out: one M5 track of escape per signal pin, split over M5 and
 # M7, so the pins fan out before the first placed cell
 set escape_pitch  0.048

@@ -58,6 +58,8 @@ proc um {value} { expr {$value / double($::dbu)} }
 
 set target_utilization 0.54
 set target_aspect      1.4
+set target_die         {196.560 142.560}
+set target_core        {192.240 138.240}
 set utilization_slack  0.01
 set aspect_slack       0.02
 set chain_count        9
@@ -83,6 +85,14 @@ result [expr {abs($width - [dict get $floorplan core_width_um]) < 0.001 && abs($
   [format "core %.3f x %.3f um, as the floorplan derived" $width $height]
 result [expr {abs($width / $height - $target_aspect) <= $aspect_slack * $target_aspect}] aspect \
   [format "%.3f:1" [expr {$width / $height}]]
+
+set die_box [$block getDieArea]
+set die_width  [um [$die_box dx]]
+set die_height [um [$die_box dy]]
+result [expr {abs($die_width - [lindex $target_die 0]) < 0.001 && abs($die_height - [lindex $target_die 1]) < 0.001
+              && abs($width - [lindex $target_core 0]) < 0.001 && abs($height - [lindex $target_core 1]) < 0.001}] frozen_outline \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, against the frozen %s and %s" \
+     $die_width $die_height $width $height [join $target_die " x "] [join $target_core " x "]]
 
 set placed_area 0.0
 set slvt_cells 0

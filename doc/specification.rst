@@ -1110,8 +1110,9 @@ sign-off configuration names them, are listed below.
      - Updates of one dose word at every distance from 1 to 6, counted, and the same word
        across a tile boundary
    * - ``+test=faults +seed=1``, ``+test=faults +seed=2``
-     - Fault maps with 0 to 4 good passes, clamps and lost pixels, ``GAIN`` and fault-map
-       accesses, counter reads and ``CLEAR`` during traffic
+     - Fault maps with 0 to 4 good passes, clamps and lost pixels, fault-map words that give
+       splitter transfers with all four pixels lost or all four clamped, ``GAIN`` and
+       fault-map accesses, counter reads and ``CLEAR`` during traffic
    * - ``+test=credits +seed=1``
      - Credit returns from 1 to 24 cycles, random credit stalls and gaps in the figure link,
        with the receive buffer filled

@@ -176,6 +176,8 @@ module pdr_slice_tb;
   int      gain_open_newer  = 0;
   int      gain_narrowed    = 0;
   int      fault_words_new  = 0;
+  int      clamped_quads    = 0;
+  int      lost_quads       = 0;
 
   // ==========================================================================
   // Bench procedures
@@ -344,17 +346,33 @@ module pdr_slice_tb;
       if (high < low) high = low;
     endfunction
 
+    // A quad is the four pixels of one splitter transfer, x = 4 k to 4 k + 3
     static function automatic bit word_matches(pdr_tile_model tile, ref beat_t beats[$], input int y, input int group,
-                                               input logic [31:0] fault_word, output int clamped, output int lost);
-      clamped = 0;
-      lost    = 0;
+                                               input logic [31:0] fault_word, output int clamped, output int lost,
+                                               output int full_clamped, output int full_lost);
+      int quad_clamped;
+      int quad_lost;
+      clamped      = 0;
+      lost         = 0;
+      full_clamped = 0;
+      full_lost    = 0;
+      quad_clamped = 0;
+      quad_lost    = 0;
       for (int x = 8 * group; x < 8 * group + 8; x++) begin
         int value[PASSES];
         int pixel_clamped;
         int pixel_lost;
         pdr_model::split_pixel(tile.blurred[y][x], fault_bits(fault_word, x), value, pixel_clamped, pixel_lost);
-        clamped += pixel_clamped;
-        lost    += pixel_lost;
+        clamped      += pixel_clamped;
+        lost         += pixel_lost;
+        quad_clamped += pixel_clamped;
+        quad_lost    += pixel_lost;
+        if (x % 4 == 3) begin
+          if (quad_clamped == 4) full_clamped++;
+          if (quad_lost == 4) full_lost++;
+          quad_clamped = 0;
+          quad_lost    = 0;
+        end
         for (int pass = 0; pass < PASSES; pass++) begin
           if (beats[beat_index(pass, y, x)][8*beat_byte(x) +: 8] !== 8'(value[pass])) return 0;
         end
@@ -363,10 +381,13 @@ module pdr_slice_tb;
     endfunction
 
     static function automatic bit tile_matches(pdr_tile_model tile, ref beat_t beats[$], input int gain,
-                                               output int clamped, output int lost, output int newer);
-      clamped = 0;
-      lost    = 0;
-      newer   = 0;
+                                               output int clamped, output int lost, output int newer,
+                                               output int full_clamped, output int full_lost);
+      clamped      = 0;
+      lost         = 0;
+      newer        = 0;
+      full_clamped = 0;
+      full_lost    = 0;
       tile.blur(gain);
       for (int word = 0; word < CORE_SIZE * 4; word++) begin
         int y;
@@ -383,10 +404,15 @@ module pdr_slice_tb;
         for (int i = low; i <= high && !matched; i++) begin
           int word_clamped;
           int word_lost;
-          if (word_matches(tile, beats, y, group, fault_writes[address][i].value, word_clamped, word_lost)) begin
-            matched  = 1;
-            clamped += word_clamped;
-            lost    += word_lost;
+          int word_full_clamped;
+          int word_full_lost;
+          if (word_matches(tile, beats, y, group, fault_writes[address][i].value, word_clamped, word_lost,
+                           word_full_clamped, word_full_lost)) begin
+            matched       = 1;
+            clamped      += word_clamped;
+            lost         += word_lost;
+            full_clamped += word_full_clamped;
+            full_lost    += word_full_lost;
             if (i > low) newer++;
           end
         end
@@ -402,6 +428,8 @@ module pdr_slice_tb;
       int clamped;
       int lost;
       int newer;
+      int full_clamped;
+      int full_lost;
 
       tile_gain_choices(gain_writes, tile.first_time, 0, alone, high);
       tile_gain_choices(gain_writes, tile.first_time, gain_used, first, high);
@@ -409,13 +437,15 @@ module pdr_slice_tb;
       if (first > alone) gain_narrowed++;
       for (int g = first; g <= high; g++) begin
         if (g > first && gain_writes[g].value == gain_writes[g-1].value) continue;
-        if (tile_matches(tile, beats, int'(gain_writes[g].value), clamped, lost, newer)) begin
+        if (tile_matches(tile, beats, int'(gain_writes[g].value), clamped, lost, newer, full_clamped, full_lost)) begin
           if (g > first) gain_open_newer++;
           if (gain_distinct) check_gain_distinct(tile, beats, int'(gain_writes[g].value));
           fault_words_new += newer;
           gain_used        = g;
-          count_clamped += longint'(clamped);
-          count_lost    += longint'(lost);
+          count_clamped   += longint'(clamped);
+          count_lost      += longint'(lost);
+          clamped_quads   += full_clamped;
+          lost_quads      += full_lost;
           tile_counts.push_back('{tile.first_time, $realtime, clamped, lost});
           return;
         end
@@ -431,13 +461,15 @@ module pdr_slice_tb;
       int clamped;
       int lost;
       int newer;
+      int full_clamped;
+      int full_lost;
       int tried[int];
       foreach (gain_writes[i]) begin
         int other;
         other = int'(gain_writes[i].value);
         if (other == gain || tried.exists(other)) continue;
         tried[other] = 1;
-        if (tile_matches(tile, beats, other, clamped, lost, newer)) begin
+        if (tile_matches(tile, beats, other, clamped, lost, newer, full_clamped, full_lost)) begin
           report_error($sformatf("tile %0d matches gain %0d as well as its own gain %0d", tiles_received, other, gain));
         end
       end
@@ -482,8 +514,11 @@ module pdr_slice_tb;
         int other_clamped;
         int other_lost;
         int newer;
+        int other_full_clamped;
+        int other_full_lost;
         if (g >= first && g <= last) continue;
-        if (tile_matches(tile, beats, int'(gain_writes[g].value), other_clamped, other_lost, newer)) begin
+        if (tile_matches(tile, beats, int'(gain_writes[g].value), other_clamped, other_lost, newer,
+                         other_full_clamped, other_full_lost)) begin
           $display("  tile %0d matches gain %0d of the write requested at %0.1f ns, outside the writes allowed by its record 0 at %0.1f ns",
                    tiles_received, gain_writes[g].value, gain_writes[g].request_time, tile.first_time);
           break;
@@ -1189,6 +1224,21 @@ module pdr_slice_tb;
       int          clamped;
       int          lost;
 
+      // Words of no good pass, one good pass and two good passes in every pixel of
+      // a quad. They lose or clamp whole quads only under high doses, which the
+      // full-plane tiles below give.
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [31:0] word;
+          word = '1;
+          for (int pixel = 0; pixel < 8; pixel++) begin
+            if (kind == 1 || (kind == 3 && pixel >= 4)) word[4*pixel + random_range(0, 3)] = 1'b0;
+            if (kind == 2) word[4*pixel +: 4] = (random_range(0, 1) == 0) ? 4'b0101 : 4'b1001;
+          end
+          reg_write(fault_map_address(128 * parity + 32 * kind + random_range(0, 31)), word);
+        end
+      end
+
       count_good_passes();
       $display("pixels with 0 to 4 good passes: %0d %0d %0d %0d %0d", good_pass_count[0], good_pass_count[1],
                good_pass_count[2], good_pass_count[3], good_pass_count[4]);
@@ -1247,6 +1297,8 @@ module pdr_slice_tb;
       end
       $display("clamped %0d, lost %0d", clamped, lost);
       if (clamped == 0 || lost == 0) report_error("no clamp or no lost pixel was exercised");
+      $display("quads with four clamped pixels %0d, with four lost pixels %0d", clamped_quads, lost_quads);
+      if (clamped_quads == 0 || lost_quads == 0) report_error("no quad had all four pixels clamped or lost");
     endtask
 
     static task automatic run_credits();

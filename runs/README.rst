@@ -5,7 +5,7 @@ Runs
 Each run below is one build of the flow at the commit named, and each that decided
 something has a record in this folder. Slacks are at the slow corner with OCV and
 uncertainty unless the record says otherwise. The README's picture is
-``routed.png``, drawn from the GDS of run r08 by ``flow/picture.py``, and ``placed.png`` is
+``routed.png``, drawn from the GDS of run r08 (the same layout as run r09) by ``flow/picture.py``, and ``placed.png`` is
 the placed DEF of the same run. ``signoff.csv`` is generated: ``make signoff
 SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main figures
 within 2% of it.
@@ -103,3 +103,13 @@ within 2% of it.
      - 0
      - 15,364.8 (placed cells and macros)
      - ``r08_signoff.rst``
+   * - r09
+     - 9de6344
+     - whole sign-off, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,364.8 (placed cells and macros)
+     - ``r09_signoff.rst``

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,7 @@ fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_sustained_beats_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 28022

@@ -17,3 +17,8 @@ endef
 # register at X, which exits non-zero on $$error, $$fatal or a failed assertion.
 # Cell models and netlists carry no time unit of their own.
 check_simulation = poppy sim -f $(1) --top $(2) --threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps
+
+# $(call check_netlist_simulation,file list,top,module,seed): as above, with
+# every register of the module's instances drawn at random from the seed, as
+# the sign-off command's netlist runs start
+check_netlist_simulation = $(call check_simulation,$(1),$(2)) --two-state=random:$(4) --two-state-module $(3)

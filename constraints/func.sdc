@@ -122,5 +122,7 @@ set_output_delay {*}$register_arrival -min 0    [get_ports {scan_out[8]}]
 # Path groups
 # ------------------------------------------------------------------------------
 
-# The one-cycle accumulate loop sets the clock, so it is reported on its own
-group_path -name accum_loop -from [get_cells {u_accum.acc_q*}] -to [get_cells {u_accum.acc_q*}]
+# The one-cycle accumulate loop sets the clock, so it is reported on its own.
+# It closes through rd_q, stage2_cov and the distance-1 select as well as
+# acc_q, so the group holds every path into the data pins of acc_q.
+group_path -name accum_loop -to [get_pins {u_accum.acc_q*/D}]

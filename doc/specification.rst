@@ -312,9 +312,31 @@ read within the write depth takes the bypass.
 
 The path from ``acc_q`` through the distance-1 select and the adders back to ``acc_q`` is a
 one-cycle loop. The other distances are settled a cycle earlier, in A1, to keep the loop
-short. The loop is reported as its own path group, ``accum_loop``, and it must show positive
-slack at the slow corner with OCV. Its logic is placed in the channel between the four plane
-macros (section 6.4).
+short. The loop is reported as its own path group, ``accum_loop``, which holds every path that
+ends at the 64 data inputs of ``acc_q``. The scan inputs of ``acc_q`` are not in it, because
+the chains carry no data in ``func`` mode. The group must show positive slack at the slow
+corner with OCV. Its logic is placed in the channel between the four plane macros (section
+6.4). The registers that start the group's paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Path to ``acc_q``
+   * - ``acc_q``
+     - 64
+     - Previous sum, through the distance-1 select and the adder of its pixel
+   * - ``rd_q``
+     - 64
+     - Read or bypassed word, through the same select and adder
+   * - ``stage2_from_loop``
+     - 1
+     - Distance-1 select, fanned out to all 64 bits
+   * - ``stage2_cov``
+     - 64
+     - The eight coverages, into the saturating adders
 
 The blur reads a finished plane through the same read-pin registers. Its read data arrives 3
 cycles after the read request, masked by the written-word map in the same way. The plane is
@@ -1034,9 +1056,14 @@ in the rasterizer's edge-term and lane stages.
    * - ``reg_clk``
      - +893.6
      - 0
-   * - ``accum_loop``
+   * - ``accum_loop``, ``acc_q`` to ``acc_q`` only
      - +387.8
      - 0
+
+In run r02 the ``accum_loop`` group held only the paths from ``acc_q`` back to itself. With the
+group of section 3.3 the placed layout gives +229.1 ps, on a path that starts at
+``stage2_from_loop`` (development run of the targets check on ``6_placed`` at commit 762842f,
+ideal clocks and wires estimated from placement).
 
 7.3 Port budgets
 ----------------
@@ -1168,7 +1195,11 @@ checks are listed below.
    * - ``make clock-check``
      - Skew and the macro clock lead of section 6.5
    * - ``make targets-check``
-     - SLVT share and positive ``accum_loop`` slack at the slow corner
+     - SLVT share and positive ``accum_loop`` slack at the slow corner, the 5% derates at both
+       corners, and for each port group of section 7.3 (``link_`` outputs, ``link_credit``,
+       ``fig_`` inputs, ``fig_ready``, ``reg_`` inputs and outputs) the setup slack at the
+       slow corner, the hold slack at the fast corner and the distance of its register from
+       its pin
 
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.

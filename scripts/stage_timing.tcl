@@ -96,6 +96,30 @@ if {[catch {read_def $::env(CHECK_DEF)} message]} {
 
 set stage_name [file rootname [file tail $::env(CHECK_DEF)]]
 set ::clock_tree_built [clock_tree_present]
+
+proc load_parasitics {} {
+  global platform_dir clock_layer_bottom parasitics
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file readable $::env(CHECK_SPEF)] || [catch {read_spef $::env(CHECK_SPEF)} message]} {
+      puts "FAIL  inputs                 the parasitics $::env(CHECK_SPEF) cannot be read"
+      exit 1
+    }
+    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
+  } else {
+    source $platform_dir/setRC.tcl
+    if {[info exists clock_layer_bottom]} {
+      set_wire_rc -clock -layer $clock_layer_bottom
+    }
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+}
+
+# The port delays count from the register nearest the mean clock arrival, which
+# the constraints pick as they are read, so the wires are loaded before them.
+# They are loaded again after, because the constraints' set_load is timed
+# wrongly until then.
+load_parasitics
 if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
   puts "FAIL  inputs                 the constraints cannot be read: $message"
   exit 1
@@ -103,21 +127,7 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file readable $::env(CHECK_SPEF)] || [catch {read_spef $::env(CHECK_SPEF)} message]} {
-    puts "FAIL  inputs                 the parasitics $::env(CHECK_SPEF) cannot be read"
-    exit 1
-  }
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} else {
-  source $platform_dir/setRC.tcl
-  if {[info exists clock_layer_bottom]} {
-    set_wire_rc -clock -layer $clock_layer_bottom
-  }
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+load_parasitics
 
 puts [format "INFO  stage %s at %s, clocks %s, parasitics %s" $stage_name $corner \
   [expr {$::clock_tree_built ? "propagated" : "ideal"}] $parasitics]

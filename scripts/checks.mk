@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk  Scan, reset, clock and target checks of the slice
+# checks.mk  Scan, reset, clock, gate and target checks of the slice
 # ==============================================================================
 
 include tools/checks.mk
@@ -18,7 +18,8 @@ CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
 CHECK_LAYOUT  ?= $(RESULTS)/$(CHECK_STAGE).def
 CHECK_SDC     ?= constraints/func.sdc
 
-# Extracted parasitics of the stage at each corner, where the flow writes them.
+# Extracted parasitics of the stage at each corner. make signoff passes those
+# of the sign-off run, so that the checks read the wires that it judged.
 # Without them the timing checks estimate wires from placement and say so.
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
@@ -52,13 +53,13 @@ judge_case = expect="$(call expected_failure,$$fault)"; \
 own-checks:
 	@echo "own checks on $(CHECK_STAGE)"; \
 	failed=""; \
-	for check in check-floorplan scan-shift reset-sim clock-check targets-check; do \
+	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad
+own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad gate-check-bad
 
 $(CELL_MODELS): tools/checks.mk
 	$(call cell_models,$@)
@@ -171,24 +172,32 @@ clock-check-bad: $(CHECK_LAYOUT)
 	done
 
 # ------------------------------------------------------------------------------
-# SLVT share and accum_loop slack
+# SLVT share, accum_loop and port slacks
 # ------------------------------------------------------------------------------
 
 TARGET_CASES := $(sort $(wildcard tests/cases/targets_*.sed))
 
+# $(call corner_parasitics,corner)
+corner_parasitics = $$([ $(1) = SS ] && echo "$(CHECK_SPEF_SS)" || echo "$(CHECK_SPEF_FF)")
+
+# Setup is judged at SS and hold at FF, each in a session of its own
 targets-check: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/targets
-	@$(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$(CHECK_LAYOUT),$(CHECK_SDC),SS,$(CHECK_SPEF_SS),$(CHECK_DIR)/targets/accum_loop.txt)) \
-	  > $(CHECK_DIR)/targets/SS.log 2>&1; \
-	status=$$?; \
-	$(call report,$(CHECK_DIR)/targets/SS.log,targets check) || status=1; \
+	@status=0; \
+	for corner in SS FF; do \
+	  $(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$(CHECK_LAYOUT),$(CHECK_SDC),$$corner,$(call corner_parasitics,$$corner),$(CHECK_DIR)/targets/$$corner.txt)) \
+	    > $(CHECK_DIR)/targets/$$corner.log 2>&1 || status=1; \
+	  $(call report,$(CHECK_DIR)/targets/$$corner.log,targets check) || status=1; \
+	done; \
 	exit $$status
 
-# A case named targets_sdc_* breaks the constraints, any other the layout
+# A case named targets_sdc_* breaks the constraints, any other the layout. A
+# case runs at SS unless a 'corner:' line names FF.
 targets-check-bad: $(CHECK_LAYOUT)
 	@mkdir -p $(CASE_DIR)
 	@for fault in $(TARGET_CASES); do \
 	  name=$$(basename $$fault .sed); \
+	  corner=$$(sed -n 's/^# corner: //p' $$fault); corner=$${corner:-SS}; \
 	  layout=$(CHECK_LAYOUT); constraints=$(CHECK_SDC); \
 	  case $$name in \
 	    targets_sdc_*) source=$(CHECK_SDC);    constraints=$(CASE_DIR)/$$name.sdc; broken=$$constraints ;; \
@@ -196,9 +205,11 @@ targets-check-bad: $(CHECK_LAYOUT)
 	  esac; \
 	  sed -E -f $$fault $$source > $$broken; \
 	  if cmp -s $$source $$broken; then echo "$$name: changes nothing in $$source"; exit 1; fi; \
-	  if $(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$$layout,$$constraints,SS,$(CHECK_SPEF_SS),$(CASE_DIR)/$$name.txt)) \
+	  if $(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$$layout,$$constraints,$$corner,$(call corner_parasitics,$$corner),$(CASE_DIR)/$$name.txt)) \
 	       > $(CASE_DIR)/$$name.log 2>&1; then \
-	    echo "$$name: the check passed a bad input"; exit 1; \
+	    echo "$$name: the check passed a bad input at $$corner"; exit 1; \
 	  fi; \
 	  $(call judge_case,$$name,$(CASE_DIR)/$$name.log); \
 	done
+
+include scripts/clock_gates.mk

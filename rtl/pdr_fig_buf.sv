@@ -109,6 +109,14 @@ module pdr_fig_buf (
     end
   end
 
+  // A write left over from before a reset would land in a bank that the reset
+  // has emptied
+  property no_write_after_reset;
+    @(posedge clk) $past(rst) |-> !write_en_q;
+  endproperty
+
+  assert property (no_write_after_reset);
+
   always_ff @(posedge clk) begin
     write_sel_q  <= fill_sel_q;
     write_addr_q <= fill_count_q[7:0];

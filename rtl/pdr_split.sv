@@ -218,6 +218,14 @@ module pdr_split (
     end
   end
 
+  // A hold-word write left over from before a reset would overwrite a word
+  // that no transfer has asked for
+  property no_hold_write_after_reset;
+    @(posedge split_clk) $past(rst) |-> !word_read_q;
+  endproperty
+
+  assert property (no_hold_write_after_reset);
+
   always_ff @(posedge split_clk) begin
     if (word_read) begin
       word_slot_q <= position[1];

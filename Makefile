@@ -136,9 +136,19 @@ $(RESULTS)/pdr_slice.gds: $(RESULTS)/9_eco.def flow/gds.py
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(LOGS)/gds.log
 
-VIEW_FILES := $(addprefix $(VIEWS)/pdr_slice,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+.PHONY: check-views check-lef compare-liberty check-views-bad
 
-views: $(VIEW_FILES)
+VIEW_FILES := $(addprefix $(VIEWS)/pdr_slice,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_MODEL_SDC := $(FLOW)/view_model.sdc
+
+# Every view and its manifest. From a clean checkout this runs synthesis and
+# every layout stage first. The manifest is written again on each call, so
+# that it names the commit and tree state of the views it lists.
+views: $(VIEWS)/manifest.txt
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/manifest.sh FORCE
+	sh scripts/manifest.sh $(VIEWS) $(notdir $(VIEW_FILES)) > $@
+	@cat $@
 
 $(VIEWS)/pdr_slice.gds: $(RESULTS)/pdr_slice.gds
 	@mkdir -p $(VIEWS)
@@ -147,30 +157,134 @@ $(VIEWS)/pdr_slice.gds: $(RESULTS)/pdr_slice.gds
 # The timing views come from constraints without the driving cells, which a
 # timing model would count into every arc, and each corner has a session of
 # its own, so that neither takes the other's clock-to-output
-$(VIEWS)/views.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS)
+$(VIEW_MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/pdr_slice_slow.lib $(VIEWS)/pdr_slice_slow.spef $(VIEWS)/pdr_slice.lef $(VIEWS)/pdr_slice.v &: $(RESULTS)/9_eco.odb $(VIEWS)/views.sdc flow/views.tcl
-	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_slow.log,FLOW_CORNER=slow FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEWS)/views.sdc))
+$(VIEWS)/pdr_slice_slow.lib $(VIEWS)/pdr_slice_slow.spef $(VIEWS)/pdr_slice.lef $(VIEWS)/pdr_slice.v &: $(RESULTS)/9_eco.odb $(VIEW_MODEL_SDC) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_slow.log,FLOW_CORNER=slow FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEW_MODEL_SDC)))
 
-$(VIEWS)/pdr_slice_fast.lib $(VIEWS)/pdr_slice_fast.spef &: $(RESULTS)/9_eco.odb $(VIEWS)/views.sdc flow/views.tcl
-	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_fast.log,FLOW_CORNER=fast FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEWS)/views.sdc))
+$(VIEWS)/pdr_slice_fast.lib $(VIEWS)/pdr_slice_fast.spef &: $(RESULTS)/9_eco.odb $(VIEW_MODEL_SDC) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call layout_stage,flow/views.tcl,setup hold limits,$(LOGS)/views_fast.log,FLOW_CORNER=fast FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(VIEW_MODEL_SDC)))
 
-$(VIEWS)/pdr_slice_%.sdc: $(RESULTS)/9_eco.odb constraints/%.sdc flow/views.tcl
+# Each mode's constraints are written with the slow parasitics loaded, so
+# that its port budgets name the reference register that sign-off finds
+$(VIEWS)/pdr_slice_%.sdc: $(RESULTS)/9_eco.odb $(VIEWS)/pdr_slice_slow.spef constraints/%.sdc flow/views.tcl
 	$(call layout_stage,flow/views.tcl,,$(LOGS)/views_$*.log,FLOW_MODE=$* FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath constraints/$*.sdc))
+
+# ------------------------------------------------------------------------------
+# Checks of the hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_CHECKS := $(FLOW)/view_checks
+COMPARISON  := $(VIEW_CHECKS)/liberty
+
+# $(call lef_check,abstract): pins, size and obstructions against the
+# interface description and the frozen outline
+lef_check = python3 scripts/lef_check.py --lef $(1) --interface doc/interface.rst \
+  --specification doc/specification.rst --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# $(call comparison_inputs,side,corner,folder)
+comparison_inputs = CHECK_SETTINGS=flow/settings.tcl CHECK_SIDE=$(1) CHECK_CORNER=$(2) \
+  CHECK_NETLIST=$(abspath $(VIEWS)/pdr_slice.v) CHECK_SDC=$(abspath constraints/func.sdc) CHECK_FOLDER=$(abspath $(3))
+
+# The abstract's check, ending in its verdict
+lef_check_step = mkdir -p $(VIEW_CHECKS); \
+  $(call lef_check,$(VIEWS)/pdr_slice.lef) > $(VIEW_CHECKS)/lef.log 2>&1; \
+  status=$$?; \
+  $(call report,$(VIEW_CHECKS)/lef.log,lef check) || status=1; \
+  exit $$status
+
+# Setup at SS and hold at FF, each timing view in a wrapper against the block
+comparison_step = status=0; \
+  for corner in SS FF; do \
+    view=$$([ $$corner = SS ] && echo slow || echo fast); \
+    $(call layout_script,scripts/liberty_compare.tcl,$(call comparison_inputs,model,$$corner,$(COMPARISON)) \
+      CHECK_LIBERTY=$(abspath $(VIEWS))/pdr_slice_$$view.lib) > $(COMPARISON)/model_$$corner.log 2>&1 || status=1; \
+    $(call report,$(COMPARISON)/model_$$corner.log,liberty comparison at) || status=1; \
+  done; \
+  exit $$status
+
+COMPARISON_INPUTS := $(COMPARISON)/block_SS.txt $(COMPARISON)/block_FF.txt $(VIEWS)/pdr_slice_slow.lib $(VIEWS)/pdr_slice_fast.lib
+
+# Both checks run even when the first fails
+check-views: $(VIEWS)/pdr_slice.lef $(COMPARISON_INPUTS)
+	@failed=0; \
+	( $(lef_check_step) ) || failed=1; \
+	( $(comparison_step) ) || failed=1; \
+	exit $$failed
+
+check-lef: $(VIEWS)/pdr_slice.lef
+	@$(lef_check_step)
+
+compare-liberty: $(COMPARISON_INPUTS)
+	@$(comparison_step)
+
+# The routed block at one corner, from the hand-off netlist and parasitics
+# $(call block_timing,corner,view corner)
+define block_timing
+$(COMPARISON)/block_$(1).txt: $(VIEWS)/pdr_slice.v $(VIEWS)/pdr_slice_$(2).spef constraints/func.sdc scripts/liberty_compare.tcl
+	@mkdir -p $$(@D)
+	@echo "block timing at $(1)"
+	@$$(call layout_script,scripts/liberty_compare.tcl,$$(call comparison_inputs,block,$(1),$(COMPARISON)) \
+	  CHECK_SPEF=$$(abspath $(VIEWS)/pdr_slice_$(2).spef)) > $$(@D)/block_$(1).log 2>&1 \
+	  || { grep '^FAIL' $$(@D)/block_$(1).log || tail -20 $$(@D)/block_$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call block_timing,SS,slow))
+$(eval $(call block_timing,FF,fast))
+
+# Each case holds one fault and must fail its check. A case named
+# views_liberty_* breaks the slow timing view, any other the abstract.
+VIEW_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+
+check-views-bad: $(VIEWS)/pdr_slice.lef $(VIEWS)/pdr_slice_slow.lib $(COMPARISON)/block_SS.txt
+	@mkdir -p $(VIEW_CHECKS)/cases
+	@for fault in $(VIEW_CASES); do \
+	  name=$$(basename $$fault .sed); \
+	  folder=$(VIEW_CHECKS)/cases/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  case $$name in \
+	    views_liberty_*) source=$(VIEWS)/pdr_slice_slow.lib; broken=$$folder/pdr_slice_slow.lib ;; \
+	    *)               source=$(VIEWS)/pdr_slice.lef;      broken=$$folder/pdr_slice.lef ;; \
+	  esac; \
+	  sed -E -f $$fault $$source > $$broken; \
+	  if cmp -s $$source $$broken; then echo "$$name: changes nothing in $$source"; exit 1; fi; \
+	  case $$name in \
+	    views_liberty_*) cp $(COMPARISON)/block_SS.txt $(COMPARISON)/reference_SS.txt $$folder; \
+	      $(call layout_script,scripts/liberty_compare.tcl,$(call comparison_inputs,model,SS,$$folder) CHECK_LIBERTY=$(CURDIR)/$$broken) ;; \
+	    *) $(call lef_check,$$broken) ;; \
+	  esac > $$folder.log 2>&1 && { echo "$$name: the check passed a bad input"; exit 1; }; \
+	  $(call judge_case,$$name,$$folder.log); \
+	done
 
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
-pictures: $(REPORTS)/placed.png $(REPORTS)/routed.png
+.PHONY: floorplan-picture
+
+pictures: $(REPORTS)/placed.png $(REPORTS)/routed.png $(REPORTS)/floorplan.png
 
 $(REPORTS)/placed.png: $(RESULTS)/6_placed.def flow/picture.py
 	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/picture.py > $(LOGS)/placed_picture.log 2>&1
 
 $(REPORTS)/routed.png: $(RESULTS)/pdr_slice.gds flow/picture.py
 	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/picture.py > $(LOGS)/routed_picture.log 2>&1
+
+# Units, macros, pins and straps of the final layout. FLOORPLAN_DEF can name
+# an earlier stage's DEF, such as 6_placed.def, before the ECO has run.
+FLOORPLAN_DEF ?= $(RESULTS)/9_eco.def
+
+floorplan-picture: $(REPORTS)/floorplan.png
+
+$(REPORTS)/floorplan.png: $(FLOORPLAN_DEF) flow/floorplan_picture.py
+	@mkdir -p $(LOGS)
+	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/floorplan_picture.py > $(LOGS)/floorplan_picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/floorplan_picture.log; exit 1; }
+	@grep 'wrote' $(LOGS)/floorplan_picture.log
 
 # ------------------------------------------------------------------------------
 # Timing coverage over both modes
@@ -257,8 +371,9 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) views pictures || status=1; \
+	$(MAKE) own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice/parasitics/FF.spef || status=1; \
+	$(MAKE) views check-views pictures || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -618,4 +618,4 @@ and M6 on the west and east edges, and on M5 and M7 on the north and south edges
    * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8]`` and ``scan_out[8]`` within 8 um
        of the middle of the edge, and ``scan_in[k]`` with ``scan_out[k]`` of each ``clk`` chain k
-       in the k-th eighth of the edge from the west
+       in the k-th eighth of the core's width from the west

@@ -13,10 +13,12 @@ set database $::env(FLOW_RESULTS)/9_eco.odb
 # ------------------------------------------------------------------------------
 
 # Written out by the timer, so that every port delay names its reference pin
-# and the file sources nothing of the flow
+# and the file sources nothing of the flow. The slow parasitics go in first,
+# so that the reference register is chosen on extracted wires.
 if {[info exists ::env(FLOW_MODE)]} {
   read_libraries SS
   read_db $database
+  read_spef $views/pdr_slice_slow.spef
   constrain
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/pdr_slice_$::env(FLOW_MODE).sdc

@@ -1,0 +1,7 @@
+# ==============================================================================
+# views_pin_wrong_edge.sed  link_credit moved to the west edge
+# ==============================================================================
+
+# expect: link_credit is on the west edge, not the east
+
+/^  PIN link_credit$/,/^  END link_credit$/ s/RECT +[0-9.]+ ([0-9.]+) [0-9.]+ ([0-9.]+) ;/RECT  0 \1 0.084 \2 ;/

@@ -157,9 +157,15 @@ dict for {group entry} $port_groups {
     set farthest [expr {max($farthest, [pin_distance {*}[port_ends $path $direction]])}]
   }
 
-  result [expr {$slack >= 0}] $group \
-    [format "%s %+.1f ps at %s, register %s %.1f um from the pin, farthest %.1f um" \
-       $check $slack [get_full_name $port] [get_full_name $register] $distance $farthest]
+  set text [format "%s %+.1f ps at %s, register %s %.1f um from the pin, farthest %.1f um" \
+    $check $slack [get_full_name $port] [get_full_name $register] $distance $farthest]
+
+  # Hold is repaired after the clock tree, so before it the slack is only shown
+  if {$check eq "hold" && !$::clock_tree_built} {
+    note $group "$text, not judged before the clock tree"
+  } else {
+    result [expr {$slack >= 0}] $group $text
+  }
 
   puts $report "$group, worst $check path at $corner\n"
   with_output_to_variable text [list report_checks -path_delay $delay $side $ports \

@@ -10,8 +10,8 @@ in the data path ASIC of a multibeam mask writer, and serves 8,192 beamlets. It 
 trapezoids of one 32 x 32 pixel tile at a time from the fracture engine, rasterizes them into
 an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes
 around defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The
-block is flat, built in ASAP7 for a 1.0 GHz clock, and contains about 58,100 standard cells
-after synthesis and nine SRAM macros. Data enters at the west edge and leaves at the east
+block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 58,512 standard cells
+after synthesis (run r11) and nine SRAM macros. Data enters at the west edge and leaves at the east
 edge.
 
 Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
@@ -607,8 +607,8 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
 stitched by location after the first global placement. The ``clk`` domain has eight chains,
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
-a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,282 to
-1,283 flops each and the ``reg_clk`` chain 86 (run r02).
+a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,294 to
+1,295 flops each and the ``reg_clk`` chain 86 (run r11).
 
 The kit's scan flop has only an inverted output, so a value is inverted once for every flop
 it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and
@@ -1061,9 +1061,8 @@ in the rasterizer's edge-term and lane stages.
      - 0
 
 In run r02 the ``accum_loop`` group held only the paths from ``acc_q`` back to itself. With the
-group of section 3.3 the placed layout gives +229.1 ps, on a path that starts at
-``stage2_from_loop`` (development run of the targets check on ``6_placed`` at commit 762842f,
-ideal clocks and wires estimated from placement).
+group of section 3.3 the routed layout of run r11 gives +239.1 ps over 64 endpoints at SS, on a
+path that starts at ``stage2_from_loop``.
 
 7.3 Port budgets
 ----------------

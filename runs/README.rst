@@ -5,8 +5,11 @@ Runs
 Each run below is one build of the flow at the commit named, and each that decided
 something has a record in this folder. Slacks are at the slow corner with OCV and
 uncertainty unless the record says otherwise. The README's picture is
-``routed.png``, drawn from the GDS of run r08 (the same layout as run r09) by ``flow/picture.py``, and ``placed.png`` is
-the placed DEF of the same run. ``signoff.csv`` is generated: ``make signoff
+``floorplan.png``, drawn from the final DEF of run r11 by ``flow/floorplan_picture.py``, with
+each unit's cells in their own colour. Only registers and macros carry their unit's name, so
+the unnamed gates take the unit that most of their neighbours have, and gates on the border of
+two units can show the wrong colour. ``routed.png`` is the GDS and ``placed.png`` the placed
+DEF of the same layout, drawn by ``flow/picture.py``. ``signoff.csv`` is generated: ``make signoff
 SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main figures
 within 2% of it.
 
@@ -113,3 +116,23 @@ within 2% of it.
      - 0
      - 15,364.8 (placed cells and macros)
      - ``r09_signoff.rst``
+   * - r10
+     - d2b1f81 and uncommitted view rules
+     - hand-off views and their checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r10_views.rst``
+   * - r11
+     - 0a0fad4
+     - whole sign-off, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,364.8 (placed cells and macros)
+     - ``r11_closing.rst``

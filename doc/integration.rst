@@ -1,0 +1,259 @@
+===================================
+Glencoe-PDR Slice Integration Notes
+===================================
+
+1 Block
+=======
+
+``pdr_slice`` is handed to the chip level as one flat hard block with nine SRAM macros inside
+it. The die is 196.56 x 142.56 um, and the core inside it 192.24 x 138.24 um. Its function,
+ports and registers are given in the *Glencoe-PDR Slice Specification* and the *Glencoe-PDR
+Slice Interface*. This note gives what the chip level needs to place, route, time and test the
+block. Every figure names the run that measured it (the project's run records).
+
+2 Views
+=======
+
+The views are built by ``make views`` from a clean checkout of the release commit. The target
+rebuilds the layout through every stage, ECO included, and writes the files listed below into
+``build/flow/views``, together with a manifest that gives each file's size, its SHA-256 checksum
+and the commit it was built from. No view is kept in the repository, and the target fails if
+one is. ``make check-views`` reads the abstract back against the pin table and the outline, and
+times each Liberty view against the block's own netlist and parasitics, port group by port
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``pdr_slice.gds``
+     - Layout with the kit's cell layouts merged. The SRAMs are empty cells, because the kit
+       has no layout for them.
+   * - ``pdr_slice.lef``
+     - Abstract: outline, pins and obstructions
+   * - ``pdr_slice_slow.lib``, ``pdr_slice_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func`` mode, each written in
+       a session with only its own corner loaded and from constraints without driving cells
+   * - ``pdr_slice.v``
+     - Final netlist, without taps and fillers
+   * - ``pdr_slice_slow.spef``, ``pdr_slice_fast.spef``
+     - Extracted parasitics of the final netlist at SS and FF
+   * - ``pdr_slice_func.sdc``, ``pdr_slice_shift.sdc``
+     - Block constraints of each mode, written by the timer
+   * - ``manifest.txt``
+     - Size, checksum and source commit of each file above
+
+The timing models cover ``func`` mode at the slow and fast corners. ``shift`` mode is covered
+only by the block's own constraints and sign-off, because the chip level times scan shift at
+100 MHz with a margin of several nanoseconds.
+
+3 Clocks
+========
+
+The insertion delay of each clock, from its pin to the registers' clock pins, is listed below
+for the chip's clock tree to balance against. It was measured by the project's clock check
+on the final layout with the sign-off command's extracted parasitics, in run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 18 18 18
+
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+   * - ``clk``
+     - SS
+     - 10,359
+     - 211.9
+     - 221.5
+     - 230.0
+   * - ``clk``
+     - FF
+     - 10,359
+     - 129.8
+     - 136.9
+     - 144.0
+   * - ``reg_clk``
+     - SS
+     - 86
+     - 66.0
+     - 67.0
+     - 67.8
+   * - ``reg_clk``
+     - FF
+     - 86
+     - 38.6
+     - 39.5
+     - 40.3
+
+The SRAMs' clock pins are clocked ahead of the mean register arrival on purpose, by 30.9 to
+55.6 ps at SS (*Glencoe-PDR Slice Specification*, section 6.5). The timing views carry the
+same tree, so a chip that balances its own registers against the mean arrival above keeps
+the block's port budgets. ``clk`` and ``reg_clk`` are asynchronous, so
+the chip need not balance one against the other. In ``shift`` mode both run at 100 MHz.
+
+4 Ports
+=======
+
+The external delays of the ports count from the mean clock arrival at the port registers
+(*Glencoe-PDR Slice Interface*, section 1). Every port is timed with a ``BUFx2_ASAP7_75t_L``
+driver and a 5 fF load. The slack that the block leaves inside each budget in ``func`` mode is
+listed below, setup at SS and hold at FF, as the project's targets check measured it in run
+r11. The distance is from the pin to the farthest register of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 14
+
+   * - Ports
+     - External delay
+     - Setup slack at SS
+     - Hold slack at FF
+     - Register from pin
+   * - ``fig_valid``, ``fig_data``
+     - 400 ps
+     - +386.1 ps
+     - +13.7 ps
+     - 65.5 um
+   * - ``fig_ready``
+     - 400 ps
+     - +388.5 ps
+     - +47.8 ps
+     - 65.1 um
+   * - ``link_valid``, ``link_data``
+     - 650 ps
+     - +139.7 ps
+     - +37.2 ps
+     - 28.9 um
+   * - ``link_credit``
+     - 650 ps
+     - +160.6 ps
+     - +17.6 ps
+     - 13.8 um
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 4 ns
+     - +5,843.9 ps
+     - +12.4 ps
+     - 23.0 um
+   * - ``reg_ack``, ``reg_rdata``
+     - 4 ns
+     - +5,781.7 ps
+     - +54.7 ps
+     - 32.2 um
+
+The Liberty views give the same input slacks within 0.2 ps and output slacks up to 12.6 ps
+lower, because a timing model cannot keep the credit for the clock path that the block's port
+register shares with its reference register (run r11, ``make check-views``). The chip level
+should time the block with the views, and apply its own derates to them, since the views'
+clock-to-output arcs carry none.
+
+The chip level repeats the serializer link to the serializers at the far edge of the die
+without flops. It must deliver ``link_data`` and ``link_valid`` to the serializer's registers,
+and ``link_credit`` from the serializer to the block's pin, within the 650 ps of external delay
+counted from the block's mean clock arrival, and it must hold the serializer's clock within the
+chip's own skew budget of that arrival. The figure link has 400 ps outside the block and the
+register port 4 ns.
+
+5 Placement and routing
+=======================
+
+Pins are placed in the middle of each edge, in the groups listed below. Signal pins are on M4
+and M6 on the west and east edges, and on M5 and M7 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins
+   * - West
+     - ``fig_valid``, ``fig_data`` and ``fig_ready``, within 5.4 um of the middle of the edge
+   * - East
+     - ``link_valid``, ``link_data`` and ``link_credit``, within 20 um of the middle of the edge
+   * - North
+     - The register port and ``reg_clk``, ``reg_rst_n``, within 25 um of the middle of the edge
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8]`` and ``scan_out[8]`` within 8 um
+       of the middle, and ``scan_in[k]`` with ``scan_out[k]`` in the k-th eighth of the core's
+       width from the west
+
+The block routes signals on M2 to M7 over its whole area, and M1 is left to the cells. Its
+power grid uses M8 over the macros and M9 over the whole core. The abstract therefore
+obstructs M1 to M9 over the die, and the chip must route around the block, not over it. The
+chip's own power straps join the block's M9 supply straps from above or at the edge.
+
+6 Power
+=======
+
+The supply pins are ``VDD`` and ``VSS``, on the block's M9 straps, which run over the whole core
+with one strap of each net every 2.7 um. The chip's grid must reach every strap of each net.
+
+The block's own static drop was analysed at the typical corner (0.7 V) with the activity of
+the workload run, fed at the block's M9 supply pins. It is 0.65% (4.6 mV) on the worse rail
+in run r11. The 3% limit (21 mV) covers the whole path from the bumps to the cells, so the
+levels above the block have 2.35% of the supply, or 16.4 mV, left.
+
+The block uses 70.1 mW at the typical corner and 1.0 GHz on the sustained workload (one beat
+per cycle), in run r11. The figure comes from the sign-off command's power analysis of the
+final netlist with the switching activity of the testbench's workload run. 58.1 mW of it is
+in the SRAMs, whose figures come from their typical-only views.
+
+7 Resets
+========
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released in step with their own
+clock inside the block. Each pin must stay low for at least three cycles of its clock while
+the clock runs (*Glencoe-PDR Slice Interface*, section 5). The fracture engine's sending side
+and the serializer's receive side must be reset by the same ``rst_n`` as the block. The
+fracture engine restarts at record 0 of a tile, and the serializer holds ``link_credit`` low
+while ``rst_n`` is low and returns no credit for a beat sent before the reset (*Glencoe-PDR Slice
+Interface*, section 6). Software must write the whole fault map before the first tile, and
+``GAIN`` after every core reset.
+
+At power-up the two reset pins should be asserted together. If the core reset ends before the
+register-port reset has acted, the core side can take the unknown request level of the
+register port as a request and perform one access with random fields. A netlist simulation
+from an all-unknown start shows this as an unknown ``reg_ack``. A write in that access can
+only change ``GAIN`` or a fault-map word, or clear the counters, and the writes that software
+must make before the first tile (every fault-map word and ``GAIN``) overwrite the first two.
+
+8 Test
+======
+
+Scan is full, with the chains listed below. In ``shift`` mode ``scan_en`` and ``test_mode`` are
+high and both clocks run at 100 MHz, and in ``func`` mode both must be held low. The kit's scan
+flop has only an inverted output, so a value is inverted once for every flop that it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 7
+     - ``clk``
+     - 1,294 to 1,295
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 8
+     - ``reg_clk``
+     - 86
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+The chains were shifted through the final netlist in run r11. The SRAMs are not on the
+chains, and ``test_mode`` passes both reset pins straight to their domains, so that scan
+capture controls the resets.
+
+9 SRAM caveats
+==============
+
+The kit gives the SRAMs a typical timing view only. Both corners use it, with a derate of
+their own, so every slack on a path into or out of an SRAM is an estimate. The kit has no
+layout for the SRAMs, so the GDS holds them as empty cells, and DRC and LVS treat them as
+black boxes. The chip's DRC and LVS must take the same view or add the macro layouts.

@@ -1198,7 +1198,16 @@ checks are listed below.
        corners, and for each port group of section 7.3 (``link_`` outputs, ``link_credit``,
        ``fig_`` inputs, ``fig_ready``, ``reg_`` inputs and outputs) the setup slack at the
        slow corner, the hold slack at the fast corner and the distance of its register from
-       its pin
+       its pin. Before the clock tree, port hold is shown and not judged.
+   * - ``make gate-check``
+     - Every bench run on the RTL, the synthesized netlist and the newest layout netlist, with a
+       checker on every clock gate: in ``func`` mode a gated clock pulses only where its enable
+       is high, and never in an idle window after a tile stream and its credits have left
+   * - ``make check-views``
+     - The LEF abstract against the port tables and pin places of the *Glencoe-PDR Slice
+       Interface*, sections 1 and 6, the frozen die and the obstructions, and each Liberty view
+       timed against the block's own netlist and parasitics, port group by port group, with
+       differences over 5 ps failing unless they are the block's common clock path credit
 
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.

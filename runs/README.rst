@@ -136,3 +136,13 @@ within 2% of it.
      - 0
      - 15,364.8 (placed cells and macros)
      - ``r11_closing.rst``
+   * - r12
+     - 4160e1b (v1.0)
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,364.8 (placed cells and macros)
+     - ``r12_release.rst``

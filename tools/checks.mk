@@ -22,3 +22,17 @@ check_simulation = poppy sim -f $(1) --top $(2) --threads $(CHECK_SIM_THREADS) -
 # every register of the module's instances drawn at random from the seed, as
 # the sign-off command's netlist runs start
 check_netlist_simulation = $(call check_simulation,$(1),$(2)) --two-state=random:$(4) --two-state-module $(3)
+
+# $(call activity_build,folder,file list,top,harness): a two-state build of a
+# bench with a C++ harness that writes SAIF, as folder/power_bench. The harness
+# names the model class Vpower_bench.
+define activity_build
+mkdir -p $(1)
+poppy verilate --cc --exe --build --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+  --x-assign unique --x-initial unique -Wno-fatal --Mdir $(abspath $(1)) --prefix Vpower_bench \
+  --top-module $(3) -f $(abspath $(2)) $(abspath $(4)) -o power_bench -j $(CHECK_SIM_THREADS) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# $(call activity_run,folder,plusargs): the bench above from a random start
+activity_run = $(1)/power_bench +verilator+seed+1 +verilator+rand+reset+2 $(2)

@@ -53,13 +53,13 @@ judge_case = expect="$(call expected_failure,$$fault)"; \
 own-checks:
 	@echo "own checks on $(CHECK_STAGE)"; \
 	failed=""; \
-	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check; do \
+	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check power-windows; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad gate-check-bad
+own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad gate-check-bad power-windows-bad
 
 $(CELL_MODELS): tools/checks.mk
 	$(call cell_models,$@)
@@ -213,3 +213,4 @@ targets-check-bad: $(CHECK_LAYOUT)
 	done
 
 include scripts/clock_gates.mk
+include scripts/power.mk

@@ -99,5 +99,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ------------------------------------------------------------------------------
 
+# Power and IR drop are those of the streaming point: the 2,560 cycles of the
+# workload run's throughput window, from the clock edge before its first beat
+# to the edge of its last. The bench prints no time for the window, so make
+# power-windows finds it in the run and fails when these bounds no longer
+# frame it.
 [power]
 workload = "test=workload,seed=1"
+from_ns  = 32036.5
+to_ns    = 34596.5

@@ -578,27 +578,87 @@ The block has the two modes listed below.
 4.4 Clock gating
 ----------------
 
-Each clock gate is a ``pdr_clock_gate`` around the kit's ``ICGx1_ASAP7_75t_L``. Its enable is
-the unit's own enable ORed with the unit's ``rst``, and its test enable is ``test_mode``. The
-gates are listed below, 12 in all at ``LANES`` = 8.
+Each clock gate is a ``pdr_clock_gate`` around the kit's ``ICGx1_ASAP7_75t_L``, and its test
+enable is ``test_mode``. Its enable is the load condition of the registers behind it: the valid
+of the data that a pipeline stage takes, or the condition of the register's own ``if``. Where
+the registers have a synchronous reset, or their reset value is read, the enable also holds the
+unit's ``rst``. The registers keep their own load condition behind the gate, so that they take
+only their own data while ``test_mode`` holds every gate open. Release 1.0 had 12 gates, which
+clocked 5,022 of the 10,445 flops. Release 1.1 adds 48, for 60 in all at ``LANES`` = 8, which
+clock all but 1,671 flops. The gates are listed below by group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 34 12 54
 
    * - Gate
-     - Registers behind it
-   * - Lanes (``u_raster.g_lane[k].u_gate``, one per lane)
+     - Count
+     - Registers behind it, and enable
+   * - Lanes (``u_raster.g_lane[k].u_gate``)
+     - 8
      - The coverage registers of lane k. All lane gates share one enable, which is high while
        any word is in the rasterizer's update pipeline.
    * - Blur (``u_blur.u_clock_gate``)
+     - 1
      - The blur's read counters, line history, arithmetic and output buffer
    * - Splitter and transposer (``u_split.u_clock_gate``)
+     - 1
      - The splitter and the transposer of the reorder stage, which runs on the same gated clock
    * - Reorder read side (``u_reorder.u_read_clock_gate``)
+     - 1
      - The pass-frame read side, the credit counter and the output register
    * - Register block (``u_regs.u_clock_gate``)
+     - 1
      - The configuration, the counters, the read register and the fault-map request fields
+   * - Word pipeline (``u_raster.g_stage[s].u_stage_gate``, s = 2 to 10, and
+       ``u_raster.g_right_stage[s].u_stage_gate``, s = 3 to 5)
+     - 12
+     - Stage s of the update pipeline, with both edge units' area terms, the denominators,
+       triples, slabs, full values, addresses and planes. The enable is a word entering stage
+       s. Stages 3 to 5 have a second gate for the right edge unit, so that no gate clocks
+       more than about 340 flops.
+   * - Walk (``u_raster.u_walk.u_word_gate``, ``u_figure_gate``)
+     - 2
+     - The word registers, on a valid walk step, and the figure registers, on a figure taken
+       or a row step
+   * - Figure setup (``u_raster.u_setup.u_s1_gate``, ``u_s2_gate``, ``u_s3_gate``)
+     - 3
+     - Each setup stage, on a figure entering it
+   * - Record queue (``u_raster.g_fifo[i].u_entry_gate``, ``u_gain_gate``, ``u_fetch_gate``)
+     - 6
+     - Each of the four record entries on a write to it, the gain queue on record 0 of a tile,
+       and the fetch counters on a record read
+   * - Accumulator map (``u_accum.g_written[q].u_map_gate``)
+     - 8
+     - One quarter of a plane's written-word map, on a clear of the plane or a mark in the
+       quarter
+   * - Accumulator pipeline (``u_accum.u_update_gate``, ``u_stage0_gate`` to ``u_stage3_gate``,
+       ``u_write_gate``)
+     - 6
+     - Each stage of the accumulate pipeline, ``acc_q`` among them, on the valid of the update
+       that it takes
+   * - Accumulator reads and gains (``u_accum.u_read_port_gate``, ``u_blur_data_gate``,
+       ``u_gain_gate``)
+     - 3
+     - The read addresses on any read issue, the blur's read data on its valid, and the plane
+       gains on a tile start
+   * - Figure input (``u_fig_in.u_pin_gate``, ``u_record_gate``, ``u_index_gate``,
+       ``u_second_gate``)
+     - 4
+     - The pin data on a record offered, the skid entries and the tile gain on a record
+       arriving or moving, and the record index on a record at the head
+   * - Figure buffer (``u_fig_buf.u_write_gate``)
+     - 1
+     - The write side, on a record offered
+   * - Register block (``u_regs.u_held_gate``, ``u_answer_gate``, ``u_event_gate``)
+     - 3
+     - On ``reg_clk``, the held request fields on a request and the read data on an
+       acknowledge. On ``clk``, the event registers on an event.
+
+The flops that still take every edge are the valid bits, pointers, counters, handshake levels,
+pin registers, one-cycle event pulses and synchronizers, each needed at every edge, and banks
+of one to three flops. The list of every bank with its enable and its duty at both operating
+points (section 6.6) is printed by ``make enable-duty``.
 
 4.5 Scan
 --------

@@ -5,9 +5,7 @@
 module pdr_accum (
   input  logic        clk,
   input  logic        rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        plane_ready,
   output logic        plane_id,
@@ -60,7 +58,7 @@ module pdr_accum (
   logic [1:0]        upd_to_plane;
 
   // Written-word maps
-  logic [1:0][255:0] written_q;
+  logic [1:0][255:0] written;
   logic [1:0]        plane_written_q;
   logic [1:0]        clear_plane;
   logic [1:0]        mark_plane;
@@ -116,6 +114,18 @@ module pdr_accum (
   logic [63:0]       blur_merge;
   logic              blur_rvalid_q;
   logic [63:0]       blur_rdata_q;
+
+  // Gated clocks
+  logic              update_clk;
+  logic              stage0_clk;
+  logic              stage1_clk;
+  logic              stage2_clk;
+  logic              stage3_clk;
+  logic              write_clk;
+  logic              read_port_enable;
+  logic              read_port_clk;
+  logic              blur_data_clk;
+  logic              gain_clk;
 
   // ==========================================================================
   // Plane roles
@@ -174,7 +184,14 @@ module pdr_accum (
   // Gain of each plane's tile
   logic [5:0] gain_q [2];
 
-  always_ff @(posedge clk) begin
+  pdr_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (tile_start),
+    .test_enable (test_mode),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (tile_start) begin
       gain_q[fill_plane_q] <= plane_gain;
     end
@@ -198,8 +215,19 @@ module pdr_accum (
     end
   end
 
+  // The blur reads only while plane_full is high, so that and upd_valid cover
+  // every read issue
+  assign read_port_enable = upd_valid | full_out_q;
+
+  pdr_clock_gate u_read_port_gate (
+    .clk         (clk),
+    .enable      (read_port_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_port_clk)
+  );
+
   // Read address per plane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_port_clk) begin
     for (int p = 0; p < 2; p++) begin
       if (upd_to_plane[p]) begin
         read_addr_q[p] <= upd_addr;
@@ -218,23 +246,41 @@ module pdr_accum (
 
   // A word is marked when its read issues. Any read within the write depth
   // takes the bypass, so the early mark never exposes a stale macro word.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_q <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (clear_plane[p]) begin
-          written_q[p] <= '0;
-        end else if (mark_plane[p]) begin
-          written_q[p][stage0_addr] <= 1'b1;
-        end
+  // Each quarter of a plane's map has its own clock gate, open for a clear of
+  // the plane or a mark in that quarter.
+  for (genvar q = 0; q < 8; q++) begin : g_written
+    localparam int PLANE   = q / 4;
+    localparam int QUARTER = q % 4;
+
+    logic        mark;
+    logic        map_enable;
+    logic        map_clk;
+    logic [63:0] written_q;
+
+    assign mark       = mark_plane[PLANE] & (stage0_addr[7:6] == 2'(QUARTER));
+    assign map_enable = rst | clear_plane[PLANE] | mark;
+
+    pdr_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (map_enable),
+      .test_enable (test_mode),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      if (rst || clear_plane[PLANE]) begin
+        written_q <= '0;
+      end else if (mark) begin
+        written_q[stage0_addr[5:0]] <= 1'b1;
       end
     end
+
+    assign written[PLANE][64*QUARTER +: 64] = written_q;
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      plane_written_q[p] <= written_q[p][read_addr_q[p]];
+      plane_written_q[p] <= written[p][read_addr_q[p]];
     end
   end
 
@@ -252,7 +298,16 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage registers below load only with a valid update, because every
+  // reader qualifies them with the valid of their stage
+  pdr_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (upd_valid),
+    .test_enable (test_mode),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     stage0_plane <= upd_plane;
     stage0_addr  <= upd_addr;
     stage0_cov   <= upd_cov;
@@ -280,8 +335,15 @@ module pdr_accum (
     end
   end
 
+  pdr_clock_gate u_stage0_gate (
+    .clk         (clk),
+    .enable      (stage0_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage0_clk)
+  );
+
   // Bypass select, newest first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage0_clk) begin
     stage1_plane         <= stage0_plane;
     stage1_addr          <= stage0_addr;
     stage1_cov           <= stage0_cov;
@@ -308,7 +370,14 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pdr_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     rd_q <= read_merge;
   end
 
@@ -326,7 +395,7 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     stage2_plane     <= stage1_plane;
     stage2_addr      <= stage1_addr;
     stage2_cov       <= stage1_cov;
@@ -345,7 +414,14 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pdr_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     acc_q <= acc_next;
   end
 
@@ -367,12 +443,32 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage3_plane     <= stage2_plane;
-    stage3_addr      <= stage2_addr;
-    write_plane_q    <= stage3_plane;
-    write_addr_q     <= stage3_addr;
-    write_data_q     <= acc_q;
+  always_ff @(posedge stage2_clk) begin
+    stage3_plane <= stage2_plane;
+    stage3_addr  <= stage2_addr;
+  end
+
+  pdr_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    write_plane_q <= stage3_plane;
+    write_addr_q  <= stage3_addr;
+    write_data_q  <= acc_q;
+  end
+
+  pdr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     previous_write_q <= write_data_q;
   end
 
@@ -442,9 +538,12 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_port_clk) begin
     blur0_plane <= blur_plane_q;
     blur0_half  <= blur_raddr[7];
+  end
+
+  always_ff @(posedge clk) begin
     blur1_plane <= blur0_plane;
     blur1_half  <= blur0_half;
   end
@@ -461,7 +560,14 @@ module pdr_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pdr_clock_gate u_blur_data_gate (
+    .clk         (clk),
+    .enable      (blur1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (blur_data_clk)
+  );
+
+  always_ff @(posedge blur_data_clk) begin
     blur_rdata_q <= blur_merge;
   end
 

@@ -5,9 +5,7 @@
 module pdr_fig_buf (
   input  logic        clk,
   input  logic        rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        wr_valid,
   output logic        wr_ready,
   input  logic        wr_store,
@@ -37,6 +35,8 @@ module pdr_fig_buf (
   logic       close_sel_q;
   logic       release_now;
   logic       accept;
+  logic       write_enable;
+  logic       write_clk;
 
   // A tile_done frees its buffer for a write in the same cycle. The write reaches
   // the macro one cycle later, after the last read that tile_done covers.
@@ -44,23 +44,38 @@ module pdr_fig_buf (
   assign wr_ready    = !full_q[fill_sel_q] | (release_now & (read_sel_q == fill_sel_q));
   assign accept      = wr_valid & wr_ready;
 
+  // Every register of the write side but close_q changes only with an offered
+  // record, so one gate on wr_valid serves them
+  assign write_enable = rst | wr_valid;
+
+  pdr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_sel_q   <= 1'b0;
-      fill_count_q <= 9'd0;
-      close_q      <= 1'b0;
+      close_q <= 1'b0;
     end else begin
       close_q <= accept & wr_last;
-      if (accept && wr_last) begin
-        fill_sel_q   <= !fill_sel_q;
-        fill_count_q <= 9'd0;
-      end else if (accept && wr_store) begin
-        fill_count_q <= fill_count_q + 9'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      fill_sel_q   <= 1'b0;
+      fill_count_q <= 9'd0;
+    end else if (accept && wr_last) begin
+      fill_sel_q   <= !fill_sel_q;
+      fill_count_q <= 9'd0;
+    end else if (accept && wr_store) begin
+      fill_count_q <= fill_count_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     close_sel_q <= fill_sel_q;
     if (accept && wr_last) begin
       count_q[fill_sel_q] <= fill_count_q + {8'd0, wr_store};
@@ -117,7 +132,7 @@ module pdr_fig_buf (
 
   assert property (no_write_after_reset);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_sel_q  <= fill_sel_q;
     write_addr_q <= fill_count_q[7:0];
     write_data_q <= wr_data;

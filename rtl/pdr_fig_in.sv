@@ -5,9 +5,7 @@
 module pdr_fig_in (
   input  logic        clk,
   input  logic        rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        fig_valid,
   input  logic [63:0] fig_data,
   output logic        fig_ready,
@@ -34,6 +32,8 @@ module pdr_fig_in (
   logic [63:0] pin_data_q;
   logic        ready_q;
   logic        arrived;
+  logic        pin_enable;
+  logic        pin_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,13 +45,55 @@ module pdr_fig_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register loads only for a record that will arrive. fig_valid
+  // reaches the gate straight from its pin.
+  assign pin_enable = fig_valid & ready_q;
+
+  pdr_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_data_q <= fig_data;
   end
 
   // pin_ready_q is fig_ready as the source saw it in the sampled cycle
   assign arrived   = pin_valid_q & pin_ready_q;
   assign fig_ready = ready_q;
+
+  // ==========================================================================
+  // Record clock gates
+  // ==========================================================================
+
+  // The first skid entry and the tile gain move only with an arrival or with
+  // the second entry moving up. The index moves only with a record at the head.
+  logic [1:0] skid_count_q;
+  logic       head_valid;
+  logic       record_enable;
+  logic       record_clk;
+  logic       index_enable;
+  logic       index_clk;
+
+  assign head_valid    = (skid_count_q != 2'd0) | arrived;
+  assign record_enable = rst | arrived | skid_count_q[1];
+  assign index_enable  = rst | head_valid;
+
+  pdr_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  pdr_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (test_mode),
+    .gated_clk   (index_clk)
+  );
 
   // ==========================================================================
   // Tile gain
@@ -66,7 +108,7 @@ module pdr_fig_in (
 
   assign arrive_gain = record_zero_q ? cfg_gain : tile_gain_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       record_zero_q <= 1'b1;
     end else if (arrived) begin
@@ -74,7 +116,7 @@ module pdr_fig_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (arrived) begin
       tile_gain_q <= arrive_gain;
     end
@@ -84,18 +126,16 @@ module pdr_fig_in (
   // Skid register
   // ==========================================================================
 
-  logic [1:0]  skid_count_q;
   logic [1:0]  skid_count_next;
   logic [63:0] skid_first_q;
   logic [63:0] skid_second_q;
   logic [5:0]  skid_first_gain_q;
   logic [5:0]  skid_second_gain_q;
-  logic        head_valid;
   logic [63:0] head;
   logic [5:0]  head_gain;
   logic        take;
+  logic        second_clk;
 
-  assign head_valid = (skid_count_q != 2'd0) | arrived;
   assign head       = (skid_count_q != 2'd0) ? skid_first_q : pin_data_q;
   assign head_gain  = (skid_count_q != 2'd0) ? skid_first_gain_q : arrive_gain;
   assign take       = head_valid & wr_ready;
@@ -103,7 +143,7 @@ module pdr_fig_in (
   assign skid_count_next = skid_count_q + {1'b0, arrived} - {1'b0, take};
 
   // Oldest record first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (take) begin
       skid_first_q      <= (skid_count_q == 2'd2) ? skid_second_q : pin_data_q;
       skid_first_gain_q <= (skid_count_q == 2'd2) ? skid_second_gain_q : arrive_gain;
@@ -111,7 +151,17 @@ module pdr_fig_in (
       skid_first_q      <= pin_data_q;
       skid_first_gain_q <= arrive_gain;
     end
+  end
 
+  // The second entry fills only from an arrival behind a waiting record
+  pdr_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (arrived),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
     if (!take && skid_count_q == 2'd1) begin
       skid_second_q      <= pin_data_q;
       skid_second_gain_q <= arrive_gain;
@@ -176,7 +226,7 @@ module pdr_fig_in (
 
   assign dropped = index_q[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     if (rst) begin
       index_q <= 9'd0;
     end else if (take) begin

@@ -5,6 +5,7 @@
 module pdr_fig_setup (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
 
   input  logic          in_valid,
   output logic          in_ready,
@@ -88,6 +89,40 @@ module pdr_fig_setup (
   assign s1_ready = !s1_valid | s2_ready;
   assign in_ready = s1_ready;
 
+  // Stage data loads only with a figure entering, so the data of an empty
+  // stage is stale
+  logic          s1_load;
+  logic          s2_load;
+  logic          s3_load;
+  logic          s1_clk;
+  logic          s2_clk;
+  logic          s3_clk;
+
+  assign s1_load = rst | (s1_ready & in_valid);
+  assign s2_load = rst | (s2_ready & s1_valid);
+  assign s3_load = rst | (s3_ready & s2_valid);
+
+  pdr_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (test_mode),
+    .gated_clk   (s1_clk)
+  );
+
+  pdr_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (test_mode),
+    .gated_clk   (s2_clk)
+  );
+
+  pdr_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s3_load),
+    .test_enable (test_mode),
+    .gated_clk   (s3_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -163,30 +198,28 @@ module pdr_fig_setup (
   logic [3:0]    s1_word_right_top;
 
   // A vertical edge takes a width of 1 so that the common denominator stays nonzero
-  always_ff @(posedge clk) begin
-    if (s1_ready) begin
-      s1_first             <= in_first;
-      s1_last              <= in_last;
-      s1_empty             <= in_empty;
-      s1_height            <= height;
-      s1_dx_left           <= dx_left;
-      s1_dx_right          <= dx_right;
-      s1_width_left        <= (magnitude_left == 10'd0) ? 10'd1 : magnitude_left;
-      s1_width_right       <= (magnitude_right == 10'd0) ? 10'd1 : magnitude_right;
-      s1_row_first         <= y_bottom[9:4];
-      s1_row_last          <= y_top_less[9:4];
-      s1_single_row        <= single_row;
-      s1_slab_first        <= single_row ? height[4:0] : 5'd16 - 5'(y_bottom[3:0]);
-      s1_slab_last         <= 5'(y_top_less[3:0]) + 5'd1;
-      s1_x_left_bottom     <= x_left_bottom;
-      s1_x_right_bottom    <= x_right_bottom;
-      s1_x_left_top        <= x_left_top;
-      s1_x_right_top       <= x_right_top;
-      s1_word_left_bottom  <= left_word_flags(x_left_bottom);
-      s1_word_right_bottom <= right_word_flags(x_right_bottom);
-      s1_word_left_top     <= left_word_flags(x_left_top);
-      s1_word_right_top    <= right_word_flags(x_right_top);
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_first             <= in_first;
+    s1_last              <= in_last;
+    s1_empty             <= in_empty;
+    s1_height            <= height;
+    s1_dx_left           <= dx_left;
+    s1_dx_right          <= dx_right;
+    s1_width_left        <= (magnitude_left == 10'd0) ? 10'd1 : magnitude_left;
+    s1_width_right       <= (magnitude_right == 10'd0) ? 10'd1 : magnitude_right;
+    s1_row_first         <= y_bottom[9:4];
+    s1_row_last          <= y_top_less[9:4];
+    s1_single_row        <= single_row;
+    s1_slab_first        <= single_row ? height[4:0] : 5'd16 - 5'(y_bottom[3:0]);
+    s1_slab_last         <= 5'(y_top_less[3:0]) + 5'd1;
+    s1_x_left_bottom     <= x_left_bottom;
+    s1_x_right_bottom    <= x_right_bottom;
+    s1_x_left_top        <= x_left_top;
+    s1_x_right_top       <= x_right_top;
+    s1_word_left_bottom  <= left_word_flags(x_left_bottom);
+    s1_word_right_bottom <= right_word_flags(x_right_bottom);
+    s1_word_left_top     <= left_word_flags(x_left_top);
+    s1_word_right_top    <= right_word_flags(x_right_top);
   end
 
   // ==========================================================================
@@ -221,36 +254,34 @@ module pdr_fig_setup (
   logic [3:0]    s2_word_left_top;
   logic [3:0]    s2_word_right_top;
 
-  always_ff @(posedge clk) begin
-    if (s2_ready) begin
-      s2_first              <= s1_first;
-      s2_last               <= s1_last;
-      s2_empty              <= s1_empty;
-      s2_height             <= s1_height;
-      s2_height3            <= 12'(s1_height) + {1'b0, s1_height, 1'b0};
-      s2_dx_left            <= s1_dx_left;
-      s2_dx_right           <= s1_dx_right;
-      s2_width_left         <= s1_width_left;
-      s2_width_right        <= s1_width_right;
-      s2_width_product      <= 19'(s1_width_left * s1_width_right);
-      s2_height_width_left  <= 20'(s1_height * s1_width_left);
-      s2_height_width_right <= 20'(s1_height * s1_width_right);
-      s2_row_first          <= s1_row_first;
-      s2_row_last           <= s1_row_last;
-      s2_single_row         <= s1_single_row;
-      s2_slab_first         <= s1_slab_first;
-      s2_slab_last          <= s1_slab_last;
-      s2_cross_left_bottom  <= 19'(s1_height * s1_x_left_bottom);
-      s2_cross_right_bottom <= 19'(s1_height * s1_x_right_bottom);
-      s2_cross_left_top     <= 19'(s1_height * s1_x_left_top);
-      s2_cross_right_top    <= 19'(s1_height * s1_x_right_top);
-      s2_rise_left          <= 16'($signed(s1_dx_left) * $signed({1'b0, s1_slab_first}));
-      s2_rise_right         <= 16'($signed(s1_dx_right) * $signed({1'b0, s1_slab_first}));
-      s2_word_left_bottom   <= s1_word_left_bottom;
-      s2_word_right_bottom  <= s1_word_right_bottom;
-      s2_word_left_top      <= s1_word_left_top;
-      s2_word_right_top     <= s1_word_right_top;
-    end
+  always_ff @(posedge s2_clk) begin
+    s2_first              <= s1_first;
+    s2_last               <= s1_last;
+    s2_empty              <= s1_empty;
+    s2_height             <= s1_height;
+    s2_height3            <= 12'(s1_height) + {1'b0, s1_height, 1'b0};
+    s2_dx_left            <= s1_dx_left;
+    s2_dx_right           <= s1_dx_right;
+    s2_width_left         <= s1_width_left;
+    s2_width_right        <= s1_width_right;
+    s2_width_product      <= 19'(s1_width_left * s1_width_right);
+    s2_height_width_left  <= 20'(s1_height * s1_width_left);
+    s2_height_width_right <= 20'(s1_height * s1_width_right);
+    s2_row_first          <= s1_row_first;
+    s2_row_last           <= s1_row_last;
+    s2_single_row         <= s1_single_row;
+    s2_slab_first         <= s1_slab_first;
+    s2_slab_last          <= s1_slab_last;
+    s2_cross_left_bottom  <= 19'(s1_height * s1_x_left_bottom);
+    s2_cross_right_bottom <= 19'(s1_height * s1_x_right_bottom);
+    s2_cross_left_top     <= 19'(s1_height * s1_x_left_top);
+    s2_cross_right_top    <= 19'(s1_height * s1_x_right_top);
+    s2_rise_left          <= 16'($signed(s1_dx_left) * $signed({1'b0, s1_slab_first}));
+    s2_rise_right         <= 16'($signed(s1_dx_right) * $signed({1'b0, s1_slab_first}));
+    s2_word_left_bottom   <= s1_word_left_bottom;
+    s2_word_right_bottom  <= s1_word_right_bottom;
+    s2_word_left_top      <= s1_word_left_top;
+    s2_word_right_top     <= s1_word_right_top;
   end
 
   // ==========================================================================
@@ -288,39 +319,37 @@ module pdr_fig_setup (
   assign start_flags      = s2_word_left_bottom & word_left_first;
   assign end_flags        = start_flags | s2_word_right_bottom | word_right_first;
 
-  always_ff @(posedge clk) begin
-    if (s3_ready) begin
-      out_first              <= s2_first;
-      out_last               <= s2_last;
-      out_empty              <= s2_empty;
-      out_row_first          <= s2_row_first;
-      out_row_last           <= s2_row_last;
-      out_single_row         <= s2_single_row;
-      out_slab_first         <= s2_slab_first;
-      out_slab_last          <= s2_slab_last;
-      out_height             <= s2_height;
-      out_height3            <= s2_height3;
-      out_dx_left            <= s2_dx_left;
-      out_dx_right           <= s2_dx_right;
-      out_width_left         <= s2_width_left;
-      out_width_right        <= s2_width_right;
-      out_width_product      <= s2_width_product;
-      out_height_width_left  <= s2_height_width_left;
-      out_height_width_right <= s2_height_width_right;
-      out_denominator        <= {28'(s2_height_width_left * s2_width_right), 1'b0};
-      out_cross_left_bottom  <= s2_cross_left_bottom;
-      out_cross_right_bottom <= s2_cross_right_bottom;
-      out_cross_left_first   <= s2_single_row ? s2_cross_left_top : cross_left_first;
-      out_cross_right_first  <= s2_single_row ? s2_cross_right_top : cross_right_first;
-      out_cross_left_top     <= s2_cross_left_top;
-      out_cross_right_top    <= s2_cross_right_top;
-      out_word_left_first    <= word_left_first;
-      out_word_right_first   <= word_right_first;
-      out_word_left_top      <= s2_word_left_top;
-      out_word_right_top     <= s2_word_right_top;
-      out_word_start         <= word_count(start_flags);
-      out_word_end           <= word_count(end_flags);
-    end
+  always_ff @(posedge s3_clk) begin
+    out_first              <= s2_first;
+    out_last               <= s2_last;
+    out_empty              <= s2_empty;
+    out_row_first          <= s2_row_first;
+    out_row_last           <= s2_row_last;
+    out_single_row         <= s2_single_row;
+    out_slab_first         <= s2_slab_first;
+    out_slab_last          <= s2_slab_last;
+    out_height             <= s2_height;
+    out_height3            <= s2_height3;
+    out_dx_left            <= s2_dx_left;
+    out_dx_right           <= s2_dx_right;
+    out_width_left         <= s2_width_left;
+    out_width_right        <= s2_width_right;
+    out_width_product      <= s2_width_product;
+    out_height_width_left  <= s2_height_width_left;
+    out_height_width_right <= s2_height_width_right;
+    out_denominator        <= {28'(s2_height_width_left * s2_width_right), 1'b0};
+    out_cross_left_bottom  <= s2_cross_left_bottom;
+    out_cross_right_bottom <= s2_cross_right_bottom;
+    out_cross_left_first   <= s2_single_row ? s2_cross_left_top : cross_left_first;
+    out_cross_right_first  <= s2_single_row ? s2_cross_right_top : cross_right_first;
+    out_cross_left_top     <= s2_cross_left_top;
+    out_cross_right_top    <= s2_cross_right_top;
+    out_word_left_first    <= word_left_first;
+    out_word_right_first   <= word_right_first;
+    out_word_left_top      <= s2_word_left_top;
+    out_word_right_top     <= s2_word_right_top;
+    out_word_start         <= word_count(start_flags);
+    out_word_end           <= word_count(end_flags);
   end
 
   assign out_valid = s3_valid;

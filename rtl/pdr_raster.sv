@@ -63,16 +63,35 @@ module pdr_raster #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_active_q <= 1'b0;
-      fetch_index_q  <= 9'd0;
-      fetch_count_q  <= 9'd0;
       occupancy_q    <= 4'd0;
     end else begin
       if (fetch_go) begin
         fetch_active_q <= !fetch_final;
-        fetch_index_q  <= fetch_index + 9'd1;
-        fetch_count_q  <= fetch_count;
       end
       occupancy_q <= occupancy_q + 4'(fetch_go) - 4'(fig_take);
+    end
+  end
+
+  // Index and count are read only while fetch_active_q is set
+  logic          fetch_load;
+  logic          fetch_clk;
+
+  assign fetch_load = rst | fetch_go;
+
+  pdr_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (rst) begin
+      fetch_index_q <= 9'd0;
+      fetch_count_q <= 9'd0;
+    end else begin
+      fetch_index_q <= fetch_index + 9'd1;
+      fetch_count_q <= fetch_count;
     end
   end
 
@@ -112,10 +131,20 @@ module pdr_raster #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gain_push) begin
-      gain_entry[gain_write_q[2:0]] <= tile_gain;
-    end
+  logic          gain_load;
+  logic          gain_clk;
+
+  assign gain_load = rst | gain_push;
+
+  pdr_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_mode),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain_entry[gain_write_q[2:0]] <= tile_gain;
   end
 
   property gain_push_with_room;
@@ -182,9 +211,23 @@ module pdr_raster #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_valid_q) begin
-      fifo_entry[fifo_write_q] <= {pending_empty_q, pending_last_q, pending_first_q, rec_rd_data[59:0]};
+  // One gate per entry, opened only for a write to that entry
+  logic [FIFO_DEPTH-1:0] fifo_load;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+
+    assign fifo_load[i] = rst | (pending_valid_q & (fifo_write_q == 2'(i)));
+
+    pdr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fifo_load[i]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_entry[i] <= {pending_empty_q, pending_last_q, pending_first_q, rec_rd_data[59:0]};
     end
   end
 
@@ -227,6 +270,7 @@ module pdr_raster #(
   pdr_fig_setup u_setup (
     .clk                    (clk),
     .rst                    (rst),
+    .test_mode              (test_mode),
     .in_valid               (fifo_fill_q != 3'd0),
     .in_ready               (setup_ready),
     .in_record              (fifo_head[59:0]),
@@ -296,6 +340,7 @@ module pdr_raster #(
   ) u_walk (
     .clk                     (clk),
     .rst                     (rst),
+    .test_mode               (test_mode),
     .fig_valid               (fig_valid),
     .fig_take                (fig_take),
     .fig_first               (fig_first),
@@ -358,7 +403,7 @@ module pdr_raster #(
   logic [DEPTH:1]         stage_event;
   logic [DEPTH:1]         stage_update;
   logic [DEPTH:1]         stage_last;
-  logic [DEPTH:1]         stage_plane;
+  logic                   stage_plane   [DEPTH:1];
   logic [7:0]             stage_address [DEPTH:1];
   logic [PASS_BITS-1:0]   stage_pass    [DEPTH:1];
 
@@ -381,12 +426,38 @@ module pdr_raster #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 2; s <= DEPTH; s++) begin
+  // Stage s loads only when a word leaves stage s-1. Data in a stage without a
+  // word is stale, and only the results of words in flight are kept.
+  logic [DEPTH:2]         stage_load;
+  logic [DEPTH:2]         stage_clk;
+  logic [5:3]             right_stage_clk;
+
+  assign stage_load = {(DEPTH-1){rst}} | stage_event[DEPTH-1:1];
+
+  for (genvar s = 2; s <= DEPTH; s++) begin : g_stage
+    pdr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk[s])
+    );
+
+    always_ff @(posedge stage_clk[s]) begin
       stage_plane[s]   <= stage_plane[s-1];
       stage_address[s] <= stage_address[s-1];
       stage_pass[s]    <= stage_pass[s-1];
     end
+  end
+
+  // Stages 3 to 5 of the edge terms hold too many flops for one gate, so the
+  // right edge takes a second copy
+  for (genvar s = 3; s <= 5; s++) begin : g_right_stage
+    pdr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (test_mode),
+      .gated_clk   (right_stage_clk[s])
+    );
   end
 
   // ==========================================================================
@@ -412,7 +483,10 @@ module pdr_raster #(
   pdr_raster_edge #(
     .LANES (LANES)
   ) u_left (
-    .clk                (clk),
+    .s2_clk             (stage_clk[2]),
+    .s3_clk             (stage_clk[3]),
+    .s4_clk             (stage_clk[4]),
+    .s5_clk             (stage_clk[5]),
     .reach_high         (word_reach_left_high),
     .reach_low          (word_reach_left_low),
     .height             (word_height),
@@ -431,7 +505,10 @@ module pdr_raster #(
   pdr_raster_edge #(
     .LANES (LANES)
   ) u_right (
-    .clk                (clk),
+    .s2_clk             (stage_clk[2]),
+    .s3_clk             (right_stage_clk[3]),
+    .s4_clk             (right_stage_clk[4]),
+    .s5_clk             (right_stage_clk[5]),
     .reach_high         (word_reach_right_high),
     .reach_low          (word_reach_right_low),
     .height             (word_height),
@@ -456,18 +533,35 @@ module pdr_raster #(
   logic [4:0]       stage_slab        [2:4];
   logic [36:0]      full_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     stage_denominator[2] <= word_denominator;
     stage_slab[2]        <= word_slab;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    stage_denominator[3] <= stage_denominator[2];
     stage_slab[3]        <= stage_slab[2];
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    stage_denominator[4] <= stage_denominator[3];
     stage_slab[4]        <= stage_slab[3];
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    stage_denominator[5] <= stage_denominator[4];
     full_value           <= {33'(stage_denominator[4] * stage_slab[4]), 4'd0};
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    stage_denominator[6] <= stage_denominator[5];
     stage_triple[6]      <= {2'd0, stage_denominator[5]} + {1'd0, stage_denominator[5], 1'b0};
-    for (int s = 3; s <= 9; s++) begin
+  end
+
+  for (genvar s = 7; s <= 9; s++) begin : g_divide
+    always_ff @(posedge stage_clk[s]) begin
       stage_denominator[s] <= stage_denominator[s-1];
-    end
-    for (int s = 7; s <= 9; s++) begin
-      stage_triple[s] <= stage_triple[s-1];
+      stage_triple[s]      <= stage_triple[s-1];
     end
   end
 

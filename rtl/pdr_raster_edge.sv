@@ -5,7 +5,10 @@
 module pdr_raster_edge #(
   parameter int LANES = 8
 ) (
-  input  logic           clk,
+  input  logic           s2_clk,
+  input  logic           s3_clk,
+  input  logic           s4_clk,
+  input  logic           s5_clk,
 
   input  logic [20:0]    reach_high,
   input  logic [20:0]    reach_low,
@@ -29,6 +32,9 @@ module pdr_raster_edge #(
   // crossing. Between two quad boundaries the difference of the terms is
   // 16 h w (u_k + u_k+1), which is slope_value - k step_value, so only the
   // first and the last quad boundary need a square.
+  //
+  // Each stage runs on a clock that pulses only when a word enters it, so the
+  // terms of an empty stage are stale and must not be used.
 
   // ==========================================================================
   // Stage 2: regions at every boundary
@@ -85,7 +91,7 @@ module pdr_raster_edge #(
   logic [19:0]   s2_height_width_other;
   logic [22:0]   s2_area_rate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clk) begin
     s2_trap               <= is_trap;
     s2_zero               <= is_zero;
     s2_first_root         <= first_root;
@@ -129,7 +135,7 @@ module pdr_raster_edge #(
   logic [19:0]   s3_height_width_other;
   logic [22:0]   s3_area_rate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clk) begin
     s3_trap               <= s2_trap;
     s3_zero               <= s2_zero;
     s3_first_root         <= s2_first_root;
@@ -161,7 +167,7 @@ module pdr_raster_edge #(
   logic [32:0]   s4_slope;
   logic [27:0]   s4_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s4_clk) begin
     s4_trap       <= s3_trap;
     s4_zero       <= s3_zero;
     s4_first_low  <= 36'(s3_first_scaled * s3_first_root[6:0]);
@@ -178,7 +184,7 @@ module pdr_raster_edge #(
   // Stage 5: scaled terms
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s5_clk) begin
     trap        <= s4_trap;
     zero        <= s4_zero;
     first_value <= s4_first_low + {s4_first_high, 7'd0};

@@ -61,15 +61,19 @@ module pdr_regs (
 
   logic req_pin_q;
   logic start;
+  logic finish;
+  logic answer_enable;
+  logic answer_clk;
+  logic held_clk;
 
-  assign start = req_pin_q & !req_level_q & !reg_ack & !ack_seen;
+  assign start  = req_pin_q & !req_level_q & !reg_ack & !ack_seen;
+  assign finish = req_level_q & ack_seen & !reg_ack;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       req_pin_q   <= 1'b0;
       req_level_q <= 1'b0;
       reg_ack     <= 1'b0;
-      reg_rdata   <= 32'd0;
     end else begin
       req_pin_q <= reg_req;
 
@@ -79,19 +83,41 @@ module pdr_regs (
         req_level_q <= 1'b0;
       end
 
-      if (req_level_q && ack_seen && !reg_ack) begin
+      if (finish) begin
         reg_ack <= 1'b1;
-        if (!held_we_q) begin
-          reg_rdata <= read_word_q;
-        end
       end else if (!req_level_q && !ack_seen) begin
         reg_ack <= 1'b0;
       end
     end
   end
 
+  // Read data, clocked once per access
+  assign answer_enable = reg_rst | finish;
+
+  pdr_clock_gate u_answer_gate (
+    .clk         (reg_clk),
+    .enable      (answer_enable),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (reg_rst) begin
+      reg_rdata <= 32'd0;
+    end else if (finish && !held_we_q) begin
+      reg_rdata <= read_word_q;
+    end
+  end
+
   // Held for the clk side until the access is done
-  always_ff @(posedge reg_clk) begin
+  pdr_clock_gate u_held_gate (
+    .clk         (reg_clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (start) begin
       held_we_q    <= reg_we;
       held_addr_q  <= reg_addr[15:2];
@@ -168,8 +194,27 @@ module pdr_regs (
   logic [2:0] clamped_q;
   logic [2:0] lost_q;
   logic       any_event;
+  logic       event_enable;
+  logic       event_clk;
 
-  always_ff @(posedge clk) begin
+  // Open for an incoming event and for the edge that clears it again
+  assign event_enable = rst
+                      | ev_tile_in
+                      | ev_tile_out
+                      | ev_dropped
+                      | ev_malformed
+                      | (ev_clamped != 3'd0)
+                      | (ev_lost != 3'd0)
+                      | any_event;
+
+  pdr_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (test_mode),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (rst) begin
       tile_in_q   <= 1'b0;
       tile_out_q  <= 1'b0;

@@ -8,6 +8,7 @@ module pdr_span_walk #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
 
   input  logic                   fig_valid,
   output logic                   fig_take,
@@ -230,7 +231,20 @@ module pdr_span_walk #(
   // Figure and row data
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  logic                   figure_load;
+  logic                   figure_clk;
+
+  assign figure_load = rst | fig_take | step_row;
+
+  pdr_clock_gate u_figure_gate (
+    .clk         (clk),
+    .enable      (figure_load),
+    .test_enable (test_mode),
+    .gated_clk   (figure_clk)
+  );
+
+  // Apart from reset, the gate opens only for a take or a row step
+  always_ff @(posedge figure_clk) begin
     if (fig_take) begin
       height_q             <= fig_height;
       height3_q            <= fig_height3;
@@ -256,7 +270,7 @@ module pdr_span_walk #(
       cross_right_ahead_q  <= {1'b0, fig_cross_right_first} + {{5{fig_dx_right[10]}}, fig_dx_right, 4'd0};
       word_left_above_q    <= fig_word_left_first;
       word_right_above_q   <= fig_word_right_first;
-    end else if (step_row) begin
+    end else begin
       slab_q              <= row_next_final ? slab_last_q : 5'd16;
       cross_left_below_q  <= cross_left_above_q;
       cross_right_below_q <= cross_right_above_q;
@@ -299,7 +313,20 @@ module pdr_span_walk #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word terms load only for a word in flight, and are stale otherwise
+  logic                   word_load;
+  logic                   word_clk;
+
+  assign word_load = rst | walk_valid_q;
+
+  pdr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_plane              <= plane_q;
     word_address            <= {row_q, 2'd0} + {2'd0, row_q} + {5'd0, word_q};
     word_pass               <= pass_q;

@@ -7,9 +7,11 @@
 GATES      = $(CHECKS)/gates
 GATE_CASES = $(sort $(wildcard tests/cases/gates_*.sed))
 
-# One gate each in the register block, blur, splitter and reorder read side,
-# and one per lane
-GATE_COUNT := $(shell echo $$((4 + $(LANES))))
+# Release 1.0's gates: one each in the register block, blur, splitter and
+# reorder read side, and one per lane. Release 1.1 adds 25 in the accumulator,
+# figure input, figure buffer and register block, and 23 in the rasterizer's
+# word pipeline, walk, figure setup and record queue.
+GATE_COUNT := $(shell echo $$((4 + $(LANES) + 25 + 23)))
 
 # Netlists as label:file, the synthesized one and the newest layout stage
 GATE_NETLISTS ?= synth:$(FLOW)/synth/pdr_slice.v $(CHECK_STAGE):$(CHECK_NETLIST)
@@ -94,3 +96,29 @@ gate-check-bad:
 	  fi; \
 	  $(call judge_case,$$name,$$folder.log); \
 	done
+
+# ------------------------------------------------------------------------------
+# Enable duty of every register bank at both operating points
+# ------------------------------------------------------------------------------
+
+.PHONY: enable-duty
+
+DUTY_FILES = $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(RTL) $(BENCH_FILES) scripts/enable_duty.sv \
+  $(sort $(wildcard scripts/enable_duty_*.sv)))
+
+# The workload run with a probe on each bank that took every edge in release
+# 1.0, in the windows of the power check
+enable-duty:
+	@mkdir -p $(GATES)/duty
+	@window=$$($(call power_toml,$(SIGNOFF),window)) || exit 1; \
+	set -- $$window; \
+	printf '%s\n' $(DUTY_FILES) $(POWER_RUN) +stream_from_ns=$$1 +stream_to_ns=$$2 \
+	  +config_from_ns=$(POWER_CONFIG_FROM_NS) +config_to_ns=$(POWER_CONFIG_TO_NS) > $(GATES)/duty/run.f; \
+	status=0; \
+	$(call check_simulation,$(GATES)/duty/run.f,$(BENCH_TOP)) > $(GATES)/duty/run.log 2>&1 || status=1; \
+	printf '%-50s %5s  %7s  %7s  %s\n' bank width config stream gate; \
+	grep '^DUTY' $(GATES)/duty/run.log | cut -c7- | sort; \
+	if grep -q '^FAIL' $(GATES)/duty/run.log || ! grep -q '^DUTY' $(GATES)/duty/run.log; then \
+	  grep '^FAIL' $(GATES)/duty/run.log; tail -5 $(GATES)/duty/run.log; status=1; fi; \
+	echo "enable duty: $$(grep -c '^DUTY' $(GATES)/duty/run.log) banks"; \
+	exit $$status

@@ -580,12 +580,14 @@ The block has the two modes listed below.
 
 Each clock gate is a ``pdr_clock_gate`` around the kit's ``ICGx1_ASAP7_75t_L``, and its test
 enable is ``test_mode``. Its enable is the load condition of the registers behind it: the valid
-of the data that a pipeline stage takes, or the condition of the register's own ``if``. Where
-the registers have a synchronous reset, or their reset value is read, the enable also holds the
-unit's ``rst``. The registers keep their own load condition behind the gate, so that they take
-only their own data while ``test_mode`` holds every gate open. Release 1.0 had 12 gates, which
+of the data that a pipeline stage takes, or the condition of the register's own ``if``. The
+enable also holds the unit's ``rst`` (``reg_rst`` on ``reg_clk``), so that every gated clock is
+known from the second edge of its clock's reset on. The two figure-input gates of the pin data
+and the second skid entry are the exception: their enables follow ``fig_valid`` and the link
+registers, which are low in reset. The registers keep their own load condition behind the gate,
+so that they take only their own data while ``test_mode`` holds every gate open. Release 1.0 had 12 gates, which
 clocked 5,022 of the 10,445 flops. Release 1.1 adds 48, for 60 in all at ``LANES`` = 8, which
-clock all but 1,671 flops. The gates are listed below by group.
+clock all but 143 flops. The gates are listed below by group.
 
 .. list-table::
    :header-rows: 1

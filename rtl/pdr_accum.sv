@@ -186,7 +186,7 @@ module pdr_accum (
 
   pdr_clock_gate u_gain_gate (
     .clk         (clk),
-    .enable      (tile_start),
+    .enable      (rst | tile_start),
     .test_enable (test_mode),
     .gated_clk   (gain_clk)
   );
@@ -217,7 +217,7 @@ module pdr_accum (
 
   // The blur reads only while plane_full is high, so that and upd_valid cover
   // every read issue
-  assign read_port_enable = upd_valid | full_out_q;
+  assign read_port_enable = rst | upd_valid | full_out_q;
 
   pdr_clock_gate u_read_port_gate (
     .clk         (clk),
@@ -302,7 +302,7 @@ module pdr_accum (
   // reader qualifies them with the valid of their stage
   pdr_clock_gate u_update_gate (
     .clk         (clk),
-    .enable      (upd_valid),
+    .enable      (rst | upd_valid),
     .test_enable (test_mode),
     .gated_clk   (update_clk)
   );
@@ -337,7 +337,7 @@ module pdr_accum (
 
   pdr_clock_gate u_stage0_gate (
     .clk         (clk),
-    .enable      (stage0_valid),
+    .enable      (rst | stage0_valid),
     .test_enable (test_mode),
     .gated_clk   (stage0_clk)
   );
@@ -372,7 +372,7 @@ module pdr_accum (
 
   pdr_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (stage1_valid),
+    .enable      (rst | stage1_valid),
     .test_enable (test_mode),
     .gated_clk   (stage1_clk)
   );
@@ -416,7 +416,7 @@ module pdr_accum (
 
   pdr_clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage2_valid),
+    .enable      (rst | stage2_valid),
     .test_enable (test_mode),
     .gated_clk   (stage2_clk)
   );
@@ -450,7 +450,7 @@ module pdr_accum (
 
   pdr_clock_gate u_stage3_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (rst | stage3_valid),
     .test_enable (test_mode),
     .gated_clk   (stage3_clk)
   );
@@ -463,7 +463,7 @@ module pdr_accum (
 
   pdr_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_valid_q),
+    .enable      (rst | write_valid_q),
     .test_enable (test_mode),
     .gated_clk   (write_clk)
   );
@@ -562,7 +562,7 @@ module pdr_accum (
 
   pdr_clock_gate u_blur_data_gate (
     .clk         (clk),
-    .enable      (blur1_valid),
+    .enable      (rst | blur1_valid),
     .test_enable (test_mode),
     .gated_clk   (blur_data_clk)
   );

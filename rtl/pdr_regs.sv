@@ -112,7 +112,7 @@ module pdr_regs (
   // Held for the clk side until the access is done
   pdr_clock_gate u_held_gate (
     .clk         (reg_clk),
-    .enable      (start),
+    .enable      (reg_rst | start),
     .test_enable (test_mode),
     .gated_clk   (held_clk)
   );

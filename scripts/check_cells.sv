@@ -20,6 +20,14 @@ module check_clock_gate (
 );
 
   logic enable_latch;
+  int   clock_edges = 0;
+  bit   reset_reached = 1'b0;
+
+  // The synchronized reset of the gate's own clock reaches its enable after
+  // that clock's second edge, so the gate is judged from the low phase after
+  // it. A reg_clk gate is reached later than the flag below.
+  always @(posedge clk) clock_edges++;
+  always @(negedge clk) if (clock_edges >= 2) reset_reached = 1'b1;
 
   always @(clk or enable or test_enable) begin
     if (!clk) begin
@@ -31,8 +39,8 @@ module check_clock_gate (
 
   // A simulator takes a rise from 0 to X as a clock edge, so a gate whose
   // enable is X would still appear to reset its registers. Flag it instead.
-  always @(gated_clk or check_clock_pkg::gated_clocks_checked) begin
-    if (check_clock_pkg::gated_clocks_checked && $isunknown(gated_clk)) begin
+  always @(gated_clk or check_clock_pkg::gated_clocks_checked or reset_reached) begin
+    if (check_clock_pkg::gated_clocks_checked && reset_reached && $isunknown(gated_clk)) begin
       check_clock_pkg::unknown_clocks++;
       $display("FAIL  %m gives an unknown clock at %0.1f ns", $realtime);
     end

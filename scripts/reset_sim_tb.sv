@@ -94,8 +94,9 @@ module reset_sim_tb;
   always @(posedge reg_clk) reg_edges++;
 
   // Both pins are low from time 0, so the first edge of each clock is E. The
-  // synchronized core reset reaches every gate enable after edge E + 1, so every
-  // gated clock must be known from the low phase that follows.
+  // synchronized reset of each clock reaches its gate enables after that
+  // clock's edge E + 1, so every gated clock must be known from the low phase
+  // that follows. Each gate model counts its own clock's edges.
   initial begin
     @(negedge clk);
     @(negedge clk);

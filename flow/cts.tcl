@@ -162,6 +162,173 @@ foreach inst $macros {
 tune_macro_taps 1
 
 # ------------------------------------------------------------------------------
+# Scan chains by tree leaf
+# ------------------------------------------------------------------------------
+
+# The scan flop that a net reaches, directly or through the buffers and
+# inverters of placement repair, and those cells
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] {}] }
+  }
+  if {$depth == 0} { return {} }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set found [scan_successor $output [expr {$depth - 1}]]
+    if {[llength $found]} { return [list [lindex $found 0] [concat $inst [lindex $found 1]]] }
+  }
+  return {}
+}
+
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return [[$iterm getInst] getName] }
+  }
+  return [$net getName]
+}
+
+# The chains were stitched by placement before the tree was built. Each chain
+# keeps its flops and both ends, and is ordered again so that it passes the
+# flops of each leaf buffer in one run, since a hop between two leaves needs
+# hold cells for the clock skew and path pessimism between them. Each leaf is
+# taken up where the old chain first reached it, with its flops in their old
+# order, and a synchronizer's two stages stay together. A mean place would put
+# a leaf that the chain passes on its way north and again on its way south in
+# the middle of the chain, at its far end.
+set chain_count [expr {$core_chains + 1}]
+set repeaters {}
+set chained 0
+set leaf_hops_before 0
+set leaf_hops_after 0
+for {set number 0} {$number < $chain_count} {incr number} {
+  set clock [expr {$number == $register_chain ? "reg_clk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+  set flops {}
+  while 1 {
+    set found [scan_successor $net 16]
+    if {![llength $found]} break
+    lassign $found flop cells
+    lappend repeaters {*}$cells
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  incr chained [llength $flops]
+
+  set units {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set flop [lindex $flops $index]
+    set unit [list $flop]
+    set next [lindex $flops [expr {$index + 1}]]
+    if {[regexp {stage1_q} [$flop getName]] && $next ne "" && [$next getName] eq [regsub {stage1_q} [$flop getName] stage2_q]} {
+      lappend unit $next
+      incr index
+    }
+    lappend units $unit
+  }
+
+  set leaves [dict create]
+  set places [dict create]
+  set previous ""
+  set position 0
+  foreach unit $units {
+    set leaf [clock_leaf [lindex $unit 0]]
+    if {$previous ne "" && $leaf ne $previous} { incr leaf_hops_before }
+    set previous [clock_leaf [lindex $unit end]]
+    dict lappend leaves $leaf $unit
+    dict lappend places $leaf $position
+    incr position
+  }
+
+  # The first unit's leaf leads and the last unit's leaf closes the chain. Where
+  # both units hang on one leaf, the last unit closes it alone.
+  set first_leaf [clock_leaf [lindex $units 0 0]]
+  set last_leaf  [clock_leaf [lindex $units end 0]]
+  if {$first_leaf eq $last_leaf && [llength $units] > 1} {
+    dict set leaves $first_leaf [lrange [dict get $leaves $first_leaf] 0 end-1]
+    dict set places $first_leaf [lrange [dict get $places $first_leaf] 0 end-1]
+    set last_leaf last
+    dict set leaves $last_leaf [list [lindex $units end]]
+    dict set places $last_leaf [expr {[llength $units] - 1}]
+  }
+  set order {}
+  dict for {leaf positions} $places {
+    set key [lindex $positions 0]
+    if {$leaf eq $first_leaf} { set key -1 }
+    if {$leaf eq $last_leaf} { set key [llength $units] }
+    set arrival [rising_arrival [[lindex [dict get $leaves $leaf] 0 0] getName]/CLK fast $clock]
+    lappend order [list $key $leaf $arrival]
+  }
+  set order [lsort -real -index 0 $order]
+
+  # Neighbouring leaves whose first places on the old chain lie within the window go
+  # in order of falling clock arrival, so that the hop between them is
+  # captured no later than it is launched
+  for {set pass 0} {$pass < [llength $order]} {incr pass} {
+    set swapped 0
+    for {set index 1} {$index < [llength $order] - 2} {incr index} {
+      lassign [lindex $order $index] key leaf arrival
+      lassign [lindex $order [expr {$index + 1}]] next_key next_leaf next_arrival
+      if {abs($next_key - $key) < $scan_leaf_window && $next_arrival > $arrival} {
+        set order [lreplace $order $index [expr {$index + 1}] [lindex $order [expr {$index + 1}]] [lindex $order $index]]
+        set swapped 1
+      }
+    }
+    if {!$swapped} break
+  }
+
+  # Each leaf between the ends is run forwards or backwards, whichever starts
+  # nearer the flop before it
+  set ordered {}
+  foreach entry $order {
+    set group [dict get $leaves [lindex $entry 1]]
+    if {[llength $ordered] && $entry ne [lindex $order end]} {
+      lassign [[lindex $ordered end end] getLocation] x y
+      lassign [[lindex $group 0 0] getLocation] head_x head_y
+      lassign [[lindex $group end 0] getLocation] tail_x tail_y
+      if {abs($tail_x - $x) + abs($tail_y - $y) < abs($head_x - $x) + abs($head_y - $y)} {
+        set group [lreverse $group]
+      }
+    }
+    lappend ordered {*}$group
+  }
+
+  set previous [lindex $ordered 0]
+  set old_previous [dict create]
+  foreach unit $units before [concat [list ""] [lrange $units 0 end-1]] { dict set old_previous $unit $before }
+  foreach unit [lrange $ordered 1 end] {
+    set leaf [clock_leaf [lindex $unit 0]]
+    if {$leaf ne [clock_leaf [lindex $previous end]]} { incr leaf_hops_after }
+    if {[dict get $old_previous $unit] ne $previous} {
+      set input [[lindex $unit 0] findITerm SI]
+      $input disconnect
+      $input connect [[[lindex $previous end] findITerm QN] getNet]
+    }
+    set previous $unit
+  }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+}
+if {$chained != $scan_flops} { error "cts: the chains hold $chained of $scan_flops scan flops" }
+
+# Repair cells of the old hops that now drive nothing
+set removed 0
+foreach inst [lreverse $repeaters] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: scan hops between leaves $leaf_hops_before before, $leaf_hops_after after, $removed repair cells removed"
+
+# ------------------------------------------------------------------------------
 # Port budgets from the tree
 # ------------------------------------------------------------------------------
 

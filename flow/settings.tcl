@@ -108,6 +108,10 @@ set scan_swap {
 }
 set scan_buffer        BUFx4_ASAP7_75t_L
 
+# After the tree, leaves whose first places on a chain lie within this many
+# flops of each other are ordered by falling clock arrival
+set scan_leaf_window   48
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

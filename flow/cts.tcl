@@ -351,7 +351,7 @@ tune_macro_taps 2
 
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells $inst }

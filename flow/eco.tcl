@@ -48,7 +48,7 @@ if {$setup_misses || $hold_misses || $limit_misses || $markers} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold -hold_missed_only
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \

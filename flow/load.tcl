@@ -97,3 +97,12 @@ proc save_stage {name} {
   write_db  $folder/$name.odb
   write_def $folder/$name.def
 }
+
+# Hold repair to the margin, with the delay cells allowed for its own cells
+proc repair_hold {args} {
+  global hold_margin hold_delay_cells
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin {*}$args
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
+

@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_missed_only
 detailed_placement
 global_connect
 check_placement -verbose

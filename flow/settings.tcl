@@ -122,6 +122,11 @@ set place_density       0.62
 set port_buffer         BUFx2_ASAP7_75t_L
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
+# The kit's delay cells, barred with the other *xp* cells, are freed for hold
+# repair alone. At FF and a light load HB1xp67 gives about a BUFx2's delay in
+# four fifths of its width, and HB4xp67 2.6 times it in 1.4 times the width.
+set hold_delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

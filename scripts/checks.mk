@@ -53,13 +53,13 @@ judge_case = expect="$(call expected_failure,$$fault)"; \
 own-checks:
 	@echo "own checks on $(CHECK_STAGE)"; \
 	failed=""; \
-	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check power-windows; do \
+	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check power-windows hold-cells; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad gate-check-bad power-windows-bad
+own-checks-bad: check-floorplan-bad scan-shift-bad reset-sim-bad clock-check-bad targets-check-bad gate-check-bad power-windows-bad hold-cells-bad
 
 $(CELL_MODELS): tools/checks.mk
 	$(call cell_models,$@)
@@ -214,3 +214,34 @@ targets-check-bad: $(CHECK_LAYOUT)
 
 include scripts/clock_gates.mk
 include scripts/power.mk
+
+# ------------------------------------------------------------------------------
+# Hold-repair cells
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-cells hold-cells-bad
+
+# Release 1.1 holds at least 30% fewer than release 1.0's 1,728
+HOLD_CELL_LIMIT := 1209
+HOLD_CASES      := $(sort $(wildcard tests/cases/hold_*.sed))
+
+hold-cells: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@echo "hold cells on $(CHECK_STAGE)"
+	@python3 scripts/hold_cells.py $(CHECK_NETLIST) --at-most $(HOLD_CELL_LIMIT) --list $(CHECK_DIR)/hold_cells.tsv \
+	  > $(CHECK_DIR)/hold_cells.log 2>&1; \
+	status=$$?; \
+	$(call report,$(CHECK_DIR)/hold_cells.log,hold cells) || status=1; \
+	exit $$status
+
+hold-cells-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CASE_DIR)
+	@for fault in $(HOLD_CASES); do \
+	  name=$$(basename $$fault .sed); \
+	  sed -E -f $$fault $(CHECK_NETLIST) > $(CASE_DIR)/$$name.v; \
+	  if cmp -s $(CHECK_NETLIST) $(CASE_DIR)/$$name.v; then echo "$$name: changes nothing in $(CHECK_STAGE).v"; exit 1; fi; \
+	  if python3 scripts/hold_cells.py $(CASE_DIR)/$$name.v --at-most $(HOLD_CELL_LIMIT) > $(CASE_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad netlist"; exit 1; \
+	  fi; \
+	  $(call judge_case,$$name,$(CASE_DIR)/$$name.log); \
+	done

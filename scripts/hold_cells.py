@@ -4,17 +4,17 @@
 # ==============================================================================
 #
 # A hold-repair cell is an instance whose name holds "hold" and whose cell is
-# a buffer. Each is followed forward through further repair cells to the pins
+# a buffer or a delay cell. Each is followed forward through further repair cells to the pins
 # that it finally feeds, and counted as one of:
 #   shift       every pin fed is a scan flop's scan input (SI)
 #   macro       every pin fed is an SRAM macro's input
 #   functional  every pin fed is a register's or gate's data input, or a port
 #   mixed       pins of more than one kind (listed one by one)
 #
-# Usage: hold_cells.py NETLIST [--list FILE]
+# Usage: hold_cells.py NETLIST [--list FILE] [--at-most COUNT]
 # Prints one line per kind and a total, and exits 1 on a netlist that it
-# cannot read, on no repair cell at all, or on a cell whose loads it cannot
-# follow.
+# cannot read, on no repair cell at all, on a cell whose loads it cannot
+# follow, or on more cells than COUNT.
 
 import argparse
 import re
@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('--list', help='write each repair cell and its kind to this file')
+    parser.add_argument('--at-most', type=int, help='fail on more repair cells than this')
     args = parser.parse_args()
 
     try:
@@ -78,7 +79,7 @@ def main():
 
     def is_repair(name):
         cell = cells[name][0]
-        return 'hold' in name and cell.startswith('BUF')
+        return 'hold' in name and cell.startswith(('BUF', 'HB'))
 
     repair = sorted(name for name in cells if is_repair(name))
     if not repair:
@@ -129,7 +130,12 @@ def main():
         print(f'INFO  {kind:<11} {kinds[kind]:6d}')
     cell_count = Counter(cells[name][0] for name in repair)
     print(f'INFO  total       {len(repair):6d}  ' + ', '.join(f'{count} {cell}' for cell, count in sorted(cell_count.items())))
-    print(f'hold cells: {len(repair)} in {args.netlist}')
+    if args.at_most is not None and len(repair) > args.at_most:
+        print(f'FAIL  {len(repair)} hold-repair cells, more than {args.at_most}')
+        print('hold cells: FAIL')
+        sys.exit(1)
+    limit = f', at most {args.at_most}' if args.at_most is not None else ''
+    print(f'hold cells: {len(repair)} in {args.netlist}{limit}')
 
 
 if __name__ == '__main__':

@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $rout
 foreach layer $horizontal_layers {
   set_global_routing_layer_adjustment $layer $routing_adjustment_horizontal
 }
+set_global_routing_layer_adjustment $over_macro_layer $routing_adjustment_over_macro
 set_dont_use $dont_use_cells
 
 set reports $::env(FLOW_REPORTS)

@@ -118,7 +118,10 @@ set scan_leaf_window   48
 
 set signal_layer_bottom M2
 set signal_layer_top    M7
-set place_density       0.62
+# Global placement spreads the cells to 58%. At 62% the cells west of the
+# first dose-plane macro left one global-route edge over its capacity, where
+# the wires that cross the macro on M6 come down (run r13).
+set place_density       0.58
 set port_buffer         BUFx2_ASAP7_75t_L
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
@@ -171,5 +174,11 @@ set hold_margin  12
 set routing_adjustment            0.25
 set routing_adjustment_horizontal 0.15
 set horizontal_layers             {M2 M4 M6}
+
+# M6 is the only horizontal layer over the macros, where the via stacks of the
+# macro grid take part of its tracks. The wires that cross the dose-plane
+# macros overflowed 4 of its edges with the M2 and M4 reserve.
+set over_macro_layer              M6
+set routing_adjustment_over_macro 0.10
 set filler_cells                  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules              $platform_dir/rcx_patterns.rules

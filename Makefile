@@ -364,8 +364,9 @@ early: $(RESULTS)/6_placed.def
 # ------------------------------------------------------------------------------
 
 # Rebuilds every stage to the GDS, ECO included, runs every check of the
-# sign-off command, the project's own checks and the hand-off views. Each runs
-# even when one before it failed, and the target fails if any did.
+# sign-off command, the project's own checks and the hand-off views, and
+# measures both power operating points with the sign-off run's parasitics.
+# Each runs even when one before it failed, and the target fails if any did.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
@@ -374,6 +375,7 @@ signoff:
 	$(MAKE) own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice/parasitics/FF.spef || status=1; \
 	$(MAKE) views check-views pictures || status=1; \
+	$(MAKE) power-points || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

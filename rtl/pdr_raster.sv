@@ -184,7 +184,7 @@ module pdr_raster #(
   // Record FIFO
   // ==========================================================================
 
-  logic [62:0]   fifo_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][62:0] fifo_entry;
   logic [1:0]    fifo_write_q;
   logic [1:0]    fifo_read_q;
   logic [2:0]    fifo_fill_q;
@@ -528,9 +528,9 @@ module pdr_raster #(
   // Denominator, its triple and the full-pixel term
   // ==========================================================================
 
-  logic [28:0]      stage_denominator [2:9];
-  logic [30:0]      stage_triple      [6:9];
-  logic [4:0]       stage_slab        [2:4];
+  logic [9:2][28:0] stage_denominator;
+  logic [9:6][30:0] stage_triple;
+  logic [4:2][4:0]  stage_slab;
   logic [36:0]      full_value;
 
   always_ff @(posedge stage_clk[2]) begin

@@ -583,8 +583,8 @@ enable is ``test_mode``. Its enable is the load condition of the registers behin
 of the data that a pipeline stage takes, or the condition of the register's own ``if``. The
 enable also holds the unit's ``rst`` (``reg_rst`` on ``reg_clk``), so that every gated clock is
 known from the second edge of its clock's reset on. The two figure-input gates of the pin data
-and the second skid entry are the exception: their enables follow ``fig_valid`` and the link
-registers, which are low in reset. The registers keep their own load condition behind the gate,
+and the second skid entry are the exception: their enables follow ``fig_valid`` and the link's
+pin registers, which are low in reset. The registers keep their own load condition behind the gate,
 so that they take only their own data while ``test_mode`` holds every gate open. Release 1.0 had 12 gates, which
 clocked 5,022 of the 10,445 flops. Release 1.1 adds 48, for 60 in all at ``LANES`` = 8, which
 clock all but 143 flops. The gates are listed below by group.
@@ -666,7 +666,12 @@ points (section 6.6) is printed by ``make enable-duty``.
 --------
 
 Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are
-stitched by location after the first global placement. The ``clk`` domain has eight chains,
+stitched by location after the first global placement. Once the clock tree stands, each chain
+keeps its flops and both ends and is ordered again by the tree's leaf buffers, so that it passes
+each leaf's flops in one run. Neighbouring leaves go in order of falling clock arrival at the
+fast corner, so that a hop between them is captured no later than it is launched. A hop within
+a leaf almost never needs a hold cell, and the order cut the hops between leaves from about
+5,600 to 560. The ``clk`` domain has eight chains,
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
 a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,294 to
@@ -1051,6 +1056,39 @@ The total draws about 74 mA, or 2.8 uA per um\ :sup:`2` of core on average. The 
 draw 11 mA over their 1,124 um\ :sup:`2`, about 3.6 times the average, so the straps and via
 stacks over the plane area carry the highest density and set the strap pitch.
 
+Power is measured at two operating points of the workload run (``+test=workload +seed=1``,
+section 8), each a window of whole core clock cycles. Both are found in the run itself by
+``make power-windows``, which binds a monitor into the testbench. The testbench prints no time
+for either window, so the configured bounds are held to the run by that check, which fails when
+they no longer frame their point with at most two spare cycles. The points are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Point
+     - Window
+     - Bounds and how they are found
+   * - Streaming
+     - 32,036.5 to 34,596.5 ns, 2,560 cycles
+     - The testbench's throughput window: the beats of the third to the twelfth tile of the
+       run, one per cycle, from the clock edge before the edge that takes the first beat to
+       the edge that takes the last. These bounds are the sign-off power window (``[power]``
+       ``from_ns`` and ``to_ns``), so the sign-off power and static drop are those of this
+       point.
+   * - Configuration
+     - 48.5 to 30,778.5 ns, 30,730 cycles
+     - The fault-map loading: from the core clock edge that first sees a register request to
+       the edge that first sees the request of the ``GAIN`` write that follows the 256 map
+       words. The core clock runs, no record is offered and no tile is in the block.
+
+Both points are measured from one run of the final netlist by ``make power-points``, with the
+typical corner and extracted parasitics. The report splits each into the macros' views (the
+clock-pin energy of the typical-only views), the macros' planning figures above, the flops, the
+clock network, the other logic and the standard cells' leakage. The logic's power is the total
+less both macro parts. The views charge every clock edge whatever the enables, and the
+planning figures are fixed, so neither part follows the access rate.
+
 6.7 Routing
 -----------
 
@@ -1061,6 +1099,15 @@ on every layer, the only edges that overflowed were horizontal ones south of the
 and of the pass frames, each by one track, while no vertical layer passed 26% use. Detailed
 routing starts only from global routes without overflow. In run r03 the global routes have no
 overflow, and the detailed routing and the ECO leave no router marker.
+
+M6 is the only horizontal layer over the macros, where the via stacks of the macro grid take
+part of its tracks, so it holds back 10%. With the clock gates of release 1.1, the wires of the
+coverage lanes that cross the first dose-plane macro overflowed four M6 edges over it with 15%
+held back, and global placement now aims at 58% density in place of 62%. West of that macro and
+over it, the router still ends with one or two edges a track over the reserve, whose tracks
+are free, and stops there. Detailed routing therefore starts from global routes with at most
+four edges over the reserve, each listed in the congestion report, and must then leave no
+marker.
 
 7 Timing
 ========

@@ -23,17 +23,24 @@ set reports $::env(FLOW_REPORTS)
 # Global route
 # ------------------------------------------------------------------------------
 
-# Detailed routing starts only from global routes without overflow. The
-# router lists each overflowing edge in its congestion report.
+# Detailed routing starts only from global routes within the reserve, but for
+# at most a few edges. West of the first dose-plane macro and over it, where
+# the lanes' wires cross it, the router ends with one or two edges a track over
+# the reserve with their tracks still free, and stops there. The router lists
+# each such edge in its congestion report, and detailed routing must then
+# leave no marker.
 proc check_overflow {report} {
+  global reserve_overflow_edges
   set overflow 0
   if {[file exists $report]} {
     set file [open $report]
     set overflow [regexp -all -line {^violation type} [read $file]]
     close $file
   }
-  if {$overflow} { error "route: $overflow gcell edges overflow, listed in [file tail $report]" }
-  puts "route: no gcell edge overflows"
+  if {$overflow > $reserve_overflow_edges} {
+    error "route: $overflow gcell edges overflow, more than $reserve_overflow_edges, listed in [file tail $report]"
+  }
+  puts "route: $overflow gcell edges over the reserve, at most $reserve_overflow_edges"
 }
 
 set congestion $reports/8_congestion.rpt

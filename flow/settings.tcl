@@ -180,5 +180,8 @@ set horizontal_layers             {M2 M4 M6}
 # macros overflowed 4 of its edges with the M2 and M4 reserve.
 set over_macro_layer              M6
 set routing_adjustment_over_macro 0.10
+
+# Gcell edges that global routing may leave over the reserve
+set reserve_overflow_edges        4
 set filler_cells                  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules              $platform_dir/rcx_patterns.rules

@@ -26,9 +26,10 @@ set reports $::env(FLOW_REPORTS)
 # What is left
 # ------------------------------------------------------------------------------
 
-# Ends under the hold margin count as misses here too, because the margin is
-# what the chip level's flat timing takes from the block
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+# Ends under either margin count as misses here too: the hold margin is what
+# the chip level's flat timing takes from the block, and the setup margin
+# holds the release target of sign-off's setup slack
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
 set hold_misses  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_misses [regexp -all -line {VIOLATED} $limits]

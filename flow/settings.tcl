@@ -156,9 +156,13 @@ set macro_clock_drivers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Setup is repaired to 40 ps, because the release target is +45 ps at SS in
+# sign-off, which read 5 to 13 ps more than the flow's own timing in runs
+# r11 to r15. With 10 ps the flow left +37.9 ps for sign-off in run r15.
+set setup_margin 40
+
 # Hold is repaired to 12 ps rather than to zero, because flat timing at the
 # chip level reads hold inside a block 4 to 6 ps worse than the block alone
-set setup_margin 10
 set hold_margin  12
 
 # ------------------------------------------------------------------------------

@@ -146,3 +146,33 @@ within 2% of it.
      - 0
      - 15,364.8 (placed cells and macros)
      - ``r12_release.rst``
+   * - r13
+     - b497ef2
+     - whole sign-off, SIGNOFF FAIL (RTL check)
+     - +54.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 15,160.7 (placed cells and macros)
+     - ``r13_rtl_check.rst``
+   * - r14
+     - 36e6cb8
+     - global route, stopped on one edge over the reserve
+     - +30.9 (flow, after the tree)
+     - 0
+     - not run
+     - 1 edge
+     - not run
+     - n/a
+     - ``r14_route_overflow.rst``
+   * - r15
+     - 36e6cb8 with the overflow allowance
+     - GDS, sign-off timing group
+     - +37.9
+     - 0
+     - +10.9
+     - 1 edge over the reserve
+     - 0
+     - 15,299.9 (flow's cells and macros)
+     - ``r15_setup_margin.rst``

@@ -55,6 +55,17 @@ proc write_paths {file_name} {
   close $file
 }
 
+# A path ends at a timing check: a port, or a pin of a register, clock gate,
+# macro or the block's own timing model. A maximum delay from a reset pin also ends at the gate where the mode's
+# test_mode constant stops it, which the timer calls an internal endpoint and a
+# timing model cannot have.
+proc ends_at_check {path} {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { return 1 }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC|fake|pdr_slice$)} $cell]
+}
+
 # Worst slack of a port group and the port it is at, or nothing when no path
 # of the group is timed
 proc worst_port {direction patterns} {
@@ -62,11 +73,13 @@ proc worst_port {direction patterns} {
   set ports [get_ports -quiet $patterns]
   if {![llength $ports]} { return {} }
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths -path_delay $delay $option $ports -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} { return {} }
-  set path [lindex $paths 0]
-  set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
-  list [get_property $path slack] [get_full_name $port]
+  set paths [find_timing_paths -path_delay $delay $option $ports -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    if {![ends_at_check $path]} continue
+    set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
+    return [list [get_property $path slack] [get_full_name $port]]
+  }
+  return {}
 }
 
 # ------------------------------------------------------------------------------

@@ -403,7 +403,7 @@ module pdr_raster #(
   logic [DEPTH:1]         stage_event;
   logic [DEPTH:1]         stage_update;
   logic [DEPTH:1]         stage_last;
-  logic                   stage_plane   [DEPTH:1];
+  logic [DEPTH:1]         stage_plane;
   logic [7:0]             stage_address [DEPTH:1];
   logic [PASS_BITS-1:0]   stage_pass    [DEPTH:1];
 

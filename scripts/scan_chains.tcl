@@ -29,7 +29,9 @@ set chain_count [expr {$core_chains + 1}]
 # ------------------------------------------------------------------------------
 
 # Buffers, inverters and delay cells that repair and hold fixing may put
-# between two chain flops
+# between two chain flops. Placement repair can hang a chain's next flop deep
+# in the buffer string of a wide net, such as the 128 loads of the reorder's
+# frame select.
 proc is_repeater {master} {
   regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
@@ -72,7 +74,7 @@ proc trace_chain {number} {
   set inversions 0
   set seen [dict create]
   while 1 {
-    lassign [successor $net $number 8] next count
+    lassign [successor $net $number 32] next count
     if {$next eq ""} { return [list $flops $inversions "breaks after $flops flops"] }
     incr inversions $count
     if {$next eq "port"} { return [list $flops $inversions ""] }

@@ -4,4 +4,4 @@
 
 # expect: u_regs.u_held_gate.u_icg pulses in an idle window
 
-/pdr_clock_gate u_held_gate \(/,/\);/ s/\.enable( +)\(start\)/.enable\1(1'b1)/
+/pdr_clock_gate u_held_gate \(/,/\);/ s/\.enable( +)\(reg_rst \| start\)/.enable\1(1'b1)/

@@ -54,7 +54,7 @@ only by the block's own constraints and sign-off, because the chip level times s
 
 The insertion delay of each clock, from its pin to the registers' clock pins, is listed below
 for the chip's clock tree to balance against. It was measured by the project's clock check
-on the final layout with the sign-off command's extracted parasitics, in run r11.
+on the final layout with the sign-off command's extracted parasitics, in run r17.
 
 .. list-table::
    :header-rows: 1
@@ -69,30 +69,31 @@ on the final layout with the sign-off command's extracted parasitics, in run r11
    * - ``clk``
      - SS
      - 10,359
-     - 211.9
-     - 221.5
-     - 230.0
+     - 217.4
+     - 229.5
+     - 245.4
    * - ``clk``
      - FF
      - 10,359
-     - 129.8
-     - 136.9
-     - 144.0
+     - 132.4
+     - 142.7
+     - 155.7
    * - ``reg_clk``
      - SS
      - 86
-     - 66.0
-     - 67.0
-     - 67.8
+     - 82.3
+     - 85.0
+     - 86.6
    * - ``reg_clk``
      - FF
      - 86
-     - 38.6
-     - 39.5
-     - 40.3
+     - 48.4
+     - 50.6
+     - 51.8
 
-The SRAMs' clock pins are clocked ahead of the mean register arrival on purpose, by 30.9 to
-55.6 ps at SS (*Glencoe-PDR Slice Specification*, section 6.5). The timing views carry the
+Most registers are clocked through one of the block's 60 clock gates, which the tree balances
+against the registers on the free clock. The SRAMs' clock pins are clocked ahead of the mean
+register arrival on purpose, by 41.1 to 55.7 ps at SS (*Glencoe-PDR Slice Specification*, section 6.5). The timing views carry the
 same tree, so a chip that balances its own registers against the mean arrival above keeps
 the block's port budgets. ``clk`` and ``reg_clk`` are asynchronous, so
 the chip need not balance one against the other. In ``shift`` mode both run at 100 MHz.
@@ -104,7 +105,7 @@ The external delays of the ports count from the mean clock arrival at the port r
 (*Glencoe-PDR Slice Interface*, section 1). Every port is timed with a ``BUFx2_ASAP7_75t_L``
 driver and a 5 fF load. The slack that the block leaves inside each budget in ``func`` mode is
 listed below, setup at SS and hold at FF, as the project's targets check measured it in run
-r11. The distance is from the pin to the farthest register of the group.
+r17. The distance is from the pin to the farthest register of the group.
 
 .. list-table::
    :header-rows: 1
@@ -117,38 +118,38 @@ r11. The distance is from the pin to the farthest register of the group.
      - Register from pin
    * - ``fig_valid``, ``fig_data``
      - 400 ps
-     - +386.1 ps
-     - +13.7 ps
-     - 65.5 um
+     - +336.2 ps
+     - +11.3 ps
+     - 56.5 um
    * - ``fig_ready``
      - 400 ps
-     - +388.5 ps
-     - +47.8 ps
-     - 65.1 um
+     - +337.5 ps
+     - +71.5 ps
+     - 69.8 um
    * - ``link_valid``, ``link_data``
      - 650 ps
-     - +139.7 ps
-     - +37.2 ps
-     - 28.9 um
+     - +125.8 ps
+     - +26.0 ps
+     - 23.4 um
    * - ``link_credit``
      - 650 ps
-     - +160.6 ps
-     - +17.6 ps
-     - 13.8 um
+     - +135.5 ps
+     - +25.7 ps
+     - 17.8 um
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 4 ns
-     - +5,843.9 ps
-     - +12.4 ps
+     - +5,824.3 ps
+     - +10.6 ps
      - 23.0 um
    * - ``reg_ack``, ``reg_rdata``
      - 4 ns
-     - +5,781.7 ps
-     - +54.7 ps
-     - 32.2 um
+     - +5,783.3 ps
+     - +39.6 ps
+     - 27.5 um
 
-The Liberty views give the same input slacks within 0.2 ps and output slacks up to 12.6 ps
+The Liberty views give the same input slacks within 0.2 ps and output slacks up to 12.3 ps
 lower, because a timing model cannot keep the credit for the clock path that the block's port
-register shares with its reference register (run r11, ``make check-views``). The chip level
+register shares with its reference register (run r17, ``make check-views``). The chip level
 should time the block with the views, and apply its own derates to them, since the views'
 clock-to-output arcs carry none.
 
@@ -193,15 +194,76 @@ chip's own power straps join the block's M9 supply straps from above or at the e
 The supply pins are ``VDD`` and ``VSS``, on the block's M9 straps, which run over the whole core
 with one strap of each net every 2.7 um. The chip's grid must reach every strap of each net.
 
-The block's own static drop was analysed at the typical corner (0.7 V) with the activity of
-the workload run, fed at the block's M9 supply pins. It is 0.65% (4.6 mV) on the worse rail
-in run r11. The 3% limit (21 mV) covers the whole path from the bumps to the cells, so the
-levels above the block have 2.35% of the supply, or 16.4 mV, left.
+The block's power is given at two operating points of the testbench's workload run, measured
+on the final layout at the typical corner (0.7 V, 25 C) with the sign-off run's extracted
+parasitics and the switching activity of one run of the final netlist
+(*Glencoe-PDR Slice Specification*, section 6.6). The points are listed below.
 
-The block uses 70.1 mW at the typical corner and 1.0 GHz on the sustained workload (one beat
-per cycle), in run r11. The figure comes from the sign-off command's power analysis of the
-final netlist with the switching activity of the testbench's workload run. 58.1 mW of it is
-in the SRAMs, whose figures come from their typical-only views.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Point
+     - Window of the workload run
+     - Block state
+   * - Streaming
+     - 32,036.5 to 34,596.5 ns (2,560 cycles)
+     - One 128-bit beat a cycle leaves on the serializer link, with every unit busy
+   * - Configuration
+     - 48.5 to 30,778.5 ns (30,730 cycles)
+     - The register port loads the fault map, the core clock runs, and no tile is in the
+       block
+
+The power of each point in run r17 is listed below, in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Configuration
+     - Streaming
+   * - SRAM views (clock-pin energy)
+     - 36.1
+     - 36.3
+   * - SRAM planning figures
+     - 22.0
+     - 22.0
+   * - Flops
+     - 0.2
+     - 10.9
+   * - Clock network
+     - 0.8
+     - 5.1
+   * - Other logic
+     - 0.1
+     - 5.3
+   * - Standard-cell leakage
+     - 0.2
+     - 0.1
+   * - Total
+     - 59.4
+     - 79.8
+
+The SRAM figures are not measured from the access rate. The SRAMs' typical-only timing views
+charge 1.345 pJ on every edge of every clock pin whatever the enables, 2.69 mW a pin at 1 GHz,
+and the register files have two clock pins each, so the views give about 36 mW at both points,
+leakage included. The
+sign-off configuration adds the requirements' planning figures to each instance (4.0 mW for
+``fakeram_256x128``, 2.5 mW for ``fakeram_256x64``, 2.0 mW for ``fakeregfile_128x64`` and
+1.0 mW for ``fakeram7_256x32``), 22.0 mW in all. The chip should replace both parts with the
+SRAMs' own figures when it has them.
+
+The sign-off power check and the static drop use the streaming point, which is the block's
+highest sustained power. Release 1.0 gave 70.1 mW, which was the average over the whole
+workload run of 35,483 ns, most of it spent loading the fault map. Its own layout measured
+83.2 mW at the streaming point and 68.6 mW at the configuration point in the same way.
+Leakage at SS is 1.05 mW at the streaming point.
+
+The static drop at the streaming point, fed at the block's M9 supply pins, is 0.65%
+(4.6 mV) on the worse rail in run r17. The 3% limit (21 mV) covers the whole path from
+the bumps to the cells, so the levels above the block have 2.35% of the supply, or
+16.4 mV, left.
 
 7 Resets
 ========
@@ -246,7 +308,9 @@ flop has only an inverted output, so a value is inverted once for every flop tha
      - 86
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The chains were shifted through the final netlist in run r11. The SRAMs are not on the
+Each chain is ordered by the clock tree's leaf buffers once the tree stands, with its ends
+and flops fixed before (*Glencoe-PDR Slice Specification*, section 4.5). The chains were
+shifted through the final netlist in run r17. The SRAMs are not on the
 chains, and ``test_mode`` passes both reset pins straight to their domains, so that scan
 capture controls the resets.
 

@@ -2,7 +2,182 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
+as its targets ask. The die, the ports, the function and the throughput are unchanged.
+The RTL gained clock gates after its freeze, for review finding 3 of release 1.0, and the
+testbench is the one released in 1.0, held by the locked limits. The closing run of the
+release is run r17, and the release commit and its release run are named in the README.
+
+1.1 Changes
+-----------
+
+The changes from release 1.0 are listed below.
+
+- Power is signed off at the streaming point, the 2,560 cycles of the workload run's
+  throughput window, in place of the average over the whole run, of which the core streams
+  only about 3,100 cycles. ``make power-windows`` holds the window's bounds to the run, and
+  ``make power-points`` measures the streaming and configuration points with their breakdown
+  (*Glencoe-PDR Slice Specification*, section 6.6).
+- 48 new clock gates clock the rasterizer's word pipeline, walk, figure setup and record
+  queue, the accumulator's maps and pipeline, and the figure input, figure buffer and register
+  block banks, on the valid of the data that they take. 60 gates now clock all but 143 of the
+  10,445 flops (specification, section 4.4). ``make enable-duty`` prints every bank with its
+  enable duty at both points.
+- Each scan chain is ordered again by clock-tree leaf once the tree stands, with the same
+  flops and ends (specification, section 4.5).
+- Hold repair may use the kit's delay cells, and ``make hold-cells`` reports the repair cells
+  by place and fails above 1,209.
+- M6 holds back 10% of its tracks in global routing in place of 15%, global placement aims at
+  58% density in place of 62%, and detailed routing may start with up to four gcell edges a
+  track over the reserve (specification, section 6.7).
+- The four-state reset check judges each clock gate from the second edge of its own clock, so
+  that the gates on ``reg_clk`` are judged from the register-port reset on.
+
+1.2 Figures
+-----------
+
+The figures of release 1.1 beside those of release 1.0 are listed below. Release 1.0's power
+figures were measured on its own final layout with the same script, window and typical-corner
+parasitics extracted by its sign-off run. The logic's power is the total less the SRAMs'
+views and planning figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target of 1.1
+     - Release 1.0
+     - Release 1.1 (r17)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+   * - Logic's power at the configuration point, TT
+     - at least 40% below 1.0
+     - 10.50 mW
+     - 1.27 mW (-87.9%)
+   * - Logic's power at the streaming point, TT
+     - at least 10% below 1.0
+     - 24.88 mW
+     - 21.47 mW (-13.7%)
+   * - Hold-repair cells in the final netlist
+     - at least 30% fewer than 1.0
+     - 1,728
+     - 1,152 (-33.3%)
+   * - Power at the streaming point, TT, SRAMs included
+     - none set
+     - 83.16 mW
+     - 79.76 mW
+   * - Power at the configuration point, TT, SRAMs included
+     - none set
+     - 68.63 mW
+     - 59.40 mW
+   * - Standard-cell leakage at SS, streaming point
+     - none set
+     - 0.93 mW
+     - 1.05 mW
+   * - Setup slack at SS, 5% OCV
+     - at least +45 ps
+     - +53.6 ps
+     - +62.1 ps
+   * - Hold slack at FF, repaired with a 12 ps margin
+     - at least 0
+     - +10.3 ps
+     - +9.8 ps
+   * - ``accum_loop`` setup slack at SS
+     - at least +200 ps
+     - +239.1 ps
+     - +253.3 ps
+   * - Serializer link outputs, setup at SS and hold at FF
+     - setup at least +120 ps
+     - +139.7 ps, +37.2 ps
+     - +125.8 ps, +26.0 ps
+   * - ``link_credit``, setup at SS and hold at FF
+     - setup at least +120 ps
+     - +160.6 ps, +17.6 ps
+     - +135.5 ps, +25.7 ps
+   * - Figure link inputs, setup at SS and hold at FF
+     - at least 0
+     - +386.1 ps, +13.7 ps
+     - +336.2 ps, +11.3 ps
+   * - ``fig_ready``, setup at SS and hold at FF
+     - at least 0
+     - +388.5 ps, +47.8 ps
+     - +337.5 ps, +71.5 ps
+   * - Register port, setup at SS and hold at FF
+     - at least 0
+     - +5,781.7 ps, +12.4 ps
+     - +5,783.3 ps, +10.6 ps
+   * - SLVT share
+     - at most 35%
+     - 6.4%
+     - 10.8%
+   * - Static IR drop at the streaming point
+     - at most 3%
+     - 0.65% (whole run)
+     - 0.65%
+   * - Die area
+     - unchanged
+     - 28,021.6 um\ :sup:`2`
+     - 28,021.6 um\ :sup:`2`
+   * - Sustained throughput
+     - 1.000
+     - 1.000
+     - 1.000
+   * - Standard cells after synthesis
+     - at most 72,000
+     - 58,512
+     - 57,061
+   * - Placed standard cells, cell area, utilization
+     - none set
+     - 63,229, 9,676.7 um\ :sup:`2`, 58.25%
+     - 61,459, 9,518.2 um\ :sup:`2`, 57.66%
+   * - Line and branch coverage
+     - at least 90%
+     - 99.8%, 99.5%
+     - 99.8%, 99.5%
+   * - Mutants caught, all and control
+     - at least 85%, 70%
+     - 96.7%, 85.0%
+     - 96.7%, 85.0%
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.1 are listed below. None of them is a failed check.
+
+- The SRAMs have typical-only timing views, which serve both corners with a derate, so every
+  slack on an SRAM path is an estimate. Their power is the views' clock-pin energy, charged on
+  every edge, and the requirements' planning figures, neither of which follows the access
+  rate. The kit has no layout for them, so DRC and LVS treat them as black boxes.
+- The DRC deck ran on 60 of the die's 300 windows.
+- Hold at FF is +9.8 ps, against the repair margin of 12 ps that is meant for the chip level's
+  flat timing. The repair itself holds the margin in the flow's timing.
+- The three targets of the release are met, the streaming point by 3.7 percentage points and
+  the hold-cell count by 57 cells. The parts of the hold-cell recovery that the leaf order and the
+  delay cells each bring were not measured apart: with buffers alone and 62% density, two
+  layouts held 1,140 and 1,213 cells (runs before r13).
+- Global routing may leave up to four gcell edges a track over its reserve, west of and over
+  the first dose-plane macro, where the lanes' wires cross it (run r14). Run r17 left none.
+- Four mutants of the sign-off draw survive (24, 90, 98 and 109). Two RTL assertions show 24
+  and 109, which the sign-off command runs without. The reasons for 90 and 98 rest on
+  simulation and reasoning (run r17). Of a second draw, 12 and 29 fail the gate check, and
+  105 is equivalent.
+- With ``test_mode`` high every clock gate is open, so scan capture clocks every register.
+- The RTL assertions of ``pdr_accum`` and ``pdr_raster`` can fire before the first reset in a
+  simulation from a random start state (run r07).
+- If the core reset ends before the register-port reset has acted at power-up, one register
+  access with random fields can take place (*Glencoe-PDR Slice Integration Notes*, section 7).
+- The block's IR drop was analysed from its own M9 supply pins. The chip's grid shares the 3%
+  limit.
+- The GDS was not compared with the LEF abstract, the written mode constraints were not read
+  back, and ``shift`` mode was not compared between the timing views and the block.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -11,7 +186,7 @@ set to the requirements' estimate of 48,000 and the die area held to the frozen 
 196.56 x 142.56 um. The repository holds the sources from which ``make`` rebuilds every result.
 No view, netlist, GDS or parasitics file is kept in it.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -44,7 +219,7 @@ the SDC of each mode) are built by ``make views`` into ``build/flow/views`` with
 sizes, checksums and the source commit. How the chip level uses them is given in the
 *Glencoe-PDR Slice Integration Notes*.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures below come from the whole sign-off run r11 at commit 0a0fad4, whose design files
@@ -69,9 +244,21 @@ equal those of the release. The release run at the release commit is named in th
    * - ``accum_loop`` setup slack at SS
      - positive
      - +239.1 ps
-   * - Serializer link, setup at SS and hold at FF
+   * - Serializer link outputs (``link_valid``, ``link_data``), setup at SS and hold at FF
      - at least 0
-     - +139.7 ps, +17.6 ps
+     - +139.7 ps, +37.2 ps
+   * - ``link_credit``, setup at SS and hold at FF
+     - at least 0
+     - +160.6 ps, +17.6 ps
+   * - Figure link inputs (``fig_valid``, ``fig_data``), setup at SS and hold at FF
+     - at least 0
+     - +386.1 ps, +13.7 ps
+   * - ``fig_ready``, setup at SS and hold at FF
+     - at least 0
+     - +388.5 ps, +47.8 ps
+   * - Register port inputs and outputs, setup at SS and hold at FF
+     - at least 0
+     - +5,781.7 ps, +12.4 ps
    * - Standard cells after synthesis
      - at most 72,000
      - 58,512
@@ -81,7 +268,7 @@ equal those of the release. The release run at the release commit is named in th
    * - Static IR drop
      - 3%
      - 0.65%
-   * - Power at TT on the workload
+   * - Power at TT, averaged over the whole workload run
      - none set
      - 70.1 mW
    * - Sustained throughput
@@ -94,8 +281,8 @@ equal those of the release. The release run at the release commit is named in th
      - 85%, 70%
      - 96.7%, 85.0%
 
-2 Known limitations
-===================
+2.3 Known limitations
+---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.
 

@@ -10,8 +10,8 @@ in the data path ASIC of a multibeam mask writer, and serves 8,192 beamlets. It 
 trapezoids of one 32 x 32 pixel tile at a time from the fracture engine, rasterizes them into
 an 8-bit dose plane, corrects the plane for blur, splits each dose over four exposure passes
 around defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The
-block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 58,512 standard cells
-after synthesis (run r11) and nine SRAM macros. Data enters at the west edge and leaves at the east
+block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 57,061 standard cells
+after synthesis (run r17) and nine SRAM macros. Data enters at the west edge and leaves at the east
 edge.
 
 Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
@@ -670,12 +670,12 @@ stitched by location after the first global placement. Once the clock tree stand
 keeps its flops and both ends and is ordered again by the tree's leaf buffers, so that it passes
 each leaf's flops in one run. Neighbouring leaves go in order of falling clock arrival at the
 fast corner, so that a hop between them is captured no later than it is launched. A hop within
-a leaf almost never needs a hold cell, and the order cut the hops between leaves from about
-5,600 to 560. The ``clk`` domain has eight chains,
+a leaf almost never needs a hold cell, and the order cut the hops between leaves from 5,712 to
+611 (run r17). The ``clk`` domain has eight chains,
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
 a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,294 to
-1,295 flops each and the ``reg_clk`` chain 86 (run r11).
+1,295 flops each and the ``reg_clk`` chain 86 (run r17).
 
 The kit's scan flop has only an inverted output, so a value is inverted once for every flop
 it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and
@@ -1171,7 +1171,7 @@ in the rasterizer's edge-term and lane stages.
 
 In run r02 the ``accum_loop`` group held only the paths from ``acc_q`` back to itself. With the
 group of section 3.3 the routed layout of run r11 gives +239.1 ps over 64 endpoints at SS, on a
-path that starts at ``stage2_from_loop``.
+path that starts at ``stage2_from_loop``, and that of run r17 +253.3 ps.
 
 7.3 Port budgets
 ----------------
@@ -1316,7 +1316,18 @@ checks are listed below.
      - The LEF abstract against the port tables and pin places of the *Glencoe-PDR Slice
        Interface*, sections 1 and 6, the frozen die and the obstructions, and each Liberty view
        timed against the block's own netlist and parasitics, port group by port group, with
-       differences over 5 ps failing unless they are the block's common clock path credit
+       differences over 5 ps failing unless they are the block's common clock path credit.
+       Only paths that end at a timing check are compared.
+   * - ``make power-windows``
+     - The workload run on the RTL finds both operating points of section 6.6, and the
+       configured bounds must frame each with at most two spare cycles
+   * - ``make hold-cells``
+     - The hold-repair cells of the newest layout netlist by place (shift hops, functional
+       paths, macro inputs), at most 1,209, 30% fewer than release 1.0's 1,728
+
+``make power-points`` measures both operating points on a final layout, and ``make
+enable-duty`` prints every register bank's enable duty at both points. Both are measurements,
+and each fails when it cannot read its inputs or its run fails.
 
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.

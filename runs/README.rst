@@ -5,7 +5,7 @@ Runs
 Each run below is one build of the flow at the commit named, and each that decided
 something has a record in this folder. Slacks are at the slow corner with OCV and
 uncertainty unless the record says otherwise. The README's picture is
-``floorplan.png``, drawn from the final DEF of run r11 by ``flow/floorplan_picture.py``, with
+``floorplan.png``, drawn from the final DEF of run r17 by ``flow/floorplan_picture.py``, with
 each unit's cells in their own colour. Only registers and macros carry their unit's name, so
 the unnamed gates take the unit that most of their neighbours have, and gates on the border of
 two units can show the wrong colour. ``routed.png`` is the GDS and ``placed.png`` the placed
@@ -176,3 +176,23 @@ within 2% of it.
      - 0
      - 15,299.9 (flow's cells and macros)
      - ``r15_setup_margin.rst``
+   * - r16
+     - 940e3bf
+     - whole sign-off, SIGNOFF FAIL (RTL check)
+     - +62.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,206.3 (placed cells and macros)
+     - ``r16_rtl_names.rst``
+   * - r17
+     - bdc28f0
+     - whole sign-off, SIGNOFF PASS
+     - +62.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,206.3 (placed cells and macros)
+     - ``r17_closing.rst``

@@ -5,7 +5,10 @@ Run r13: First closing run of release 1.1, RTL check
 Commit b497ef2, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone beside the locked
 limits, in about 25 minutes on 15 cores. It was the first whole run with the 60 clock gates,
 the scan order by clock-tree leaf, hold repair with the delay cells, the 10% M6 reserve and
-58% placement density. The sign-off command's verdict was SIGNOFF FAIL, with 27 checks passed
+58% placement density. The flow builds before it, at the same RTL and 62% density, had
+stopped at global routing: first on four M6 edges over the first dose-plane macro with a 15%
+M6 reserve, then, with 10%, on one vertical edge west of that macro. At 58% the global routes
+of this run had no edge over the reserve. The sign-off command's verdict was SIGNOFF FAIL, with 27 checks passed
 and one failed::
 
     ERROR rtl          0 of 1 items passed, 109 s

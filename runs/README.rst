@@ -196,3 +196,13 @@ within 2% of it.
      - 0
      - 15,206.3 (placed cells and macros)
      - ``r17_closing.rst``
+   * - r18
+     - 2a614e8 (v1.1)
+     - release bars on run r17's build, SIGNOFF PASS
+     - +62.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,206.3 (placed cells and macros)
+     - ``r18_release.rst``

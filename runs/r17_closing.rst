@@ -464,8 +464,8 @@ afresh by the larger RTL: 98 is release 1.0's 97. Mutants 24 and 109 fail the RT
 on the reasoning of runs r07 and r11.
 
 A second draw (``signoff run signoff/pdr_slice.toml --only mutants --seed 2``) on the RTL of
-release 1.1 caught 28 of 30 mutants (93.3%) and 19 of 20 control mutants (95.0%). Its survivors
-are listed below.
+commit 4b7ebee, which differs from this run's only in how five arrays are declared, caught 28
+of 30 mutants (93.3%) and 19 of 20 control mutants (95.0%). Its survivors are listed below.
 
 .. list-table:: Survivors of the second draw
    :header-rows: 1

@@ -403,7 +403,7 @@ is ignored, and every access is acknowledged.
      - ``CONTROL``
      - WO, reads 0
      - 0
-     - Bit 0 ``CLEAR``: writing 1 clears the six counters
+     - Bit 0 ``CLEAR``: writing 1 clears the six counters and ``RASTER_PEAK``
    * - 0x0008
      - ``STATUS``
      - RO
@@ -445,6 +445,12 @@ is ignored, and every access is acknowledged.
      - RO
      - 0
      - Pixels with a dose but no good pass
+   * - 0x0028
+     - ``RASTER_PEAK``
+     - RO
+     - 0
+     - Bits 15:0 the most rasterizer cycles of one tile (below), other bits read 0. From
+       release 1.2.
    * - 0x1000 to 0x13FC
      - ``FAULT_MAP``
      - RW
@@ -458,6 +464,17 @@ entered the splitter. It reads 0 after the core reset and toggles once for each 
 tile's last record is accepted and before its first beat is sent. With no tile in the block and
 every credit returned, ``STATUS[4]`` is the number of tiles since the core reset, mod 2, and
 ``STATUS[3:0]`` reads 12.
+
+``RASTER_PEAK`` shows how close the tiles come to the block's budget of 256 rasterizer cycles
+per tile, beyond which the link no longer carries one beat per cycle (*Glencoe-PDR Slice
+Specification*, section 3.4). A tile's figure is its number of rasterizer cycles, the updates
+of section 2.3 of the specification, and 0 for a tile without a valid figure. The figure is
+taken at one ``clk`` edge after the tile's last record is accepted and before its first beat is
+sent, and the figures are taken in tile order. ``RASTER_PEAK`` then becomes the larger of its
+value and the figure, so it holds the largest figure of the tiles taken since the last core
+reset or ``CLEAR``. The
+largest tile, 256 figures that each cover the whole plane, takes 43,520 cycles, so the value
+never exceeds 16 bits. A tile that is lost in a core reset is not counted.
 
 4.3 Fault map
 -------------
@@ -503,6 +520,20 @@ case is listed below. Where the order is free, any of the outcomes given is corr
        rose, with each event counted at the time that sections 2.3, 3.1 and 4.2 give.
    * - ``CLEAR`` while a counter counts
      - Increments in the clearing cycle may be lost (order free).
+   * - ``RASTER_PEAK`` read while tiles are in flight
+     - The read returns the peak of a set of tiles in tile order. The set holds every tile whose
+       first beat was sent before ``reg_req`` rose and no tile whose last record was accepted
+       after ``reg_ack`` rose. A tile in between may or may not be in it (order free), and a
+       tile is in it only if every earlier tile is. The value is one that ``RASTER_PEAK`` held,
+       never a mix of two.
+   * - ``CLEAR`` while tiles are in flight
+     - A tile whose first beat was sent before ``reg_req`` rose is forgotten, and a tile whose
+       last record is accepted after ``reg_ack`` rose is counted. Any other tile is forgotten or
+       counted (order free), in tile order. A counted tile counts with all its cycles, those
+       rasterized before the clear included.
+   * - Core reset while tiles are in flight
+     - Every tile in flight is lost and not counted. ``RASTER_PEAK`` reads 0 from edge E + 2 of
+       the reset until the figure of a tile whose record 0 is accepted after the reset is taken.
    * - Request during a core reset
      - Not acknowledged until the core reset ends, then served (section 4.1).
    * - Core reset during an access
@@ -514,7 +545,7 @@ case is listed below. Where the order is free, any of the outcomes given is corr
      - ``reg_ack`` goes low and ``reg_rdata`` to 0 (section 5). The access may or may not take
        effect (order free), and it returns no data. An access that the core side finishes after
        the reset withdrew its request is not acknowledged, so no late acknowledge meets the next
-       request. The core keeps working.
+       request. The core keeps working, and a read changes no register.
    * - ``reg_req`` held high across the end of a register-port reset
      - A new access starts once the core side has dropped its old acknowledge level, and it is
        performed and acknowledged as any other.

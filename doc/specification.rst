@@ -478,6 +478,65 @@ The beat leaves the macro into the output register, which drives ``link_data`` a
 so a beat read just before a core reset does not reach the pins. ``credit_q`` has no reset and
 no logic before it, to keep the 350 ps input budget free.
 
+3.7 Rasterizer load
+-------------------
+
+From release 1.2 the register block measures the rasterizer's load, so that software can see
+how close the tiles come to the 256 cycles of section 3.4. The measure is the read-only
+register ``RASTER_PEAK`` (*Glencoe-PDR Slice Interface*, section 4.2), the largest number of
+rasterizer cycles (section 2.3) of any tile whose rasterization ended since the last core reset
+or ``CLEAR``. The largest possible tile, 256 figures of 170 cycles, takes 43,520 cycles, so the
+tile's count and the peak are 16 bits wide and never overflow.
+
+The count is taken from the rasterizer's last update-control registers, ``stage_update[10]``
+and ``stage_last[10]``, whose outputs are ``upd_valid`` and ``upd_last``. Each of the two nets
+gains one flop input and nothing else, so no path of the accumulate loop or the lanes changes.
+The registers behind them are listed below, with the edges at which they take a tile whose
+last update, or whose end mark alone for a tile without a valid figure, leaves the rasterizer
+at edge t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Edge
+     - Contents
+   * - ``u_regs.peak_update_q``, ``u_regs.peak_last_q``
+     - t + 1
+     - Copies of ``upd_valid`` and ``upd_last``, with no reset. The rasterizer's own
+       registers are low from the second edge of a core reset on, so the copies are low too
+       when it ends.
+   * - ``u_regs.tile_cycles_q[15:0]``
+     - t + 2
+     - The updates of the tile so far. It counts one for each ``peak_update_q``. When
+       ``peak_last_q`` is high it returns to 0 instead, because that cycle's update is the
+       tile's last and goes into the figure.
+   * - ``u_regs.raster_peak_q[15:0]``
+     - t + 2
+     - The peak. When ``peak_last_q`` is high it takes the larger of its value and the tile's
+       figure, ``tile_cycles_q`` + ``peak_update_q``.
+
+The figure is thus taken at edge t + 2, long before the tile's first beat leaves, because the
+accumulator drain, the blur and the splitter lie between (section 3.4). A tile without a valid
+figure sends its end mark with ``upd_valid`` low (section 3.2) and has a figure of 0, which
+leaves the peak unchanged. The core reset clears ``tile_cycles_q`` and ``raster_peak_q``, so a
+tile that it interrupts is lost with its cycles. ``CLEAR`` clears ``raster_peak_q`` at the edge
+that ends its access cycle, the clearing edge, and leaves ``tile_cycles_q`` alone, so a tile
+that is being rasterized when the clear comes is counted with all its cycles when it ends.
+When ``peak_last_q`` is high in the cycle that ends at the clearing edge, the peak takes that
+tile's figure, not 0. No port shows the clearing cycle, so the interface leaves the tiles near a
+clear order free. A read copies ``raster_peak_q`` into the read register ``read_word_q`` in one
+``clk`` cycle, together with every other bit, so it never returns a mix of two values.
+
+``tile_cycles_q`` and ``raster_peak_q`` are clocked through their own gate,
+``u_regs.u_peak_gate``, whose enable is ``rst``, ``peak_update_q``, ``peak_last_q`` or the
+clearing cycle. The two copies take every edge.
+
+The figure's edge t + 2 lies after the tile's last record is accepted, because the rasterizer
+starts a tile only when the tile is complete in the figure buffer, and before the tile's first
+beat. This is the window that the interface gives.
+
 4 Clocks, resets, modes and test
 ================================
 
@@ -534,7 +593,8 @@ A core reset alone has the effects listed below.
 - The pipelines, the figure buffers' tile state and both written-word maps are cleared, and
   every tile in flight is lost.
 - The credit counter returns to 12 and the tile parity to 0.
-- ``GAIN`` and the six counters return to zero.
+- ``GAIN``, the six counters and ``RASTER_PEAK`` return to zero, and the rasterizer's load
+  count of the tile in progress is lost.
 - The fault map keeps its contents, because it is an SRAM without reset.
 - No record is accepted and no beat is sent while the reset lasts, and returned credits are
   ignored.
@@ -656,6 +716,10 @@ clock all but 143 flops. The gates are listed below by group.
      - 3
      - On ``reg_clk``, the held request fields on a request and the read data on an
        acknowledge. On ``clk``, the event registers on an event.
+   * - Rasterizer load (``u_regs.u_peak_gate``), from release 1.2
+     - 1
+     - The tile's update count and the peak, on an update, a tile's end, a clear or the reset
+       (section 3.7)
 
 The flops that still take every edge are the valid bits, pointers, counters, handshake levels,
 pin registers, one-cycle event pulses and synchronizers, each needed at every edge, and banks
@@ -1108,6 +1172,57 @@ over it, the router still ends with one or two edges a track over the reserve, w
 are free, and stops there. Detailed routing therefore starts from global routes with at most
 four edges over the reserve, each listed in the congestion report, and must then leave no
 marker.
+
+6.8 Functional ECO of release 1.2
+----------------------------------
+
+Release 1.2 adds the rasterizer load of section 3.7 as a functional ECO on release 1.1's final
+routed database, and leaves release 1.1 as it was. Release 1.1's RTL, model, testbench and flow
+are not edited, and ``make`` still rebuilds its database with the same synthesized netlist. The
+change to the RTL, the model and the testbench is kept as patches in ``eco/``, which ``make``
+applies to a copy under ``build/eco1``. The ECO then runs in the steps listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Work
+   * - Synthesis
+     - The patched copy is synthesized with release 1.1's script and settings.
+   * - Netlist patch
+     - The release 1.1 netlist and the patched one are simulated side by side from the same
+       random register states, port values and macro outputs, and each net gets a signature of
+       its values. Registers and clock gates match by name. A flop or gate whose input
+       signature changed, and each new one, takes its new fan-in cone, cut wherever a release
+       1.1 net carries the same signature, so that only the logic that is really new is added.
+       The gates that the change leaves without a load are removed. The patched netlist is
+       simulated again with other values and must equal the new one at every register, gate
+       and output, and sign-off proves the final netlist equal to the resynthesized one.
+   * - Placement
+     - The fillers are removed. Every release 1.1 cell is locked, and the new cells are placed
+       in free sites near the pins they connect. Where several release 1.1 nets carry the same
+       signal, each new pin takes the nearest.
+   * - Scan and clock
+     - New flops are swapped for scan flops and stitched into the nearest chains between two
+       neighbours, which keeps each chain's ends and the lengths within 5%. Their scan enables
+       come from one new buffer on the nearest ``scan_en`` net. The new gate hangs on the
+       ``clk`` tree where the other gates hang and drives its 32 flops with no buffer, sized
+       for the clock-pin slew limit. The two copies hang on the leaf that clocks the register
+       they sample.
+   * - Routing and repair
+     - Incremental global route, then detailed routing of the changed nets only. Hold is
+       repaired on the new paths to the 12 ps margin and setup to the 40 ps margin, without
+       touching a release 1.1 cell. The fillers then return.
+
+The ECO has a sign-off configuration of its own, ``pdr_slice_eco1``, which includes the same
+locked limits and signs off the patched copy. Its ``[frozen]`` table starts from release 1.1's
+final database as ``make`` rebuilds it, keeps the ports, pins, pin order, outline, placement and
+clock tree, and excepts only the cells that must differ: the removed gates, the new flops and
+the new gate. The ECO's own targets are no release 1.1 cell moved, at most 600 cells added and at
+most 150 removed. A check of the project's own compares the two netlists and allows no release
+1.1 net more than one new flop or clock-gate input, and no change to a net of the accumulate
+loop's registers or of the lanes.
 
 7 Timing
 ========

@@ -391,3 +391,4 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include eco/eco.mk

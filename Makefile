@@ -392,3 +392,4 @@ FORCE:
 
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/eco_patch.mk

@@ -1206,10 +1206,11 @@ applies to a copy under ``build/eco1``. The ECO then runs in the steps listed be
    * - Scan and clock
      - New flops are swapped for scan flops and stitched into the nearest chains between two
        neighbours, which keeps each chain's ends and the lengths within 5%. Their scan enables
-       come from one new buffer on the nearest ``scan_en`` net. The new gate hangs on the
-       ``clk`` tree where the other gates hang and drives its 32 flops with no buffer, sized
-       for the clock-pin slew limit. The two copies hang on the leaf that clocks the register
-       they sample.
+       come from one new buffer on the nearest ``scan_en`` net. The new gate drives its 32
+       flops with no buffer and is sized for the clock-pin slew limit. It therefore hangs
+       on a leaf of the free-running ``clk`` tree rather than where the other gates hang, so
+       that its flops see about the arrival of the registers around them. The two copies
+       hang on the nearest free-running leaf.
    * - Routing and repair
      - Incremental global route, then detailed routing of the changed nets only. Hold is
        repaired on the new paths to the 12 ps margin and setup to the 40 ps margin, without

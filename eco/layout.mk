@@ -10,7 +10,7 @@ ECO1_STAMPS  := $(ECO1)/stamps
 ECO1_START   := $(FLOW)/results/9_eco.odb
 # The edit file comes from the netlist comparison. tests/cases/eco1_edits.txt
 # holds a small one for trying the stages (make eco1 ECO1_EDITS=...).
-ECO1_EDITS   ?= $(ECO1)/edits.txt
+ECO1_EDITS   ?= $(ECO1)/edits.eco
 
 ECO1_SCRIPTS := $(FLOW_SCRIPTS) flow/summary.tcl constraints/func.sdc constraints/shift.sdc
 

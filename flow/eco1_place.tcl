@@ -31,10 +31,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # ECO settings
 # ------------------------------------------------------------------------------
 
-# A new clock gate hangs on a net where the other gates' clock pins hang, and
-# only on one whose arrival lies this close to their median at the slow corner
-set gate_arrival_window 15.0
-
 # A new free-running flop takes the leaf of a register in its fan-in when that
 # leaf has a flop this close, else the nearest free-running leaf
 set sample_reach        30.0
@@ -48,7 +44,16 @@ set chain_balance       0.05
 # Sizes tried in turn for a new gate whose clock pins see too slow a slew
 set gate_sizes          {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
                          ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set gate_fanout_limit   24
+set gate_fanout_limit   40
+
+# Drives the scan enables of the new flops
+set scan_enable_buffer  BUFx4_ASAP7_75t_L
+
+# The start's global routes already stand about 25 tracks over the reserve
+# (GRT-1276), and an incremental route keeps them, so the ECO allows more
+# edges over it than a full route does. Detailed routing must still leave no
+# marker.
+set eco_overflow_edges  32
 
 # ------------------------------------------------------------------------------
 # Record
@@ -211,16 +216,9 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# Clock arrival at the existing gates, before anything changes. The start's
-# parasitics are not read, because they would stand for nets whose pins change.
+# The start's parasitics are not read, because they would stand for nets
+# whose pins change
 set_wire_rc -clock -layer $clock_layer_bottom
-estimate_parasitics -placement
-set gate_arrivals [dict create]
-foreach inst [$block getInsts] {
-  if {![is_gate $inst]} continue
-  set port [clock_port [$inst findITerm CLK]]
-  dict set gate_arrivals $port [$inst getName] [rising_arrival [$inst getName]/CLK slow $port]
-}
 
 # ------------------------------------------------------------------------------
 # Edits
@@ -529,21 +527,15 @@ foreach hook $hooks {
   set free  [free_clock_nets $port]
 
   if {[is_gate $inst]} {
-    # Nets that carry the other gates' clock pins, near their median arrival
-    set port_gates [dict get $gate_arrivals [$port getName]]
-    set arrivals [lsort -real [dict values $port_gates]]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    # The other gates hang higher up and drive a buffered tree of their own.
+    # A new gate drives its flops with no buffer, so it hangs on a leaf of the
+    # free-running tree, which gives its flops about the arrival of the
+    # registers around them.
     set candidates {}
     foreach net $free {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {![is_gate $gate] || [[$load getMTerm] getName] ne "CLK" || ![dict exists $port_gates [$gate getName]]} continue
-        if {abs([dict get $port_gates [$gate getName]] - $median) > $gate_arrival_window} continue
-        lappend candidates $net
-        break
-      }
+      if {[llength [clock_loads $net]]} { lappend candidates $net }
     }
-    set reason "gate level, median arrival [format %.1f $median] ps"
+    set reason "free-running leaf, for a gate that drives its flops directly"
     lappend hooked_gates $inst
   } else {
     set candidates {}
@@ -619,18 +611,43 @@ set new_flops {}
 dict for {name inst} $new_cells {
   if {[$inst findITerm SI] ne "NULL"} { lappend new_flops $inst }
 }
-foreach flop $new_flops {
-  set place [center $flop]
 
-  set enable ""
+# One new buffer drives the scan enables of all new flops, so that the start
+# net that feeds it gains one input and no flop input
+if {[llength $new_flops]} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $new_flops {
+    lassign [center $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set middle [list [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]]
+
+  set enable_source ""
   set enable_distance 1e9
   dict for {name net} $enable_nets {
-    set reach [net_distance $net $place $flop]
+    set reach [net_distance $net $middle]
     if {$reach < $enable_distance} {
-      set enable $net
+      set enable_source $net
       set enable_distance $reach
     }
   }
+  if {$enable_source eq ""} { error "eco1: no scan enable net to take" }
+
+  set enable_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco1_scan_enable_buffer]
+  dict set new_cells eco1_scan_enable_buffer $enable_buffer
+  place_at $enable_buffer {*}$middle
+  set enable [odb::dbNet_create $block eco1_scan_enable]
+  lappend new_nets $enable
+  connect [find_iterm $enable_buffer A] $enable_source
+  connect [find_iterm $enable_buffer Y] $enable
+  note [format "scan enable: %s drives %d new flops from %s (%.1f um)" $scan_enable_buffer [llength $new_flops] \
+    [$enable_source getName] $enable_distance]
+}
+
+foreach flop $new_flops {
+  set place [center $flop]
   connect [find_iterm $flop SE] $enable
 
   # Between two flops of a chain of its own clock, where the detour and the
@@ -685,8 +702,8 @@ foreach flop $new_flops {
   lset chains $number [linsert $chain $at $flop]
   lset chain_places $number [linsert [lindex $chain_places $number] $at $place]
   lset chain_leaves $number [linsert [lindex $chain_leaves $number] $at $leaf]
-  note [format "scan %s: chain %d between %s and %s (cost %.1f um), enable %s (%.1f um)" [$flop getName] $number \
-    [$before getName] [$after getName] $best_cost [$enable getName] $enable_distance]
+  note [format "scan %s: chain %d between %s and %s (cost %.1f um)" [$flop getName] $number \
+    [$before getName] [$after getName] $best_cost]
 }
 note "chains after: [lmap chain $chains { llength $chain }]"
 
@@ -808,7 +825,7 @@ if {[file exists $congestion]} {
   set overflow [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-if {$overflow > $reserve_overflow_edges} { error "eco1: $overflow gcell edges overflow, more than $reserve_overflow_edges" }
+if {$overflow > $eco_overflow_edges} { error "eco1: $overflow gcell edges overflow, more than $eco_overflow_edges" }
 note "$overflow gcell edges over the reserve"
 
 # ------------------------------------------------------------------------------

@@ -23,6 +23,10 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# Gcell edges over the reserve that a round may leave, as in the placement
+# stage
+set eco_overflow_edges 32
+
 proc read_list {path} {
   set file [open $path]
   set lines {}
@@ -72,7 +76,7 @@ proc hold_start {free} {
 }
 
 # Start cells are locked while the repair cells are legalized
-proc legalize {} {
+proc lock_start {} {
   global start_cells
   set block [ord::get_db_block]
   set locked {}
@@ -81,6 +85,12 @@ proc legalize {} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  return $locked
+}
+
+proc legalize {} {
+  global start_cells
+  set locked [lock_start]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 3]
@@ -125,13 +135,16 @@ proc route_changed {attempts} {
 # One round: the repairs on the free nets inside an incremental global route,
 # then the detailed route of the free nets and of the repair cells' nets
 proc repair_round {round free repairs} {
-  global reports reserve_overflow_edges
+  global reports eco_overflow_edges
   set block [ord::get_db_block]
   set held [hold_start $free]
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
+  # The repairs legalize what they size or insert, so the start cells are
+  # locked for them too
   global_route -start_incremental
+  lock_start
   foreach repair $repairs { {*}$repair }
   legalize
   global_connect
@@ -145,7 +158,7 @@ proc repair_round {round free repairs} {
     set overflow [regexp -all -line {^violation type} [read $file]]
     close $file
   }
-  if {$overflow > $reserve_overflow_edges} { error "eco1: $overflow gcell edges overflow, more than $reserve_overflow_edges" }
+  if {$overflow > $eco_overflow_edges} { error "eco1: $overflow gcell edges overflow, more than $eco_overflow_edges" }
 
   foreach object $held { $object setDoNotTouch 0 }
   set repair_cells 0

@@ -363,19 +363,25 @@ early: $(RESULTS)/6_placed.def
 # Full sign-off from a clean build
 # ------------------------------------------------------------------------------
 
-# Rebuilds every stage to the GDS, ECO included, runs every check of the
-# sign-off command, the project's own checks and the hand-off views, and
-# measures both power operating points with the sign-off run's parasitics.
-# Each runs even when one before it failed, and the target fails if any did.
+# Rebuilds release 1.1 to the GDS, makes release 1.2's ECO on it, and signs
+# off both: every check of the sign-off command, the project's own checks and
+# the hand-off views, and for release 1.1 both power operating points with the
+# sign-off run's parasitics. Each runs even when one before it failed, and the
+# target fails if any did.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) eco1 || status=1; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice/parasitics/FF.spef || status=1; \
 	$(MAKE) views check-views pictures || status=1; \
 	$(MAKE) power-points || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice_eco1/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice_eco1/parasitics/FF.spef || status=1; \
+	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -386,10 +392,11 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(FLOW) $(BUILD)/signoff-early $(BUILD)/signoff-ci
+	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1
 
 FORCE:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/layout.mk
 include scripts/eco_patch.mk

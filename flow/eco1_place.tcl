@@ -520,6 +520,7 @@ proc sampled_flops {iterm} {
 }
 
 set hooked_gates {}
+set hooked_nets [dict create]
 foreach hook $hooks {
   lassign $hook iterm port
   set inst  [$iterm getInst]
@@ -553,6 +554,8 @@ foreach hook $hooks {
       set reason "leaf of a sampled register"
     }
   }
+  # No start net may gain more than one new clock pin
+  set candidates [lmap net $candidates { expr {[dict exists $hooked_nets [$net getName]] ? [continue] : $net} }]
   if {![llength $candidates]} { error "eco1: no clock net for [$inst getName] under [$port getName]" }
 
   set best ""
@@ -565,6 +568,7 @@ foreach hook $hooks {
     }
   }
   connect $iterm $best
+  dict set hooked_nets [$best getName] 1
   note [format "clock %s/%s: %s (%s), %.1f um away" [$inst getName] [[$iterm getMTerm] getName] [$best getName] $reason $best_distance]
 }
 

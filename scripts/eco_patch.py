@@ -34,6 +34,7 @@ import time
 from collections import Counter, defaultdict
 
 PREFIX = 'eco1_'
+SUPPORT_LIMIT = 96
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|FILLCELL|DECAP)', re.I)
 SCAN_PINS = ('SE', 'SI')
 
@@ -903,6 +904,7 @@ class Patch:
         self.reused = {}              # new net -> old candidates
         self.inverted_reuse = 0
         self.rejected = Counter()
+        self.supports = {}
         self.taken_names = set(old.netlist.instances) | set(old.netlist.nets) | set(old.driver)
         self.build_index()
 
@@ -983,6 +985,9 @@ class Patch:
         rare = self.rare(value)
         accepted = []
         for old_net in candidates:
+            if not self.same_support(new_net, old_net):
+                self.rejected['same signature, other registers or ports'] += 1
+                continue
             verdict = self.proven(new_net, old_net)
             if verdict is False:
                 self.rejected['same signature, different function'] += 1
@@ -992,6 +997,22 @@ class Patch:
                 continue
             accepted.append(old_net)
         return accepted
+
+    def same_support(self, new_net, old_net):
+        """False when the two cones read different registers, ports or macros.
+
+        A function that differs from another only on a rare input, such as a
+        reset ORed with a register-index decode, has the same signature but
+        reads more registers, so its cone gives it away."""
+        key = (new_net, old_net)
+        if key not in self.supports:
+            _, new_variables = cone(self.new, new_net, SUPPORT_LIMIT)
+            _, old_variables = cone(self.old, old_net, SUPPORT_LIMIT)
+            if new_variables is None or old_variables is None:
+                self.supports[key] = new_variables is None and old_variables is None
+            else:
+                self.supports[key] = new_variables == old_variables
+        return self.supports[key]
 
     def resolve(self, new_net):
         """Old candidate nets, or the name of a new net, that carry a new net's function."""
@@ -1047,7 +1068,8 @@ class Patch:
             cell = self.new.cells[self.new.netlist.instances[instance][0]]
             if not (buffer_polarity(cell) is True):
                 candidates = [net for net in self.by_value[complement]
-                              if self.proven(new_net, net, inverted=True) is not False]
+                              if self.same_support(new_net, net)
+                              and self.proven(new_net, net, inverted=True) is not False]
                 if candidates and not self.rare(value):
                     return self.add_inverter(new_net, candidates)
         return self.add_instance(instance)[pin]

@@ -149,3 +149,83 @@ check were studied. The three are listed below.
      - ``+test=core_reset +seed=1`` and ``+test=reg_reset +seed=1`` each apply a reset of
        exactly three cycles in mid-traffic, with a record or an access in the first cycle
        after it. Cut to two cycles, the same cases fail.
+
+3 Review of release 1.2
+=======================
+
+The rasterizer load register of release 1.2 (*Glencoe-PDR Slice Specification*, sections 3.7
+and 6.8) was reviewed before its patch was written, against the requirements, the new text of
+the specification and interface and the ECO plan, by a review that had no part in the change.
+Six cases were worked through them cycle by cycle: a tile with no valid figure, tiles of 256
+and 43,520 updates, a ``CLEAR`` in the cycle in which a figure is taken, a core reset at four
+points of a tile, a register-port reset during a read, and a read in the first cycle after
+each reset. They held on the design, and five findings were made on the text and the plan.
+Each is listed below with its fix and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - Tile A has ended and ``RASTER_PEAK`` reads 10. Tile B of 200 figures is accepted, and a
+       read is served 30 cycles later, long before B's last update. The interface said only
+       that a figure is taken when the tile's rasterization ends, which no port shows, so a
+       testbench could not tell whether 10 or B's figure is due. A ``CLEAR`` between B's last
+       record and its first beat, and the end of a core reset, had the same gap.
+     - Medium
+     - The figure is taken after the tile's last record is accepted and before its first
+       beat, in tile order. Reads and clears are order free within that window (Interface,
+       sections 4.2 and 4.4).
+     - ``+test=faults`` (seeds 1 and 2) and ``+test=credits`` read ``RASTER_PEAK`` and
+       clear it during traffic, each read checked against the window that the model
+       computes for every tile. ``+test=registers`` and ``+test=reg_reset`` read it exactly
+       once the tiles have left.
+   * - R11
+     - The interface kept a figure taken "in the clearing cycle", the specification one taken
+       at the clearing edge. A figure taken at the edge that opens the clearing cycle is
+       cleared by the design but could be read as kept, and no port shows the clearing cycle.
+     - Low
+     - The clause left the interface, whose order-free rule covers the case. The
+       specification states the rule in edge terms (section 3.7).
+     - ``+test=faults`` (seeds 1 and 2) finds the edge that takes a short tile's figure by
+       reads, then places ``CLEAR`` two and one cycles after it, at it and one cycle before
+       it, and requires 0, 0, the figure and the figure. The RTL asserts that a figure taken
+       in the clearing cycle survives the clear.
+   * - R12
+     - On a tile's last update ``peak_update_q`` and ``peak_last_q`` are high together. Had
+       the count won, the count of the next back-to-back tile would start at 1, and tiles of
+       256 updates would read 257.
+     - Low
+     - The return to 0 wins, and the last update goes into the figure (section 3.7).
+     - ``+test=workload`` reads exactly 256 after its throughput window, and
+       ``+test=figures`` (seeds 1 and 2) reads back-to-back tiles of 2, 3 and 1 updates
+       exactly.
+   * - R13
+     - The plan let each new pin take the nearest release 1.1 net of its signal. The 32 flops
+       behind the new gate, placed together, would take their scan enables from one
+       ``scan_en`` net, which then gains about 32 flop inputs, against the rule that no net of
+       release 1.1 gains more than one. Neither the ECO's targets nor sign-off count that.
+     - Medium
+     - The new flops' scan enables come from one new buffer (section 6.8). An own check
+       compares the two netlists, allows at most one new flop or clock-gate input on a release
+       1.1 net, and fails on any change to a net of the accumulate loop's registers or the
+       lanes.
+     - ``make eco1-nets`` on the ECO'd netlist, with two bad cases (two new scan enables on
+       one release 1.1 net, an accumulator register's input rewired), each failing as it
+       should. The check failed on a first layout whose two copies shared one leaf, which
+       was then corrected.
+   * - R14
+     - In release 1.1 a gate with 32 flops gets a clock buffer of its own
+       (``u_regs.u_answer_gate``). Built the same way, the new gate's buffer would be a clock
+       cell that the frozen check's exceptions do not name.
+     - Medium
+     - The new gate drives its 32 flops with no buffer and is sized for the clock-pin slew
+       limit (section 6.8).
+     - The ECO's placement stage reports ``ICGx8DC_ASAP7_75t_L`` driving the 32 flops with
+       a clock slew of 44.8 ps at the slow corner, and sign-off's frozen, electrical and
+       clocks checks of ``pdr_slice_eco1`` judge the result.

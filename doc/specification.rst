@@ -1445,5 +1445,44 @@ checks are listed below.
 enable-duty`` prints every register bank's enable duty at both points. Both are measurements,
 and each fails when it cannot read its inputs or its run fails.
 
+From release 1.2 the model also keeps each tile's rasterizer cycles and the peak since the
+last core reset or ``CLEAR``, with the earliest and latest edge at which each figure can be
+taken, and the testbench checks every read of ``RASTER_PEAK`` against the values that this
+window allows. The patched testbench keeps the twelve runs, and the new cases are listed
+below by run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - ``RASTER_PEAK`` cases
+   * - ``+test=figures``
+     - Back-to-back tiles of 2, 3 and 1 updates read exactly, and exact reads after the
+       hand-computed tiles, the empty tiles and the tiles of malformed records only
+   * - ``+test=faults``
+     - Reads and ``CLEAR`` during traffic within the order-free window, and ``CLEAR`` placed
+       two and one cycles after, at, and one cycle before the edge that takes a figure
+   * - ``+test=registers``
+     - Reset value, a write ignored, bits 31:16 read 0, ``CLEAR`` on bit 0 only, and tiles of
+       0, 255, 256 and 257 cycles read exactly
+   * - ``+test=core_reset``
+     - 35 core resets while a tile of 199 cycles is rasterized, from its first updates to past
+       the edge that takes its figure, each followed by a read in the first cycle after it
+   * - ``+test=reg_reset``
+     - Eight reads cut by register-port resets during traffic, two of them held across the
+       reset, and a read in the first ``reg_clk`` cycle after each
+   * - ``+test=workload``
+     - Exactly 256 after the throughput window, then the largest tile of 43,520 cycles with
+       reads and a ``CLEAR`` while it is rasterized, after which it reads exactly 43,520
+   * - Every other run
+     - Exact reads once the traffic has left
+
+The ECO's own checks are ``make eco1-nets``, which compares the ECO'd netlist with release
+1.1's (section 6.8), and the abstract comparison in ``make eco1-check-views``, which fails when
+the outline or a pin differs from release 1.1's. The checks above run on the ECO'd layout with
+the patched sources through ``make eco1-own-checks``, where the gate check counts 61 gates and
+has a case that holds ``u_regs.u_peak_gate`` open.
+
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.

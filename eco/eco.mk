@@ -169,14 +169,24 @@ $(ECO_VIEWS)/pdr_slice_%.sdc: $(ECO_VIEW_INPUT)/9_eco.odb $(ECO_VIEWS)/pdr_slice
 ECO_COMPARISON_INPUTS := $(ECO_COMPARISON)/block_SS.txt $(ECO_COMPARISON)/block_FF.txt \
   $(ECO_VIEWS)/pdr_slice_slow.lib $(ECO_VIEWS)/pdr_slice_fast.lib
 
-eco1-check-views: VIEWS := $(ECO_VIEWS)
-eco1-check-views: VIEW_CHECKS := $(ECO)/view_checks
-eco1-check-views: COMPARISON := $(ECO_COMPARISON)
-eco1-check-views: $(ECO_VIEWS)/pdr_slice.lef $(ECO_COMPARISON_INPUTS) $(VIEWS)/pdr_slice.lef
+# $(call eco_comparison_inputs,side,corner,folder)
+eco_comparison_inputs = CHECK_SETTINGS=flow/settings.tcl CHECK_SIDE=$(1) CHECK_CORNER=$(2) \
+  CHECK_NETLIST=$(abspath $(ECO_VIEWS)/pdr_slice.v) CHECK_SDC=$(abspath constraints/func.sdc) CHECK_FOLDER=$(abspath $(3))
+
+# Every check runs even when one before it failed
+eco1-check-views: $(ECO_VIEWS)/pdr_slice.lef $(ECO_COMPARISON_INPUTS) $(FLOW)/views/pdr_slice.lef
 	@failed=0; \
-	( $(lef_check_step) ) || failed=1; \
-	( $(comparison_step) ) || failed=1; \
-	python3 scripts/lef_compare.py $(FLOW)/views/pdr_slice.lef $(ECO_VIEWS)/pdr_slice.lef || failed=1; \
+	mkdir -p $(ECO)/view_checks; \
+	$(call lef_check,$(ECO_VIEWS)/pdr_slice.lef) > $(ECO)/view_checks/lef.log 2>&1 || failed=1; \
+	$(call report,$(ECO)/view_checks/lef.log,lef check) || failed=1; \
+	for corner in SS FF; do \
+	  view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	  $(call layout_script,scripts/liberty_compare.tcl,$(call eco_comparison_inputs,model,$$corner,$(ECO_COMPARISON)) \
+	    CHECK_LIBERTY=$(abspath $(ECO_VIEWS))/pdr_slice_$$view.lib) > $(ECO_COMPARISON)/model_$$corner.log 2>&1 || failed=1; \
+	  $(call report,$(ECO_COMPARISON)/model_$$corner.log,liberty comparison at) || failed=1; \
+	done; \
+	python3 scripts/lef_compare.py $(FLOW)/views/pdr_slice.lef $(ECO_VIEWS)/pdr_slice.lef > $(ECO)/view_checks/abstract.log 2>&1 || failed=1; \
+	$(call report,$(ECO)/view_checks/abstract.log,abstract comparison) || failed=1; \
 	exit $$failed
 
 $(ECO_COMPARISON)/block_%.txt: $(ECO_VIEWS)/pdr_slice.v $(ECO_VIEWS)/pdr_slice_slow.spef $(ECO_VIEWS)/pdr_slice_fast.spef constraints/func.sdc scripts/liberty_compare.tcl

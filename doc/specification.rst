@@ -1207,10 +1207,11 @@ applies to a copy under ``build/eco1``. The ECO then runs in the steps listed be
      - New flops are swapped for scan flops and stitched into the nearest chains between two
        neighbours, which keeps each chain's ends and the lengths within 5%. Their scan enables
        come from one new buffer on the nearest ``scan_en`` net. The new gate drives its 32
-       flops with no buffer and is sized for the clock-pin slew limit. It therefore hangs
-       on a leaf of the free-running ``clk`` tree rather than where the other gates hang, so
-       that its flops see about the arrival of the registers around them. The two copies
-       hang on the nearest free-running leaf.
+       flops with no buffer and is sized for the clock-pin slew limit. It hangs on the net of
+       the free-running ``clk`` tree, within 30 um, that brings its flops nearest to the mean
+       arrival of the release 1.1 flops within 30 um of it. The two copies hang on the
+       nearest free-running leaves, one each. No release 1.1 net takes more than one new
+       clock pin.
    * - Routing and repair
      - Incremental global route, then detailed routing of the changed nets only. Hold is
        repaired on the new paths to the 12 ps margin and setup to the 40 ps margin, without

@@ -75,9 +75,12 @@ ECO_SIGNOFF := signoff/pdr_slice_eco1.toml
 ECO_BENCH   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 
 # Release 1.1's checks, pointed at the patched sources, the ECO's netlist and
-# layout and its sign-off configuration. The new gate makes 61.
-ECO_CHECK_SETTINGS = RESULTS=$(ECO_RESULTS) CHECK_STAGE=$(ECO_STAGE) CHECKS=$(ECO)/checks \
-  PLACED_DEF=$(ECO_RESULTS)/$(ECO_STAGE).def RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+# layout and its sign-off configuration. The new gate makes 61. RTL and
+# RESULTS keep their values, which the synthesis and the layout of release
+# 1.1 read.
+ECO_CHECK_SETTINGS = CHECK_STAGE=$(ECO_STAGE) CHECK_NETLIST=$(ECO_RESULTS)/$(ECO_STAGE).v \
+  CHECK_LAYOUT=$(ECO_RESULTS)/$(ECO_STAGE).def CHECKS=$(ECO)/checks \
+  PLACED_DEF=$(ECO_RESULTS)/$(ECO_STAGE).def CHECK_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
   GATE_COUNT=$$((4 + $(LANES) + 25 + 23 + 1)) GATE_CASES="$(sort $(wildcard tests/cases/eco1_gates_*.sed))" \
   GATE_NETLISTS="synth:$(ECO)/synth/pdr_slice.v $(ECO_STAGE):$(ECO_RESULTS)/$(ECO_STAGE).v" \
   SIGNOFF=$(ECO_SIGNOFF)

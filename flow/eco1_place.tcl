@@ -46,6 +46,10 @@ set gate_sizes          {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L I
                          ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set gate_fanout_limit   40
 
+# A new gate's clock net and the start flops that its flops are balanced
+# against lie within this reach
+set gate_reach          30.0
+
 # Drives the scan enables of the new flops
 set scan_enable_buffer  BUFx4_ASAP7_75t_L
 
@@ -805,6 +809,70 @@ foreach gate $hooked_gates {
     note "gate [$gate getName]: $fanout flops behind the buffer [$buffer getName]"
   }
   note [format "gate %s: %s drives %d flops, clock slew %.1f ps at slow" [$gate getName] [[$gate getMaster] getName] $fanout $slew]
+}
+
+# ------------------------------------------------------------------------------
+# Gate arrival
+# ------------------------------------------------------------------------------
+
+# A gate that drives its flops directly adds its own delay to the leaf's, so
+# its flops come late against their neighbours. The gate moves to the net of
+# its clock's free tree, among those within reach, that brings its flops
+# nearest to the mean arrival of the start flops around them.
+proc mean_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [rising_arrival [$flop getName]/CLK slow]}]
+  }
+  expr {$sum / [llength $flops]}
+}
+
+foreach gate $hooked_gates {
+  set gate_place [center $gate]
+  set clock_pin [find_iterm $gate CLK]
+  set port_name [clock_port $clock_pin]
+  set port [$block findBTerm $port_name]
+  set gated [clock_loads [[find_iterm $gate GCLK] getNet]]
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst] || [dict exists $new_cells [$inst getName]]} continue
+    if {[distance [center $inst] $gate_place] > $gate_reach} continue
+    if {[clock_port [$inst findITerm CLK]] ne $port_name} continue
+    lappend neighbours $inst
+  }
+  if {![llength $neighbours]} { error "eco1: no start flop within $gate_reach um of [$gate getName]" }
+
+  estimate_parasitics -placement
+  set target [mean_arrival $neighbours]
+  set through [expr {[mean_arrival $gated] - [rising_arrival [$gate getName]/CLK slow]}]
+
+  set best ""
+  set best_error 1e9
+  foreach net [free_clock_nets $port] {
+    set nearest ""
+    set nearest_distance 1e9
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} continue
+      set reach [distance [center [$iterm getInst]] $gate_place]
+      if {$reach < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $reach
+      }
+    }
+    if {$nearest eq "" || $nearest_distance > $gate_reach} continue
+    set arrival [rising_arrival [[$nearest getInst] getName]/[[$nearest getMTerm] getName] slow]
+    set error [expr {abs($arrival + $through - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} { error "eco1: no clock net within $gate_reach um of [$gate getName]" }
+  set before [mean_arrival $gated]
+  connect $clock_pin $best
+  estimate_parasitics -placement
+  note [format "gate %s: on %s, its flops at %.1f ps (%.1f on the first net), the %d start flops around it at %.1f ps" \
+    [$gate getName] [$best getName] [mean_arrival $gated] $before [llength $neighbours] $target]
 }
 
 check_start_cells

@@ -14,6 +14,10 @@ CHECK_STAGE := $(shell for netlist in $$(ls $(RESULTS)/*.v 2>/dev/null | sort -V
                  [ -f $${netlist%.v}.def ] && basename $${netlist%.v}; done | tail -1)
 endif
 
+# The sources that the simulations read, apart from the ones that synthesis
+# reads, so that a check of a patched copy leaves the build alone
+CHECK_RTL ?= $(RTL)
+
 CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
 CHECK_LAYOUT  ?= $(RESULTS)/$(CHECK_STAGE).def
 CHECK_SDC     ?= constraints/func.sdc
@@ -106,7 +110,7 @@ RESET_CASES := $(sort $(wildcard tests/cases/reset_*.sed))
 
 reset-sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset $(CHECK_DIR)/reset
-	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(RTL) scripts/reset_sim_tb.sv) > $(CHECKS)/reset/rtl.f
+	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) scripts/reset_sim_tb.sv) > $(CHECKS)/reset/rtl.f
 	@printf '%s\n' $(CELL_FILES) $(abspath $(CHECK_NETLIST) scripts/reset_sim_tb.sv) > $(CHECK_DIR)/reset/netlist.f
 	@status=0; \
 	echo "reset sim on the RTL"; \
@@ -124,7 +128,7 @@ reset-sim-bad:
 	  folder=$(CHECKS)/reset/cases/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
 	  changed=0; files=""; \
-	  for source in $(RTL); do \
+	  for source in $(CHECK_RTL); do \
 	    sed -E -f $$fault $$source > $$folder/$$(basename $$source); \
 	    if cmp -s $$source $$folder/$$(basename $$source); then files="$$files $(CURDIR)/$$source"; \
 	    else files="$$files $(CURDIR)/$$folder/$$(basename $$source)"; changed=1; fi; \

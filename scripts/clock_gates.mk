@@ -55,7 +55,7 @@ gate_runs = for run in $(BENCH_RUNS); do \
 
 gate-check: $(CELL_MODELS)
 	@mkdir -p $(GATES)/rtl
-	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(RTL) $(BENCH_FILES) scripts/clock_gate_check.sv) \
+	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) scripts/clock_gate_check.sv) \
 	  > $(GATES)/rtl/sources.f
 	@status=0; \
 	echo "gate check on the RTL"; \
@@ -82,7 +82,7 @@ gate-check-bad:
 	  folder=$(GATES)/cases/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
 	  changed=0; files=""; \
-	  for source in $(RTL); do \
+	  for source in $(CHECK_RTL); do \
 	    sed -E -f $$fault $$source > $$folder/$$(basename $$source); \
 	    if cmp -s $$source $$folder/$$(basename $$source); then files="$$files $(CURDIR)/$$source"; \
 	    else files="$$files $(CURDIR)/$$folder/$$(basename $$source)"; changed=1; fi; \
@@ -103,7 +103,7 @@ gate-check-bad:
 
 .PHONY: enable-duty
 
-DUTY_FILES = $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(RTL) $(BENCH_FILES) scripts/enable_duty.sv \
+DUTY_FILES = $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) scripts/enable_duty.sv \
   $(sort $(wildcard scripts/enable_duty_*.sv)))
 
 # The workload run with a probe on each bank that took every edge in release

@@ -61,7 +61,7 @@ power_toml = python3 -c "$$POWER_TOML" $(1) $(2)
 # Window check on the RTL
 # ------------------------------------------------------------------------------
 
-POWER_RTL_FILES = $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(RTL) $(BENCH_FILES) scripts/power_window_check.sv)
+POWER_RTL_FILES = $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) scripts/power_window_check.sv)
 
 # $(call window_check,configuration,folder): the workload run with the window
 # monitor bound in, judged against the configuration's streaming window and the

@@ -71,7 +71,7 @@ $(ECO1_RESULTS)/11_eco1.def $(ECO1_RESULTS)/11_eco1.v $(ECO1_RESULTS)/11_eco1.sp
 
 eco1-gds: $(ECO1_RESULTS)/pdr_slice.gds
 
-$(ECO1_RESULTS)/pdr_slice.gds: $(ECO1_RESULTS)/11_eco1.def flow/gds.py
+$(ECO1_RESULTS)/pdr_slice.gds: $(ECO1_RESULTS)/11_eco1.def $(ECO1_RESULTS)/11_eco1.odb flow/gds.py
 	GDS_DEF=$(abspath $<) GDS_OUT=$(abspath $@) klayout -zz -r flow/gds.py > $(ECO1_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(ECO1_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(ECO1_LOGS)/gds.log

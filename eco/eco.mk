@@ -201,7 +201,13 @@ $(ECO_COMPARISON)/block_%.txt: $(ECO_VIEWS)/pdr_slice.v $(ECO_VIEWS)/pdr_slice_s
 	  CHECK_SPEF=$(abspath $(ECO_VIEWS))/pdr_slice_$$view.spef) > $(@D)/block_$*.log 2>&1 \
 	  || { grep '^FAIL' $(@D)/block_$*.log || tail -20 $(@D)/block_$*.log; rm -f $@; exit 1; }
 
-eco1-pictures: $(ECO)/reports/routed.png
+eco1-pictures: $(ECO)/reports/routed.png $(ECO)/reports/eco1_cells.png
+
+# The ECO's new cells in red over the routed block's start cells
+$(ECO)/reports/eco1_cells.png: $(ECO_RESULTS)/$(ECO_STAGE).def $(ECO_RESULTS)/10_eco1_start.txt flow/eco1_picture.py
+	@mkdir -p $(@D)
+	PICTURE_IN=$(abspath $<) PICTURE_START=$(abspath $(ECO_RESULTS)/10_eco1_start.txt) PICTURE_OUT=$(abspath $@) \
+	  python3 flow/eco1_picture.py
 
 $(ECO)/reports/routed.png: $(ECO_RESULTS)/pdr_slice.gds flow/picture.py
 	@mkdir -p $(@D) $(ECO)/logs

@@ -381,7 +381,7 @@ signoff:
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice_eco1/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice_eco1/parasitics/FF.spef || status=1; \
-	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures || status=1; \
+	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures eco1-bad || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

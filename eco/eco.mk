@@ -85,7 +85,10 @@ ECO_CHECK_SETTINGS = CHECK_STAGE=$(ECO_STAGE) CHECK_NETLIST=$(ECO_RESULTS)/$(ECO
   GATE_NETLISTS="synth:$(ECO)/synth/pdr_slice.v $(ECO_STAGE):$(ECO_RESULTS)/$(ECO_STAGE).v" \
   SIGNOFF=$(ECO_SIGNOFF)
 
-.PHONY: eco1-own-checks eco1-gate-check-bad
+.PHONY: eco1-own-checks eco1-gate-check-bad eco1-bad
+
+# The ECO's own checks on their faulty inputs
+eco1-bad: eco1-nets-bad eco1-lef-compare-bad eco1-gate-check-bad
 
 eco1-own-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS) \
@@ -191,6 +194,23 @@ eco1-check-views: $(ECO_VIEWS)/pdr_slice.lef $(ECO_COMPARISON_INPUTS) $(FLOW)/vi
 	python3 scripts/lef_compare.py $(FLOW)/views/pdr_slice.lef $(ECO_VIEWS)/pdr_slice.lef > $(ECO)/view_checks/abstract.log 2>&1 || failed=1; \
 	$(call report,$(ECO)/view_checks/abstract.log,abstract comparison) || failed=1; \
 	exit $$failed
+
+# Each case moves the ECO's abstract away from release 1.1's, and the
+# comparison must fail
+ECO_LEF_CASES = $(sort $(wildcard tests/cases/eco1_lef_*.sed))
+
+.PHONY: eco1-lef-compare-bad
+
+eco1-lef-compare-bad: $(ECO_VIEWS)/pdr_slice.lef $(FLOW)/views/pdr_slice.lef
+	@mkdir -p $(ECO)/view_checks/cases
+	@for fault in $(ECO_LEF_CASES); do \
+	  name=$$(basename $$fault .sed); \
+	  sed -E -f $$fault $(ECO_VIEWS)/pdr_slice.lef > $(ECO)/view_checks/cases/$$name.lef; \
+	  if cmp -s $(ECO_VIEWS)/pdr_slice.lef $(ECO)/view_checks/cases/$$name.lef; then echo "$$name: changes nothing"; exit 1; fi; \
+	  if python3 scripts/lef_compare.py $(FLOW)/views/pdr_slice.lef $(ECO)/view_checks/cases/$$name.lef \
+	       > $(ECO)/view_checks/cases/$$name.log 2>&1; then echo "$$name: the comparison passed a bad abstract"; exit 1; fi; \
+	  $(call judge_case,$$name,$(ECO)/view_checks/cases/$$name.log); \
+	done
 
 $(ECO_COMPARISON)/block_%.txt: $(ECO_VIEWS)/pdr_slice.v $(ECO_VIEWS)/pdr_slice_slow.spef $(ECO_VIEWS)/pdr_slice_fast.spef constraints/func.sdc scripts/liberty_compare.tcl
 	@mkdir -p $(@D)

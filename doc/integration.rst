@@ -49,6 +49,18 @@ The timing models cover ``func`` mode at the slow and fast corners. ``shift`` mo
 only by the block's own constraints and sign-off, because the chip level times scan shift at
 100 MHz with a margin of several nanoseconds.
 
+Release 1.2 adds the register ``RASTER_PEAK`` by a functional ECO on release 1.1's routed
+database (*Glencoe-PDR Slice Specification*, section 6.8). ``make eco1-views`` writes the same
+files for the ECO'd layout into ``build/eco1/views``, and ``make eco1-check-views`` runs the
+same checks on them and also compares the abstract with release 1.1's: the outline and every
+pin's shapes are equal, so a chip that placed and routed to release 1.1 takes release 1.2 in
+the same place without change. The netlist, parasitics, timing models and GDS differ, and the
+chip level must use release 1.2's. The register is read-only and has no effect on the data
+path, so software that does not read it sees release 1.1's behaviour. A value above 256 shows
+that at least one tile since the last ``CLEAR`` needed more rasterizer cycles than the block's
+budget, so the link carried fewer than one beat a cycle around that tile (*Glencoe-PDR Slice
+Specification*, section 3.4).
+
 3 Clocks
 ========
 
@@ -259,6 +271,9 @@ highest sustained power. Release 1.0 gave 70.1 mW, which was the average over th
 workload run of 35,483 ns, most of it spent loading the fault map. Its own layout measured
 83.2 mW at the streaming point and 68.6 mW at the configuration point in the same way.
 Leakage at SS is 1.05 mW at the streaming point.
+
+Release 1.2's ECO'd layout reads 79.84 mW at the streaming point in its sign-off power check
+(run r19), 0.10% above release 1.1's 79.76 mW in the same check, with the same static drop.
 
 The static drop at the streaming point, fed at the block's M9 supply pins, is 0.65%
 (4.6 mV) on the worse rail in run r17. The 3% limit (21 mV) covers the whole path from

@@ -2,7 +2,138 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
+number of rasterizer cycles of any tile since the last core reset or ``CLEAR``
+(*Glencoe-PDR Slice Interface*, section 4.2, and *Glencoe-PDR Slice Specification*, section
+3.7). It is made as a functional ECO on release 1.1's final routed database, and release 1.1
+stays as it was: its RTL, model, testbench, constraints and layout scripts are unchanged,
+and ``make`` still rebuilds its database with run r17's synthesized netlist and final DEF,
+byte for byte (run r19). The Makefile gained the ECO's targets, and the project's own checks
+name the sources that they simulate by a variable of their own. The die, the ports, the pin
+places and the throughput are unchanged. The closing run of the release is run r19, and the
+release commit and its release run are named in the README.
+
+1.1 Changes
+-----------
+
+The changes from release 1.1 are listed below.
+
+- ``RASTER_PEAK`` at 0x0028 holds in bits 15:0 the most updates of one tile, taken between the
+  tile's last record and its first beat. ``CLEAR`` clears it with the six counters, and the
+  core reset clears it. It takes its count from two new flops on the rasterizer's
+  ``upd_valid`` and ``upd_last``, so no net of release 1.1 gains more than one flop input, and
+  the accumulate loop and the lanes are untouched.
+- The RTL, model and testbench changes are patches in ``eco/``, which ``make eco1-source``
+  applies to a copy under ``build/eco1``. The sign-off configuration of the ECO is
+  ``signoff/pdr_slice_eco1.toml``, with a ``[frozen]`` table on release 1.1's database.
+- The ECO (specification, section 6.8): synthesis of the patched copy, a netlist patch that
+  adds only the logic that is new, placement of the new cells in free sites with every
+  release 1.1 cell locked, scan stitching and the new gate on the clock tree, incremental
+  routing and repair, and fill. ``make eco1`` ran it in 100 s in run r19.
+- ``make eco1-nets`` checks that no release 1.1 net gains more than one new flop or clock-gate
+  input and that the cones of the accumulate loop's registers and of the lanes are unchanged.
+  ``make eco1-check-views`` also compares the abstract with release 1.1's.
+
+1.2 Figures
+-----------
+
+The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19,
+which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target of 1.2
+     - Release 1.1
+     - Release 1.2 (r19)
+   * - Sign-off verdict
+     - SIGNOFF PASS, with ``[frozen]``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Cells added, removed, resized, moved by the ECO
+     - at most 600, 150, none set, 0
+     - -
+     - 267, 74, 0, 0
+   * - Setup slack at SS, 5% OCV
+     - at least +45 ps
+     - +62.1 ps
+     - +62.1 ps
+   * - Hold slack at FF
+     - at least 0, new paths to 12 ps
+     - +9.8 ps
+     - +9.8 ps, new paths +13.3 ps
+   * - ``accum_loop`` setup slack at SS
+     - at least +200 ps
+     - +253.3 ps
+     - +253.5 ps
+   * - Serializer link outputs, setup at SS and hold at FF
+     - setup at least +120 ps
+     - +125.8 ps, +26.0 ps
+     - +126.0 ps, +26.0 ps
+   * - ``link_credit``, setup at SS and hold at FF
+     - setup at least +120 ps
+     - +135.5 ps, +25.7 ps
+     - +135.7 ps, +25.6 ps
+   * - SLVT share
+     - at most 35%
+     - 10.8%
+     - 10.9%
+   * - Static IR drop at the streaming point
+     - at most 3%
+     - 0.65%
+     - 0.65%
+   * - Power at the streaming point, TT, SRAMs included
+     - at most 1% above 1.1
+     - 79.76 mW
+     - 79.84 mW (+0.10%)
+   * - Sustained throughput
+     - 1.000
+     - 1.000
+     - 1.000
+   * - Abstract: outline and pins
+     - equal to 1.1
+     - -
+     - equal
+   * - Standard cells after synthesis
+     - at most 72,000
+     - 57,061
+     - 57,065
+   * - Placed standard cells, cell area, utilization
+     - none set
+     - 61,459, 9,518.2 um\ :sup:`2`, 57.66%
+     - 61,652, 9,546.6 um\ :sup:`2`, 57.76%
+   * - Line and branch coverage
+     - at least 90%
+     - 99.8%, 99.5%
+     - 99.8%, 99.5%
+   * - Mutants caught, all and control
+     - at least 85%, 70%
+     - 96.7%, 85.0%
+     - 96.7%, 85.0%
+
+1.3 Known limitations
+---------------------
+
+Release 1.1's limitations (section 2.3) all stand. Those of the ECO are listed below. None of
+them is a failed check.
+
+- The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
+  that each cone reads, which is not a proof. Sign-off's equivalence and RTL checks prove the
+  final netlist, and they caught one wrong choice on the way (run r19's record).
+- The project's own equivalence proof of the patched netlist before layout ended undecided and
+  is not counted.
+- The router moved wires of release 1.1 nets beside the changed ones, so sign-off counts 613
+  nets rerouted where the ECO changed 466.
+- The testbench checks reads taken while a tile is rasterized against the specification's rule
+  of one update a cycle, which is narrower than the interface's order-free windows.
+- One scan chain holds 1,323 flops, 2.2% more than the others.
+
+2 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
@@ -11,7 +142,7 @@ The RTL gained clock gates after its freeze, for review finding 3 of release 1.0
 testbench is the one released in 1.0, held by the locked limits. The closing run of the
 release is run r17, and the release commit and its release run are named in the README.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -36,7 +167,7 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of release 1.1 beside those of release 1.0 are listed below. Release 1.0's power
@@ -145,7 +276,7 @@ views and planning figures.
      - 96.7%, 85.0%
      - 96.7%, 85.0%
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -177,7 +308,7 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -186,7 +317,7 @@ set to the requirements' estimate of 48,000 and the die area held to the frozen 
 196.56 x 142.56 um. The repository holds the sources from which ``make`` rebuilds every result.
 No view, netlist, GDS or parasitics file is kept in it.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -219,7 +350,7 @@ the SDC of each mode) are built by ``make views`` into ``build/flow/views`` with
 sizes, checksums and the source commit. How the chip level uses them is given in the
 *Glencoe-PDR Slice Integration Notes*.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures below come from the whole sign-off run r11 at commit 0a0fad4, whose design files
@@ -281,7 +412,7 @@ equal those of the release. The release run at the release commit is named in th
      - 85%, 70%
      - 96.7%, 85.0%
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

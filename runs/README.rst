@@ -11,7 +11,9 @@ the unnamed gates take the unit that most of their neighbours have, and gates on
 two units can show the wrong colour. ``routed.png`` is the GDS and ``placed.png`` the placed
 DEF of the same layout, drawn by ``flow/picture.py``. ``signoff.csv`` is generated: ``make signoff
 SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main figures
-within 2% of it.
+within 2% of it. ``eco1_routed.png`` is the GDS of release 1.2's ECO'd layout from run r19, and
+``eco1_cells.png``, drawn by ``flow/eco1_picture.py``, shows the cells that the ECO added in red
+over that layout.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,13 @@ within 2% of it.
      - 0
      - 15,206.3 (placed cells and macros)
      - ``r18_release.rst``
+   * - r19
+     - 44344ee
+     - release 1.1 rebuilt and the release 1.2 ECO, both SIGNOFF PASS
+     - +62.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,234.7 (placed cells and macros, ECO)
+     - ``r19_eco.rst``

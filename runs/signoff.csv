@@ -14,3 +14,18 @@ pdr_slice,setup_slack_ns,0.062114
 pdr_slice,synth_cells,57061
 pdr_slice,timed_endpoints,43649
 pdr_slice,wire_length_um,420522
+pdr_slice_eco1,bench_cycles,2560
+pdr_slice_eco1,bench_sustained_beats_per_cycle,1
+pdr_slice_eco1,cell_area_um2,9546.63
+pdr_slice_eco1,core_area_um2,26575.3
+pdr_slice_eco1,die_area_um2,28021.6
+pdr_slice_eco1,excepted_endpoints,1310
+pdr_slice_eco1,exceptions,14
+pdr_slice_eco1,hold_slack_ns,0.009822
+pdr_slice_eco1,max_delays_ns,1
+pdr_slice_eco1,period_ns,1
+pdr_slice_eco1,power_mw,79.8386
+pdr_slice_eco1,setup_slack_ns,0.062112
+pdr_slice_eco1,synth_cells,57065
+pdr_slice_eco1,timed_endpoints,43787
+pdr_slice_eco1,wire_length_um,423158

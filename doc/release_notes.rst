@@ -14,7 +14,8 @@ and ``make`` still rebuilds its database with run r17's synthesized netlist and 
 byte for byte (run r19). The Makefile gained the ECO's targets, and the project's own checks
 name the sources that they simulate by a variable of their own. The die, the ports, the pin
 places and the throughput are unchanged. The closing run of the release is run r19, and the
-release commit and its release run are named in the README.
+release commit is 32413b0, tagged ``v1.2``, whose release run r20 passed the release bars for
+both configurations.
 
 1.1 Changes
 -----------

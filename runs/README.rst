@@ -218,3 +218,13 @@ over that layout.
      - 0
      - 15,234.7 (placed cells and macros, ECO)
      - ``r19_eco.rst``
+   * - r20
+     - 32413b0 (v1.2)
+     - release bars of both configurations on run r19's build, SIGNOFF PASS
+     - +62.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,234.7 (placed cells and macros, ECO)
+     - ``r20_release.rst``

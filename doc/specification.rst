@@ -647,7 +647,7 @@ and the second skid entry are the exception: their enables follow ``fig_valid`` 
 pin registers, which are low in reset. The registers keep their own load condition behind the gate,
 so that they take only their own data while ``test_mode`` holds every gate open. Release 1.0 had 12 gates, which
 clocked 5,022 of the 10,445 flops. Release 1.1 adds 48, for 60 in all at ``LANES`` = 8, which
-clock all but 143 flops. The gates are listed below by group.
+clock all but 143 flops, and release 1.2 adds ``u_regs.u_peak_gate`` for 61. The gates are listed below by group.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +739,9 @@ a leaf almost never needs a hold cell, and the order cut the hops between leaves
 from ``scan_in[7:0]`` to ``scan_out[7:0]``, whose lengths differ by at most 5%. The ``reg_clk``
 domain has one chain, from ``scan_in[8]`` to ``scan_out[8]``. No chain ends on the first stage of
 a synchronizer. ``scan_en`` is driven through a buffer tree. The ``clk`` chains hold 1,294 to
-1,295 flops each and the ``reg_clk`` chain 86 (run r17).
+1,295 flops each and the ``reg_clk`` chain 86 (run r17). Release 1.2's ECO stitches its 34
+flops between neighbours of the nearest chains, and the ``clk`` chains then hold 1,295 to
+1,323 flops (run r19).
 
 The kit's scan flop has only an inverted output, so a value is inverted once for every flop
 it passes on a chain. In the RTL the scan ports are declared, ``scan_out`` is tied low, and

@@ -14,15 +14,22 @@ LOGS    := $(FLOW)/logs
 STAMPS  := $(FLOW)/stamps
 SIGNOFF := signoff/pdr_slice.toml
 
+# Constraints of each mode, and a settings file that a speed grade reads after
+# flow/settings.tcl. The grade's make include sets all three on a make of its own.
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+FLOW_GRADE :=
+
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl $(FLOW_GRADE)
 
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
-export FLOW_SDC     := $(abspath constraints/func.sdc)
-export FLOW_SHIFT_SDC := $(abspath constraints/shift.sdc)
+export FLOW_SDC     := $(abspath $(FUNC_SDC))
+export FLOW_SHIFT_SDC := $(abspath $(SHIFT_SDC))
+export FLOW_GRADE_SETTINGS := $(if $(FLOW_GRADE),$(abspath $(FLOW_GRADE)))
 
 .PHONY: all synth floorplan scan global place cts route eco gds views pictures \
         timing-modes check-constraints-bad check-floorplan check-floorplan-bad \
@@ -45,15 +52,15 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc,synth))
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),synth))
 $(eval $(call content_stamp,floorplan,$(FLOW)/synth/pdr_slice.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl,floorplan))
 $(eval $(call content_stamp,scan,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS) flow/scan.tcl,scan))
 $(eval $(call content_stamp,global,$(RESULTS)/3_scan.def $(FLOW_SCRIPTS) flow/global_place.tcl,global))
 $(eval $(call content_stamp,place,$(RESULTS)/4_global.def $(FLOW_SCRIPTS) flow/place.tcl,place))
-$(eval $(call content_stamp,cts,$(RESULTS)/6_placed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc,cts))
-$(eval $(call content_stamp,route,$(RESULTS)/7_cts.def $(FLOW_SCRIPTS) flow/summary.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc,route))
-$(eval $(call content_stamp,eco,$(RESULTS)/8_routed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,eco))
-$(eval $(call content_stamp,modes,$(RESULTS)/4_global.def constraints/func.sdc constraints/shift.sdc flow/untimed.tcl,modes))
+$(eval $(call content_stamp,cts,$(RESULTS)/6_placed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),cts))
+$(eval $(call content_stamp,route,$(RESULTS)/7_cts.def $(FLOW_SCRIPTS) flow/summary.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC),route))
+$(eval $(call content_stamp,eco,$(RESULTS)/8_routed.def $(FLOW_SCRIPTS) flow/summary.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC),eco))
+$(eval $(call content_stamp,modes,$(RESULTS)/4_global.def $(FUNC_SDC) $(SHIFT_SDC) flow/untimed.tcl,modes))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -62,7 +69,7 @@ $(eval $(call content_stamp,modes,$(RESULTS)/4_global.def constraints/func.sdc c
 synth: $(FLOW)/synth/pdr_slice.v
 
 $(FLOW)/synth/pdr_slice.v: $(STAMPS)/synth
-	$(call synthesize,$(FLOW)/synth,$(LANES),$(abspath constraints/func.sdc),$(abspath $(RTL)))
+	$(call synthesize,$(FLOW)/synth,$(LANES),$(abspath $(FUNC_SDC)),$(abspath $(RTL)))
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -157,7 +164,7 @@ $(VIEWS)/pdr_slice.gds: $(RESULTS)/pdr_slice.gds
 # The timing views come from constraints without the driving cells, which a
 # timing model would count into every arc, and each corner has a session of
 # its own, so that neither takes the other's clock-to-output
-$(VIEW_MODEL_SDC): constraints/func.sdc
+$(VIEW_MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
@@ -171,8 +178,13 @@ $(VIEWS)/pdr_slice_fast.lib $(VIEWS)/pdr_slice_fast.spef &: $(RESULTS)/9_eco.odb
 
 # Each mode's constraints are written with the slow parasitics loaded, so
 # that its port budgets name the reference register that sign-off finds
-$(VIEWS)/pdr_slice_%.sdc: $(RESULTS)/9_eco.odb $(VIEWS)/pdr_slice_slow.spef constraints/%.sdc flow/views.tcl
-	$(call layout_stage,flow/views.tcl,,$(LOGS)/views_$*.log,FLOW_MODE=$* FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath constraints/$*.sdc))
+define mode_view
+$(VIEWS)/pdr_slice_$(1).sdc: $(RESULTS)/9_eco.odb $(VIEWS)/pdr_slice_slow.spef $(2) flow/views.tcl
+	$$(call layout_stage,flow/views.tcl,,$(LOGS)/views_$(1).log,FLOW_MODE=$(1) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_SDC=$(abspath $(2)))
+endef
+
+$(eval $(call mode_view,func,$(FUNC_SDC)))
+$(eval $(call mode_view,shift,$(SHIFT_SDC)))
 
 # ------------------------------------------------------------------------------
 # Checks of the hand-off views
@@ -188,7 +200,7 @@ lef_check = python3 scripts/lef_check.py --lef $(1) --interface doc/interface.rs
 
 # $(call comparison_inputs,side,corner,folder)
 comparison_inputs = CHECK_SETTINGS=flow/settings.tcl CHECK_SIDE=$(1) CHECK_CORNER=$(2) \
-  CHECK_NETLIST=$(abspath $(VIEWS)/pdr_slice.v) CHECK_SDC=$(abspath constraints/func.sdc) CHECK_FOLDER=$(abspath $(3))
+  CHECK_NETLIST=$(abspath $(VIEWS)/pdr_slice.v) CHECK_SDC=$(abspath $(FUNC_SDC)) CHECK_FOLDER=$(abspath $(3))
 
 # The abstract's check, ending in its verdict
 lef_check_step = mkdir -p $(VIEW_CHECKS); \
@@ -225,7 +237,7 @@ compare-liberty: $(COMPARISON_INPUTS)
 # The routed block at one corner, from the hand-off netlist and parasitics
 # $(call block_timing,corner,view corner)
 define block_timing
-$(COMPARISON)/block_$(1).txt: $(VIEWS)/pdr_slice.v $(VIEWS)/pdr_slice_$(2).spef constraints/func.sdc scripts/liberty_compare.tcl
+$(COMPARISON)/block_$(1).txt: $(VIEWS)/pdr_slice.v $(VIEWS)/pdr_slice_$(2).spef $(FUNC_SDC) scripts/liberty_compare.tcl
 	@mkdir -p $$(@D)
 	@echo "block timing at $(1)"
 	@$$(call layout_script,scripts/liberty_compare.tcl,$$(call comparison_inputs,block,$(1),$(COMPARISON)) \
@@ -294,8 +306,8 @@ $(REPORTS)/floorplan.png: $(FLOORPLAN_DEF) flow/floorplan_picture.py
 timing-modes: $(REPORTS)/untimed.txt
 
 $(REPORTS)/untimed.txt: $(STAMPS)/modes
-	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_func.log,FLOW_STAGE=4_global FLOW_MODE=func FLOW_SDC=$(abspath constraints/func.sdc))
-	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_shift.log,FLOW_STAGE=4_global FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc))
+	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_func.log,FLOW_STAGE=4_global FLOW_MODE=func FLOW_SDC=$(abspath $(FUNC_SDC)))
+	$(call layout_stage,flow/untimed.tcl,clocked,$(LOGS)/untimed_shift.log,FLOW_STAGE=4_global FLOW_MODE=shift FLOW_SDC=$(abspath $(SHIFT_SDC)))
 	comm -12 $(REPORTS)/untimed_func.txt $(REPORTS)/untimed_shift.txt > $@.new
 	@if [ -s $@.new ]; then echo "untimed in every mode:"; head -20 $@.new; exit 1; fi
 	@mv $@.new $@
@@ -400,3 +412,4 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/layout.mk
 include scripts/eco_patch.mk
+include grade/grade.mk

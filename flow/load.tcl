@@ -4,6 +4,11 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# A speed grade changes some settings in a file of its own, read after them
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
+
 proc read_libraries {{process SS} {corner ""}} {
   global platform_dir macro_masters
   set library_dir $platform_dir/lib/NLDM

@@ -12,7 +12,7 @@ an 8-bit dose plane, corrects the plane for blur, splits each dose over four exp
 around defective beamlets, and sends the pass frames to the serializer as 128-bit beats. The
 block is flat, built in ASAP7 for a 1.0 GHz clock, and contains 57,061 standard cells
 after synthesis (run r17) and nine SRAM macros. Data enters at the west edge and leaves at the east
-edge.
+edge. A 1.1 GHz grade of release 1.2 is specified in section 9.
 
 Throughput is set by the read of the pass frames, which sends one beat of 16 pass-pixels
 per cycle, or one tile every 256 cycles. Every other stage is built to keep up with that
@@ -1489,3 +1489,262 @@ has a case that holds ``u_regs.u_peak_gate`` open.
 
 The findings of the design review and the runs that cover them are listed in the
 *Glencoe-PDR Slice Design Review*.
+
+9 Speed grade at 1.1 GHz
+========================
+
+The grade ``pdr_slice_1100`` is release 1.2's function, the patched sources of section 6.8,
+synthesized and laid out anew for a ``clk`` period of 909 ps (1.1 GHz) in release 1.2's die and
+pins, with a sign-off configuration of its own. Its constraints differ from release 1.2's only
+where the period enters: the ``clk`` period, the bounds of one core period on the resets and the
+crossing, and the half period of 454.5 ps on the scan ports in ``func``. The corners, margins
+and derates of section 7.1, the cell estimate, the layers, the 3% drop limit, the die area and
+one beat per cycle are those of the 1.0 GHz design. The external port delays are absolute times
+of the chip and do not shrink with the clock. At one beat per cycle the grade sends 140.8
+Gbit/s, one tile every 232.7 ns. Because the credit loop of section 3.6 counts cycles, 12
+credits still sustain one beat per cycle for returns of up to 8 cycles.
+
+Release 1.2's figures below come from its final layout in run r19 (commit 44344ee). A slack of a
+path within one ``clk`` period is re-timed at 909 ps by taking 91 ps from it, which assumes that
+layout unchanged. Figures on SRAM paths and SRAM power are estimates (section 5).
+
+9.1 Targets
+-----------
+
+The targets of the grade are listed below. Setup is analysed at SS with 5% OCV and hold at FF,
+in ``func`` and ``shift``.
+
+===============================================================  ==============================
+Target                                                           Limit
+===============================================================  ==============================
+Setup slack at 909 ps                                            at least +20 ps
+Hold slack                                                       at least 0, repaired with a
+                                                                 12 ps margin
+``accum_loop`` setup slack, every path into ``acc_q``            at least +100 ps
+``link_`` outputs and ``link_credit``, setup and hold            at least +20 ps and 0
+``fig_`` inputs, ``fig_ready``, ``reg_`` ports, setup and hold   at least 0
+``clk`` skew, and port registers from the mean arrival, SS       at most 45 ps (5%)
+SLVT share of the cells                                          at most 35%
+Static drop per rail at the streaming point, 1.1 GHz             at most 3%
+Sustained throughput at 909 ps                                   1.000 beat per cycle
+Logic energy per beat at the streaming point, TT (section 9.8)   at most 10% above release
+                                                                 1.2's, total reported
+Scan chains                                                      8 on ``clk`` within 5%, 1 on
+                                                                 ``reg_clk``, shift at 100 MHz
+Die and LEF pins                                                 equal to release 1.2's
+===============================================================  ==============================
+
+9.2 Port budgets
+----------------
+
+A port's budget inside the block is its clock's period less the external delay. The serializer
+link keeps 259 ps in place of 350 ps and the figure link 509 ps in place of 600 ps, while the
+register port keeps 6 ns on the unchanged ``reg_clk``. Release 1.2's slacks are listed below,
+setup at SS and hold at FF, as ``make targets-check`` measured them, and for the scan ports as
+the sign-off command did.
+
+===================================  ========  ========  ===========  ===========  ========
+Ports                                Outside   Inside    Setup, r19   Re-timed     Hold
+===================================  ========  ========  ===========  ===========  ========
+``link_valid``, ``link_data``        650 ps    259 ps    +126.0 ps    +35.0 ps     +26.0 ps
+``link_credit``                      650 ps    259 ps    +135.7 ps    +44.7 ps     +25.6 ps
+``fig_valid``, ``fig_data``          400 ps    509 ps    +336.2 ps    +245.2 ps    +11.3 ps
+``fig_ready``                        400 ps    509 ps    +337.7 ps    +246.7 ps    +71.4 ps
+``reg_`` inputs                      4 ns      6 ns      +5,824.1 ps  unchanged    +10.7 ps
+``reg_`` outputs                     4 ns      6 ns      +5,783.4 ps  unchanged    +39.6 ps
+``scan_in``, ``scan_out`` 0 to 7     454.5 ps  454.5 ps  +273.0 ps    +227.5 ps    +10.5 ps
+===================================  ========  ========  ===========  ===========  ========
+
+With about 245 ps left, the figure-link registers may stay up to 69.8 um from their pins. On
+``link_data[0]`` the sign-off command reads 27.4 ps more (+153.4 ps at 1.0 GHz), because it
+takes the reference register's late arrival at the capture. The figures here are the lower ones.
+
+9.3 Serializer link
+-------------------
+
+The 650 ps outside belong to the top level's repeated bus without flops, which does not shrink
+with the clock. The whole 91 ps therefore comes off the block's share. The worst output,
+``link_data[0]``, spends the 259 ps as listed below (run r19, SS). The cell and wire figures
+carry the 5% late derate, 8.2 ps of the 171.6 ps from the register's clock pin to the pin, and
+the clock figure carries the derate of the unshared clock paths.
+
+===========================================================================  ========
+Part of the 259 ps at ``link_data[0]``                                       ps
+===========================================================================  ========
+Setup uncertainty                                                                30.0
+Output register's clock (late) after the mean arrival (early), less CRPR         22.4
+Clock-to-output of the output register (``SDFHx1``, inverted output)             61.4
+Slew buffer (shared with the scan hop), inverter and port buffer, 18.8 um      110.2
+Margin                                                                           35.0
+===========================================================================  ========
+
+``credit_q`` has no logic before it (section 3.6). Its minimum external delay of 0 counts from
+the mean arrival, while ``credit_q`` is clocked 19.3 ps after that reference at FF, and hold
+repair therefore put two delay cells on the input. The credit path spends the 259 ps as listed
+below.
+
+===========================================================================  ========
+Part of the 259 ps at ``link_credit``                                        ps
+===========================================================================  ========
+Setup uncertainty                                                                30.0
+Mean arrival (late) after the clock of ``credit_q`` (early)                      38.9
+Pin wire and input buffer                                                        26.7
+Hold cells ``HB3xp67`` and ``HB2xp67``                                           99.4
+Setup time of ``credit_q``                                                       19.3
+Margin                                                                           44.7
+===========================================================================  ========
+
+The two cells give +25.6 ps of hold at FF, 13.6 ps beyond the repair margin. A smaller repair
+there would return setup margin. Both registers stay within the 40 um of section 7.3.
+
+9.4 Crossings and resets
+------------------------
+
+The maximum delays of section 7.4 become 909 ps. The reset bound applies in ``func`` and limits
+only the wire from each reset pin to its synchronizer. The crossing bound applies in ``func``
+and ``shift``, without clock latency. The captured fields and the read data are held steady
+under the handshake, and the two-flop synchronizer takes more than one ``clk`` period to pass
+the request or the acknowledge, and they need only settle within one period. Because this holds
+at any period, the bound follows the clock. In ``shift`` both clocks run at 10 ns, the crossing
+keeps this bound, and the resets are timed as ordinary inputs with 6 ns inside. The worst paths
+are listed below. The worst crossing is the address decode of the read register, 664.0 ps long.
+
+=========================================================  ==========  ===========  ===========
+Bound                                                      Modes       r19, 1 ns    909 ps
+=========================================================  ==========  ===========  ===========
+``rst_n`` to its synchronizer and the test-mode select     ``func``    +878.1 ps    +787.1 ps
+``reg_rst_n`` to its synchronizer                          ``func``    +943.5 ps    +852.5 ps
+``u_regs.held_addr_q[9]`` to ``u_regs.read_word_q[20]``    both        +312.2 ps    +221.2 ps
+``u_regs.read_word_q[26]`` to ``u_regs.reg_rdata[26]``     both        +864.4 ps    +773.4 ps
+=========================================================  ==========  ===========  ===========
+
+9.5 Accumulate loop
+-------------------
+
+The loop of section 3.3 closes in one cycle by function, so its logic must fit the shorter
+period as it stands. Its worst path in run r19, from ``stage2_from_loop`` through the select
+fanned out to 64 bits and a saturating adder to ``acc_q[28]``, spends the period as listed
+below.
+
+===========================================================================  ========
+Part of the 909 ps                                                           ps
+===========================================================================  ========
+Setup uncertainty                                                                30.0
+Launch clock (late) after the capture clock (early), less CRPR                   37.0
+Clock-to-output of ``stage2_from_loop`` (``SDFHx2``)                             85.5
+Select buffers to the 64 bits                                                   141.4
+Select and saturating adder, six full adders in the carry chain                 434.1
+Setup time of ``acc_q[28]``                                                      18.5
+Margin                                                                          162.5
+===========================================================================  ========
+
+The margin is 62.5 ps above the target. Only two cells of the path, in the select's fanout, are
+SLVT.
+
+9.6 Clock trees and the SRAM clock lead
+---------------------------------------
+
+The skew limit of section 6.5, 5% of the period, becomes 45 ps. Release 1.2's trees, as ``make
+clock-check`` and the sign-off command measured them in run r19, are listed below.
+
+===========================================================  ==============================
+Figure                                                       Value
+===========================================================  ==============================
+``clk`` arrival at SS, minimum, mean and maximum             217.4, 229.6 and 245.4 ps
+``clk`` arrival at FF, minimum, mean and maximum             132.4, 142.8 and 155.7 ps
+``clk`` skew at SS and FF, 10,393 registers                  28.0 and 23.3 ps
+Largest distance of a port register from the mean, SS        12.2 ps
+``reg_clk`` mean arrival and skew at SS                      85.3 and 4.4 ps
+SRAM clock lead on the registers' mean at SS and FF          41.2 to 55.8 and 21.3 to 34.5 ps
+===========================================================  ==============================
+
+A tree like release 1.2's leaves 17.0 ps of the limit for useful skew. Its insertion delay does
+not shrink with the period and is 25.3% of it at SS, and every path pays the derate on the
+unshared part of its branches, so the grade's tree should be no deeper.
+
+The SRAM clock lead is set by hold at the macro inputs, where the 50 ps of hold, the 8 ps of
+uncertainty and the clock-to-output at FF do not depend on the period. The lead therefore stays
+at 30 to 70 ps with 50 ps as the aim. It takes the same 50 ps from the paths into the macros,
+whose budget falls to about 909 - 30 - 70 - 50 - 50 = 709 ps, and gives it to the read paths,
+which have about 909 - 30 - 30 - 240 + 50 = 659 ps less the wire. Release 1.2's worst macro
+input, pass-frame write data from the transposer, has +219.3 ps, or +128.3 ps re-timed, and the
+top of the window therefore still holds.
+
+9.7 Hold
+--------
+
+A hold check compares a launch and a capture at the same clock edge, so the period enters
+neither side. Release 1.2 reads +9.8 ps at FF in both modes, on a scan hop of the right edge
+unit, and +16.5 ps at the worst macro input, with 1,159 hold cells. The grade's faster cells
+shorten its short paths along with its long ones, and hold is therefore repaired afresh after
+its own tree with the same 12 ps margin, which is kept for the chip level's flat timing.
+
+9.8 Power and static drop
+-------------------------
+
+At the same work per cycle, dynamic power scales with the clock. Release 1.2's streaming point,
+as split by the sign-off power check of run r19, and the same layout scaled to 1.1 GHz with the
+scaled SRAM planning figures (4.4, 2.75, 2.2 and 1.1 mW), are listed below. The SRAM views
+charge every clock edge and scale too. The check carries the standard cells' leakage in the
+logic's parts, which scales it with them and overstates it by about 0.01 mW.
+
+======================================  ==============  ==============
+Part                                    1.0 GHz (mW)    1.1 GHz (mW)
+======================================  ==============  ==============
+SRAM views (clock-pin energy)                    36.29           39.92
+SRAM planning figures                            22.00           24.20
+Sequential cells                                 10.99           12.09
+Clock network                                     5.17            5.69
+Combinational cells                               5.38            5.92
+Total                                            79.84           87.82
+======================================  ==============  ==============
+
+The logic's energy per beat is the logic's power (the total less both SRAM parts) over the
+clock frequency, measured by ``make power-points`` at TT in the streaming window of section
+6.6, whose 2,560 cycles last 2,327.04 ns at 909 ps. The workload run drives ``clk`` at 909 ps,
+because the sign-off power check needs the run's period to equal the mode's. Release 1.2 gives
+21.55 mW at 1.0 GHz, or 21.55 pJ per beat, so the grade may use 23.70 pJ, or 26.07 mW at
+1.1 GHz. Scaled unchanged the logic needs 23.70 mW, which leaves 2.37 mW for the SLVT leakage,
+larger cells and buffers of closing at 909 ps. ``make power-points`` has not been run on
+release 1.2's layout, and its figure here is the sign-off check's split, which matched
+``make power-points`` within 0.01 mW on release 1.1's layout in the same run.
+
+The static drop is linear in the currents. Release 1.2's 0.65% (4.57 mV) on the worse rail, at
+the lower macro of the second dose plane, scales to 0.72% (5.0 mV) with the total above and to
+0.74% (5.2 mV) with the logic at its limit.
+
+9.9 Paths expected to bind
+--------------------------
+
+Re-timed at 909 ps, 208 of the 21,895 setup endpoints of release 1.2's layout fall below 0 and
+484 below +20 ps: 199 of them in the lanes, 204 in the edge units, 35 in the figure setup, 24 in
+the blur products, 14 at the reorder's output register and its select, and 8 elsewhere in the
+rasterizer. The worst, at about +62 ps in run r19 as in run r17, are listed below.
+
+=============================================================================  =========  =========
+Path                                                                           r19        909 ps
+=============================================================================  =========  =========
+``u_reorder.read_frame_q`` to ``u_reorder.link_data[124]``                     +62.1 ps   -28.9 ps
+``u_reorder.read_frame_q`` to ``u_reorder.link_data[127]``                     +63.9 ps   -27.1 ps
+``u_reorder.read_frame_q`` to itself                                           +62.2 ps   -28.8 ps
+``u_raster.u_walk.cross_right_below_q[1]`` to ``word_reach_right_low[18]``     +62.2 ps   -28.8 ps
+Right edge unit, stage 2 to 3, ``s2_width_other`` to ``s3_last_scaled``        +64.0 ps   -27.0 ps
+Left edge unit, stage 2 to 3, ``s2_height_width_other`` to ``s3_slope_high``   +65.2 ps   -25.8 ps
+=============================================================================  =========  =========
+
+The frame select ``read_frame_q`` fans out to the 128 bits of the output register as a chain,
+and reaches bit 124 through 44 SLVT buffers and an inverter in series, 759.4 ps of its path.
+Useful skew cannot mend its loop onto itself, and a later clock on the output register takes
+from the ``link_`` outputs exactly what it gives, while they hold 15.0 ps above their target
+against the 48.9 ps that bit 124 lacks. That fanout must become a tree. The grade closes its
+paths by the means listed below, in this order, and adds no timing exception. The exceptions of
+section 7.4 carry over with the bounds of section 9.4.
+
+1. SLVT cells on the failing paths. Release 1.2 uses 10.9% (6,710 of 61,652 cells), so about
+   14,870 more cells can change within the 35% cap.
+2. Sizing and buffering, within the slew, capacitance and fanout limits.
+3. Placement, with the loads of a wide select such as ``read_frame_q`` drawn together.
+4. The clock tree and useful skew within the 45 ps limit, on the ``link_`` registers only
+   within their margin.
+5. An RTL change, last, only for a path that the means above leave short, with its reason from
+   a report (section 6.2), and with release 1.2's behaviour at every port and register.

@@ -2,7 +2,161 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It is laid out
+anew from synthesis with the core clock at a period of 909 ps, in release 1.2's outline and
+with its pins, and it keeps release 1.2's registers, ports and throughput of one beat per
+cycle (*Glencoe-PDR Slice Specification*, section 9). Release 1.2 stays as it was, and
+``make`` rebuilds it as before. The grade's closure is under way. It is not signed off, and it
+has no closing run, release commit or tag yet.
+
+1.1 Contents
+------------
+
+The grade adds the items listed below to release 1.2. Release 1.2's sources, constraints and
+layout scripts keep their content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Where
+   * - Constraints of ``func`` and ``shift`` with ``clk`` at 909 ps, the reset and crossing
+       bounds at one core period and the scan ports at half of it
+     - ``constraints/func_1100.sdc``, ``constraints/shift_1100.sdc``
+   * - Layout settings that the grade changes, read after the release's own
+     - ``flow/grade_1100.tcl``
+   * - The grade's copy of the patched sources and its make rules
+     - ``grade/design.py``, ``grade/grade.mk``
+   * - Locked limits of the grade
+     - ``signoff/pdr_slice_1100.limits.toml``
+
+The port budgets outside the block (400 ps, 650 ps and 4 ns) are times of the chip and stay
+as they are, so the east link leaves the block 259 ps in place of 350 ps and the figure link
+509 ps in place of 600 ps. The locked limits scale the SRAMs' planning figures for the IR
+analysis with the clock, to 4.4 mW per 256x128, 2.75 mW per 256x64, 2.2 mW per 128x64 and
+1.1 mW for the 256x32.
+
+1.2 Build
+---------
+
+``make grade-source`` copies the patched sources that ``make eco1-source`` writes into
+``build/grade1100/src`` and writes the grade's design description, in which every bench run
+has the core clock at the grade's period. ``make grade-STAGE`` runs the Makefile's stage of
+that name (for example ``grade-synth``, ``grade-place``, ``grade-gds`` or ``grade-early``) in
+a make of its own on ``build/grade1100``, with the grade's constraints, settings and sign-off
+configuration. The grade is synthesized and laid out whole, not made by ECO, so it shares no
+database with release 1.2.
+
+1.3 Targets
+-----------
+
+The targets of the grade are listed below beside those of release 1.2. The grade's figures
+are not measured yet. The energy per beat is the logic's power at the streaming point at TT
+divided by the clock frequency.
+
+.. figures pending
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Figure
+     - Target of 1.3
+     - Target of 1.2
+     - 1.1 GHz grade
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, with ``[frozen]``
+     - to be measured
+   * - Setup slack at SS, 5% OCV, both modes
+     - at least +20 ps
+     - at least +45 ps
+     - to be measured
+   * - Hold slack at FF, both modes
+     - at least 0, repaired with a 12 ps margin
+     - at least 0, new paths to 12 ps
+     - to be measured
+   * - ``accum_loop`` setup slack at SS
+     - at least +100 ps
+     - at least +200 ps
+     - to be measured
+   * - ``link_`` outputs and ``link_credit``, setup at SS and hold at FF
+     - setup at least +20 ps, hold at least 0
+     - setup at least +120 ps, hold at least 0
+     - to be measured
+   * - ``fig_`` inputs, ``fig_ready`` and ``reg_`` ports, setup and hold
+     - at least 0
+     - at least 0
+     - to be measured
+   * - SLVT share
+     - at most 35%
+     - at most 35%
+     - to be measured
+   * - Static IR drop per rail at the streaming point
+     - at most 3%
+     - at most 3%
+     - to be measured
+   * - Sustained throughput
+     - 1.000 beat per cycle
+     - 1.000 beat per cycle
+     - to be measured
+   * - Logic's energy per beat at the streaming point, TT
+     - at most 1.10 times release 1.2's
+     - none set
+     - to be measured
+   * - Power at the streaming point, TT, SRAMs included
+     - none set
+     - at most 1% above release 1.1's 79.76 mW
+     - to be measured
+   * - Clock skew at SS, port registers from the mean clock arrival
+     - at most 45 ps
+     - at most 50 ps
+     - to be measured
+   * - Scan: 8 chains on ``clk`` within 5% and the ``reg_clk`` chain, shifted at 100 MHz, and
+       the clock-gate check
+     - every chain shifts, every gate passes
+     - every chain shifts, every gate passes
+     - to be measured
+   * - Line and branch coverage
+     - at least 90%, 90%
+     - at least 90%, 90%
+     - to be measured
+   * - Mutants caught, all and control
+     - at least 85%, 70%
+     - at least 85%, 70%
+     - to be measured
+   * - Outline and abstract
+     - die 196.560 x 142.560 um, LEF pins and outline equal to release 1.2's
+     - outline and pins equal to release 1.1's
+     - to be measured
+   * - Standard cells after synthesis
+     - about 48,000, at most 72,000
+     - at most 72,000
+     - to be measured
+   * - Placed standard cells, cell area, utilization
+     - none set
+     - none set
+     - to be measured
+
+The base of the energy target is release 1.2's logic at the streaming point, 21.55 mW at
+1.0 GHz or 21.55 pJ per beat, which leaves the grade 23.70 pJ per beat, or 26.07 mW at 1.1 GHz
+(specification, section 9.8). That figure is the sign-off power check's split of run r19 at
+commit 44344ee, because ``make power-points`` has not been run on release 1.2's layout. On
+release 1.1's layout the two agreed within 0.01 mW in the same run.
+
+1.4 Known limitations
+---------------------
+
+The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
+so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
+planning figures scaled with the clock, also an estimate (section 3.3). The base of the energy
+target is the sign-off power check's split, not a measurement by ``make power-points``.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
@@ -13,11 +167,20 @@ stays as it was: its RTL, model, testbench, constraints and layout scripts are u
 and ``make`` still rebuilds its database with run r17's synthesized netlist and final DEF,
 byte for byte (run r19). The Makefile gained the ECO's targets, and the project's own checks
 name the sources that they simulate by a variable of their own. The die, the ports, the pin
-places and the throughput are unchanged. The closing run of the release is run r19, and the
-release commit is 32413b0, tagged ``v1.2``, whose release run r20 passed the release bars for
-both configurations.
+places and the throughput are unchanged.
 
-1.1 Changes
+The closing run of the release is the whole sign-off run r19 at commit 44344ee. It rebuilt
+release 1.1 from a clean checkout, made the ECO on it, and gave SIGNOFF PASS for both
+configurations, ``pdr_slice`` with 28 checks and ``pdr_slice_eco1`` with 29, the frozen check
+among them. The project's own checks, the net check of the ECO and the checks of both sets of
+hand-off views passed in the same run. The release commit is 32413b0, tagged ``v1.2``, which
+adds to 44344ee only documents, run records, pictures and bad cases that the layout does not
+read. Its release run r20 passed the release bars on run r19's build, ``pdr_slice`` with 29
+checks and ``pdr_slice_eco1`` with 30, the record check included. ``runs/eco1_cells.png``
+shows the ECO's new cells in red over the routed block, and ``runs/eco1_routed.png`` is the
+ECO'd layout (run r19).
+
+2.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -27,8 +190,9 @@ The changes from release 1.1 are listed below.
   core reset clears it. It takes its count from two new flops on the rasterizer's
   ``upd_valid`` and ``upd_last``, so no net of release 1.1 gains more than one flop input, and
   the accumulate loop and the lanes are untouched.
-- The RTL, model and testbench changes are patches in ``eco/``, which ``make eco1-source``
-  applies to a copy under ``build/eco1``. The sign-off configuration of the ECO is
+- The RTL, model and testbench changes are the patches ``eco/rtl.patch``,
+  ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-source`` applies to a copy under
+  ``build/eco1``. The sign-off configuration of the ECO is
   ``signoff/pdr_slice_eco1.toml``, with a ``[frozen]`` table on release 1.1's database.
 - The ECO (specification, section 6.8): synthesis of the patched copy, a netlist patch that
   adds only the logic that is new, placement of the new cells in free sites with every
@@ -37,12 +201,18 @@ The changes from release 1.1 are listed below.
 - ``make eco1-nets`` checks that no release 1.1 net gains more than one new flop or clock-gate
   input and that the cones of the accumulate loop's registers and of the lanes are unchanged.
   ``make eco1-check-views`` also compares the abstract with release 1.1's.
+- The ECO's other targets are ``make eco1-own-checks``, ``make eco1-views``,
+  ``make eco1-pictures`` and ``make eco1-bad``, and ``make signoff`` makes the ECO and signs
+  off both layouts. CI also checks that the patches apply to the frozen sources, runs the ECO
+  configuration's lock, design and bench on the patched copy, and runs the netlist patcher's
+  small case and its faults.
 
-1.2 Figures
+2.2 Figures
 -----------
 
-The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19,
-which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on it.
+The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19 at
+commit 44344ee, which rebuilt release 1.1 with run r17's netlist and layout and made the ECO
+on it. The port figures come from the project's targets check (section 3.2).
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +230,15 @@ which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on 
      - at most 600, 150, none set, 0
      - -
      - 267, 74, 0, 0
+   * - New flop or clock-gate inputs on one release 1.1 net, changes in the cones of the
+       accumulate loop and the lanes (``make eco1-nets``)
+     - at most 1, none
+     - -
+     - 1, none
    * - Setup slack at SS, 5% OCV
      - at least +45 ps
      - +62.1 ps
-     - +62.1 ps
+     - +62.1 ps, new paths +109.7 ps
    * - Hold slack at FF
      - at least 0, new paths to 12 ps
      - +9.8 ps
@@ -80,14 +255,30 @@ which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on 
      - setup at least +120 ps
      - +135.5 ps, +25.7 ps
      - +135.7 ps, +25.6 ps
+   * - Figure link inputs, setup at SS and hold at FF
+     - at least 0
+     - +336.2 ps, +11.3 ps
+     - +336.2 ps, +11.3 ps
+   * - ``fig_ready``, setup at SS and hold at FF
+     - at least 0
+     - +337.5 ps, +71.5 ps
+     - +337.7 ps, +71.4 ps
+   * - Register port inputs, setup at SS and hold at FF
+     - at least 0
+     - +5,824.3 ps, +10.6 ps
+     - +5,824.1 ps, +10.7 ps
+   * - Register port outputs, setup at SS and hold at FF
+     - at least 0
+     - +5,783.3 ps, +39.6 ps
+     - +5,783.4 ps, +39.6 ps
    * - SLVT share
      - at most 35%
      - 10.8%
      - 10.9%
    * - Static IR drop at the streaming point
      - at most 3%
-     - 0.65%
-     - 0.65%
+     - 0.65% (4.6 mV)
+     - 0.65% (4.6 mV)
    * - Power at the streaming point, TT, SRAMs included
      - at most 1% above 1.1
      - 79.76 mW
@@ -96,10 +287,22 @@ which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on 
      - 1.000
      - 1.000
      - 1.000
+   * - Clock skew at SS, ``clk``
+     - at most 50 ps
+     - 28.0 ps
+     - 28.0 ps
+   * - Port registers from the mean clock arrival at SS
+     - at most 50 ps
+     - 13.0 ps
+     - 12.2 ps
+   * - Logic's power at the streaming point, TT
+     - none set
+     - 21.47 mW
+     - 21.55 mW
    * - Abstract: outline and pins
      - equal to 1.1
      - -
-     - equal
+     - equal, 305 pins
    * - Standard cells after synthesis
      - at most 72,000
      - 57,061
@@ -108,6 +311,18 @@ which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on 
      - none set
      - 61,459, 9,518.2 um\ :sup:`2`, 57.66%
      - 61,652, 9,546.6 um\ :sup:`2`, 57.76%
+   * - Flops, clock gates
+     - none set
+     - 10,445, 60
+     - 10,479, 61
+   * - Hold-repair cells (``make hold-cells``)
+     - none set
+     - 1,152
+     - 1,159
+   * - Scan chains on ``clk``
+     - 8, within 5%
+     - 1,294 to 1,295 flops
+     - 1,295 to 1,323 flops (2.2%)
    * - Line and branch coverage
      - at least 90%
      - 99.8%, 99.5%
@@ -117,33 +332,45 @@ which rebuilt release 1.1 with run r17's netlist and layout and made the ECO on 
      - 96.7%, 85.0%
      - 96.7%, 85.0%
 
-1.3 Known limitations
+The project's own checks passed on the ECO'd layout with the sign-off run's parasitics, among
+them the scan shift through every chain and the clock-gate check of all 61 gates. The port
+registers' distance from the mean arrival and release 1.2's logic power are given in the
+*Glencoe-PDR Slice Specification*, sections 9.6 and 9.8. The logic power of release 1.2 is the
+sign-off power check's split, and release 1.1's is measured by ``make power-points``.
+
+2.3 Known limitations
 ---------------------
 
-Release 1.1's limitations (section 2.3) all stand. Those of the ECO are listed below. None of
+Release 1.1's limitations (section 3.3) all stand. Those of the ECO are listed below. None of
 them is a failed check.
 
 - The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
   that each cone reads, which is not a proof. Sign-off's equivalence and RTL checks prove the
   final netlist, and they caught one wrong choice on the way (run r19's record).
-- The project's own equivalence proof of the patched netlist before layout ended undecided and
-  is not counted.
+- The project's own equivalence proof of the patched netlist before layout
+  (``make eco1-equivalence``) ended undecided and is not counted as a pass.
 - The router moved wires of release 1.1 nets beside the changed ones, so sign-off counts 613
   nets rerouted where the ECO changed 466.
 - The testbench checks reads taken while a tile is rasterized against the specification's rule
-  of one update a cycle, which is narrower than the interface's order-free windows.
+  of one update a cycle, which is narrower than the interface's order-free windows. The
+  review's cover statement for finding R11 is a printed outcome.
 - One scan chain holds 1,323 flops, 2.2% more than the others.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
 as its targets ask. The die, the ports, the function and the throughput are unchanged.
-The RTL gained clock gates after its freeze, for review finding 3 of release 1.0, and the
-testbench is the one released in 1.0, held by the locked limits. The closing run of the
-release is run r17, and the release commit and its release run are named in the README.
+The RTL gained clock gates after its freeze, for review finding 3 of release 1.0 and the power
+that ``make power-points`` measured on release 1.0's layout, and the testbench is the one
+released in 1.0, held by the locked limits. The closing run of the release is the whole
+sign-off run r17 at commit bdc28f0, SIGNOFF PASS with 28 checks. The release commit is
+2a614e8, tagged ``v1.1``, whose release run r18 passed the release bars on run r17's build with
+29 checks, the record check included. The RTL last changed in commit bdc28f0, which declares
+the gated stage planes packed for the sign-off command's RTL check (runs r13 and r16).
+``runs/floorplan.png``, ``runs/placed.png`` and ``runs/routed.png`` show run r17's layout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -168,13 +395,16 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-2.2 Figures
+3.2 Figures
 -----------
 
-The figures of release 1.1 beside those of release 1.0 are listed below. Release 1.0's power
-figures were measured on its own final layout with the same script, window and typical-corner
-parasitics extracted by its sign-off run. The logic's power is the total less the SRAMs'
-views and planning figures.
+The figures of release 1.1 beside those of release 1.0 are listed below, release 1.1's from run
+r17 at commit bdc28f0. Release 1.0's power figures were measured on its own final layout with
+the same script, window and typical-corner parasitics extracted by its sign-off run (run r17's
+record). The logic's power is the total less the SRAMs' views and planning figures. The port
+figures come from the project's targets check (``make targets-check``), which reads up to 24 ps
+less slack on the output ports than the sign-off command (run r11, section 3). The throughput
+is that of the bench's workload run (``test=workload``).
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +427,7 @@ views and planning figures.
      - 24.88 mW
      - 21.47 mW (-13.7%)
    * - Hold-repair cells in the final netlist
-     - at least 30% fewer than 1.0
+     - at most 1,209, 30% fewer than 1.0
      - 1,728
      - 1,152 (-33.3%)
    * - Power at the streaming point, TT, SRAMs included
@@ -251,7 +481,7 @@ views and planning figures.
    * - Static IR drop at the streaming point
      - at most 3%
      - 0.65% (whole run)
-     - 0.65%
+     - 0.65% (4.6 mV)
    * - Die area
      - unchanged
      - 28,021.6 um\ :sup:`2`
@@ -277,7 +507,55 @@ views and planning figures.
      - 96.7%, 85.0%
      - 96.7%, 85.0%
 
-2.3 Known limitations
+The further figures of release 1.1 against the specification's targets are listed below, all
+from run r17 at commit bdc28f0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Figure
+     - Target
+     - Release 1.1 (r17)
+   * - Hold-repair cells by place (``make hold-cells``)
+     - none set
+     - 213 on shift hops, 898 functional, 32 at macro inputs, 9 mixed
+   * - Macro hold (review finding R6)
+     - no hold cells planned at macro inputs
+     - 32 cells at macro inputs and 9 on paths that also reach flops, worst macro-input hold
+       +16.5 ps after the clock tree (clock tree stage report)
+   * - ``accum_loop``, every path into ``acc_q`` (``make targets-check``)
+     - at least +200 ps
+     - +253.3 ps over 64 endpoints, worst from ``stage2_from_loop``
+   * - Link registers from the ``link_`` pins
+     - at most 40 um
+     - 23.4 um for the outputs, 17.8 um for ``link_credit``
+   * - Figure link registers from their pins
+     - none set
+     - 56.5 um for the inputs, 69.8 um for ``fig_ready``
+   * - Clock skew at SS, ``clk``
+     - at most 50 ps
+     - 28.0 ps
+   * - Port registers from the mean clock arrival
+     - at most 50 ps (5% of the period)
+     - 13.0 ps
+   * - Outline aspect, starting utilization (``make check-floorplan``)
+     - 1.4:1, 54%
+     - 1.391:1, 53.63%
+   * - Signal and supply layers (``make check-floorplan``)
+     - M1 to M7, M8 and M9
+     - M2 to M7, M8 and M9
+   * - Scan chains on ``clk``, balance (``make scan-shift``)
+     - 8, within 5%
+     - 8 of 1,294 to 1,295 flops, 0.1%, and the ``reg_clk`` chain of 86
+   * - Clock gates close when idle (``make gate-check``)
+     - no pulse with the enable low or in an idle window
+     - none of 60 gates in 36 runs, 128 idle edges judged in the workload run
+   * - SRAMs' share of the power at the streaming point
+     - none set
+     - 58.28 mW of 79.76 mW, the views and the planning figures
+
+3.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -286,9 +564,11 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
   slack on an SRAM path is an estimate. Their power is the views' clock-pin energy, charged on
   every edge, and the requirements' planning figures, neither of which follows the access
   rate. The kit has no layout for them, so DRC and LVS treat them as black boxes.
-- The DRC deck ran on 60 of the die's 300 windows.
+- The DRC deck ran on 60 of the die's 300 windows, as the sign-off command does on a die this
+  size.
 - Hold at FF is +9.8 ps, against the repair margin of 12 ps that is meant for the chip level's
-  flat timing. The repair itself holds the margin in the flow's timing.
+  flat timing, which reads hold inside a block a few picoseconds worse. The repair itself
+  holds the margin in the flow's timing.
 - The three targets of the release are met, the streaming point by 3.7 percentage points and
   the hold-cell count by 57 cells. The parts of the hold-cell recovery that the leaf order and the
   delay cells each bring were not measured apart: with buffers alone and 62% density, two
@@ -297,28 +577,36 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
   the first dose-plane macro, where the lanes' wires cross it (run r14). Run r17 left none.
 - Four mutants of the sign-off draw survive (24, 90, 98 and 109). Two RTL assertions show 24
   and 109, which the sign-off command runs without. The reasons for 90 and 98 rest on
-  simulation and reasoning (run r17). Of a second draw, 12 and 29 fail the gate check, and
-  105 is equivalent.
+  simulation and reasoning (runs r07, r11 and r17). Of a second draw, 12 and 29 fail the gate
+  check, and 105 is equivalent.
 - With ``test_mode`` high every clock gate is open, so scan capture clocks every register.
 - The RTL assertions of ``pdr_accum`` and ``pdr_raster`` can fire before the first reset in a
   simulation from a random start state (run r07).
-- If the core reset ends before the register-port reset has acted at power-up, one register
-  access with random fields can take place (*Glencoe-PDR Slice Integration Notes*, section 7).
+- From an all-unknown start, a netlist simulation leaves the register handshake unknown when
+  the core reset ends before the register-port reset has acted. In silicon that is one
+  register access with random fields at power-up, which the writes that software must make
+  before the first tile overwrite (*Glencoe-PDR Slice Integration Notes*, section 7).
 - The block's IR drop was analysed from its own M9 supply pins. The chip's grid shares the 3%
   limit.
+- The figure-link registers lie up to 69.8 um from their pins. The specification sets no
+  distance for them, and they keep 336 ps of setup slack.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
 block at 1.0 GHz with nine SRAM macros, signed off at the locked limits, with the cell count
 set to the requirements' estimate of 48,000 and the die area held to the frozen outline of
-196.56 x 142.56 um. The repository holds the sources from which ``make`` rebuilds every result.
-No view, netlist, GDS or parasitics file is kept in it.
+196.56 x 142.56 um. The core is 192.24 x 138.24 um (26,575 um\ :sup:`2`, *Glencoe-PDR Slice
+Specification*, section 6.2). The block is one flat level, so its sign-off timing is the flat
+timing. The repository holds the sources from which ``make`` rebuilds every result. No view,
+netlist, GDS or parasitics file is kept in it. The release commit is 4160e1b, tagged
+``v1.0``, and its release run r12 rebuilt the block from synthesis and passed the release bars
+with 29 checks, the record check included.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -348,14 +636,19 @@ The release contains the items listed below.
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, the final netlist, SPEF at SS and FF and
 the SDC of each mode) are built by ``make views`` into ``build/flow/views`` with a manifest of
-sizes, checksums and the source commit. How the chip level uses them is given in the
-*Glencoe-PDR Slice Integration Notes*.
+sizes, checksums and the source commit. ``make check-views`` compares the abstract with the
+pin table and the Liberty views with the block's own timing. ``make synth``, ``make place``
+and ``make gds`` build the layout to those stages, ``make own-checks`` runs the project's own
+checks on the newest stage, and ``make pictures`` draws the placed and routed layout and the
+floorplan picture. How the chip level uses the views
+is given in the *Glencoe-PDR Slice Integration Notes*.
 
-3.2 Figures
+4.2 Figures
 -----------
 
-The figures below come from the whole sign-off run r11 at commit 0a0fad4, whose design files
-equal those of the release. The release run at the release commit is named in the README.
+The figures below come from the closing run of the release, the whole sign-off run r11 at
+commit 0a0fad4, whose design files equal those of the release. Run r12 read every one of them
+again unchanged at the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +706,7 @@ equal those of the release. The release run at the release commit is named in th
      - 85%, 70%
      - 96.7%, 85.0%
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

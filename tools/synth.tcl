@@ -61,6 +61,14 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+
+# Modules that a build keeps whole, so that no logic of theirs merges with the
+# logic around them. The netlist is still written flat.
+set kept_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}]
+if {$kept_modules ne ""} {
+  set_keep_hierarchy -in_place {*}$kept_modules
+}
+
 read_rtl -top pdr_slice -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -70,7 +78,7 @@ synthesize -stages $output_dir/stages
 # Results
 # ------------------------------------------------------------------------------
 
-write_netlist $output_dir/pdr_slice.v
+write_netlist {*}[expr {$kept_modules ne "" ? "-flat" : ""}] $output_dir/pdr_slice.v
 report_results > $output_dir/results.txt
 report_cell_usage > $output_dir/cell_usage.txt
 report_checks -path_count 20 > $output_dir/paths.txt

@@ -9,6 +9,9 @@ export PLATFORM_DIR
 SYNTH_THREADS  ?= 8
 LAYOUT_THREADS ?= 8
 
+# Modules that synthesis keeps whole; release 1.1 keeps none
+SYNTH_KEEP_MODULES ?=
+
 # ------------------------------------------------------------------------------
 # Synthesis: gatesyn
 # ------------------------------------------------------------------------------
@@ -16,7 +19,7 @@ LAYOUT_THREADS ?= 8
 # $(call synthesize,output folder,lanes,constraints,sources)
 define synthesize
 mkdir -p $(1)
-EDA_NO_STAMP=1 SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json \
+EDA_NO_STAMP=1 SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" gatesyn --run-record $(1)/run.json \
   tools/synth.tcl $(abspath $(1)) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-040|FLOW-042' $(1)/synth.log || true

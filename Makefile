@@ -52,7 +52,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),synth))
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),synth $(SYNTH_KEEP_MODULES)))
 $(eval $(call content_stamp,floorplan,$(FLOW)/synth/pdr_slice.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl,floorplan))
 $(eval $(call content_stamp,scan,$(RESULTS)/2_floorplan.def $(FLOW_SCRIPTS) flow/scan.tcl,scan))
 $(eval $(call content_stamp,global,$(RESULTS)/3_scan.def $(FLOW_SCRIPTS) flow/global_place.tcl,global))
@@ -378,8 +378,10 @@ early: $(RESULTS)/6_placed.def
 # Rebuilds release 1.1 to the GDS, makes release 1.2's ECO on it, and signs
 # off both: every check of the sign-off command, the project's own checks and
 # the hand-off views, and for release 1.1 both power operating points with the
-# sign-off run's parasitics. Each runs even when one before it failed, and the
-# target fails if any did.
+# sign-off run's parasitics. The 1.1 GHz grade is then built to its GDS and
+# signed off alike, with the abstract compared to release 1.2's and its energy
+# per beat to release 1.2's on the ECO's layout. Each step runs even when one
+# before it failed, and the target fails if any did.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
@@ -394,6 +396,14 @@ signoff:
 	$(MAKE) eco1-own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice_eco1/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice_eco1/parasitics/FF.spef || status=1; \
 	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures eco1-bad || status=1; \
+	$(MAKE) grade-gds || status=1; \
+	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) grade-own-checks CHECK_SPEF_SS=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(GRADE_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	for target in grade-views grade-check-views grade-lef-compare-bad grade-pictures \
+	    grade-power-points eco1-power-points grade-energy grade-energy-bad; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -404,7 +414,8 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1
+	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1 \
+	  $(GRADE) $(BUILD)/signoff-ci-grade $(BUILD)/signoff-ci-grade-bench
 
 FORCE:
 

@@ -25,5 +25,10 @@ if any("+period_ns=" in run for run in runs):
 design["bench"]["plusargs"] = [f"{run} {period_arg}" for run in runs]
 design["flow"]["sdc"] = [sdc]
 
+# At a precision of 1 ps the bench's half period of 0.4545 ns rounds to
+# 0.455 ns, so its clk would run at 910 ps. A precision of 100 fs keeps the
+# grade's period exact.
+design["bench"]["timescale"] = "1ns/100fs"
+
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -176,27 +176,41 @@ clock-check-bad: $(CHECK_LAYOUT)
 	done
 
 # ------------------------------------------------------------------------------
-# SLVT share, accum_loop and port slacks
+# SLVT share, accum_loop, port slacks and skews
 # ------------------------------------------------------------------------------
 
-TARGET_CASES := $(sort $(wildcard tests/cases/targets_*.sed))
+TARGET_CASES ?= $(sort $(wildcard tests/cases/targets_*.sed))
+
+# A configuration with targets of its own names them in a file, and the shift
+# mode's constraints when its targets judge that mode too
+CHECK_TARGETS   ?=
+CHECK_SHIFT_SDC ?=
+
+TARGET_SESSIONS = func:SS func:FF $(if $(CHECK_SHIFT_SDC),shift:SS shift:FF)
 
 # $(call corner_parasitics,corner)
 corner_parasitics = $$([ $(1) = SS ] && echo "$(CHECK_SPEF_SS)" || echo "$(CHECK_SPEF_FF)")
 
-# Setup is judged at SS and hold at FF, each in a session of its own
+# $(call targets_inputs,layout,constraints,mode,corner,report)
+targets_inputs = $(call timing_inputs,$(1),$(2),$(4),$(call corner_parasitics,$(4)),$(5)) \
+  CHECK_MODE=$(3) CHECK_TARGETS=$(if $(CHECK_TARGETS),$(abspath $(CHECK_TARGETS)))
+
+# Setup is judged at SS and hold at FF, each mode and corner in a session of its own
 targets-check: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/targets
 	@status=0; \
-	for corner in SS FF; do \
-	  $(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$(CHECK_LAYOUT),$(CHECK_SDC),$$corner,$(call corner_parasitics,$$corner),$(CHECK_DIR)/targets/$$corner.txt)) \
-	    > $(CHECK_DIR)/targets/$$corner.log 2>&1 || status=1; \
-	  $(call report,$(CHECK_DIR)/targets/$$corner.log,targets check) || status=1; \
+	for session in $(TARGET_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  if [ $$mode = func ]; then constraints=$(CHECK_SDC); name=$$corner; \
+	  else constraints=$(CHECK_SHIFT_SDC); name=$${mode}_$$corner; fi; \
+	  $(call layout_script,scripts/targets_check.tcl,$(call targets_inputs,$(CHECK_LAYOUT),$$constraints,$$mode,$$corner,$(CHECK_DIR)/targets/$$name.txt)) \
+	    > $(CHECK_DIR)/targets/$$name.log 2>&1 || status=1; \
+	  $(call report,$(CHECK_DIR)/targets/$$name.log,targets check) || status=1; \
 	done; \
 	exit $$status
 
-# A case named targets_sdc_* breaks the constraints, any other the layout. A
-# case runs at SS unless a 'corner:' line names FF.
+# A case named targets_sdc_* or grade_targets_sdc_* breaks the constraints, any
+# other the layout. A case runs at SS unless a 'corner:' line names FF.
 targets-check-bad: $(CHECK_LAYOUT)
 	@mkdir -p $(CASE_DIR)
 	@for fault in $(TARGET_CASES); do \
@@ -204,12 +218,12 @@ targets-check-bad: $(CHECK_LAYOUT)
 	  corner=$$(sed -n 's/^# corner: //p' $$fault); corner=$${corner:-SS}; \
 	  layout=$(CHECK_LAYOUT); constraints=$(CHECK_SDC); \
 	  case $$name in \
-	    targets_sdc_*) source=$(CHECK_SDC);    constraints=$(CASE_DIR)/$$name.sdc; broken=$$constraints ;; \
-	    *)             source=$(CHECK_LAYOUT); layout=$(CASE_DIR)/$$name.def;      broken=$$layout ;; \
+	    *targets_sdc_*) source=$(CHECK_SDC);    constraints=$(CASE_DIR)/$$name.sdc; broken=$$constraints ;; \
+	    *)              source=$(CHECK_LAYOUT); layout=$(CASE_DIR)/$$name.def;      broken=$$layout ;; \
 	  esac; \
 	  sed -E -f $$fault $$source > $$broken; \
 	  if cmp -s $$source $$broken; then echo "$$name: changes nothing in $$source"; exit 1; fi; \
-	  if $(call layout_script,scripts/targets_check.tcl,$(call timing_inputs,$$layout,$$constraints,$$corner,$(call corner_parasitics,$$corner),$(CASE_DIR)/$$name.txt)) \
+	  if $(call layout_script,scripts/targets_check.tcl,$(call targets_inputs,$$layout,$$constraints,func,$$corner,$(CASE_DIR)/$$name.txt)) \
 	       > $(CASE_DIR)/$$name.log 2>&1; then \
 	    echo "$$name: the check passed a bad input at $$corner"; exit 1; \
 	  fi; \

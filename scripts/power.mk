@@ -6,14 +6,17 @@
 
 POWER       = $(BUILD)/power
 POWER_CASES = $(sort $(wildcard tests/cases/power_*.sed))
-POWER_RUN  := +test=workload +seed=1 +period_ns=1
+
+# The workload run at release 1.2's clock. A speed grade passes its own run
+# and configuration point.
+POWER_RUN ?= +test=workload +seed=1 +period_ns=1
 
 # The configuration point of the workload run, from the core clock edge that
 # first sees a register request of the fault-map load to the edge that first
 # sees the request of the GAIN write after it. The run offers no record in
 # between. Both edges were printed by the window monitor on the RTL.
-POWER_CONFIG_FROM_NS := 48.5
-POWER_CONFIG_TO_NS   := 30778.5
+POWER_CONFIG_FROM_NS ?= 48.5
+POWER_CONFIG_TO_NS   ?= 30778.5
 
 # ------------------------------------------------------------------------------
 # Sign-off configuration

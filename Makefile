@@ -136,8 +136,10 @@ VIEWS := $(FLOW)/views
 
 gds: $(RESULTS)/pdr_slice.gds
 
-# The cell layouts are merged by KLayout, and the SRAM macros stay empty cells
-$(RESULTS)/pdr_slice.gds: $(RESULTS)/9_eco.def flow/gds.py
+# The cell layouts are merged by KLayout, and the SRAM macros stay empty cells.
+# The DEF comes with the database and has no recipe of its own, so the
+# database is named too: a rerun of the last stage then renews the GDS.
+$(RESULTS)/pdr_slice.gds: $(RESULTS)/9_eco.def $(RESULTS)/9_eco.odb flow/gds.py
 	@mkdir -p $(LOGS)
 	GDS_DEF=$(abspath $<) GDS_OUT=$(abspath $@) klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
@@ -285,6 +287,22 @@ $(REPORTS)/placed.png: $(RESULTS)/6_placed.def flow/picture.py
 
 $(REPORTS)/routed.png: $(RESULTS)/pdr_slice.gds flow/picture.py
 	PICTURE_IN=$(abspath $<) PICTURE_OUT=$(abspath $@) klayout -zz -r flow/picture.py > $(LOGS)/routed_picture.log 2>&1
+
+# The worst path of one group over the final layout, whole and zoomed to its
+# region. PATH_REPORT can name sign-off's own setup report.
+PATH_REPORT ?= $(REPORTS)/9_eco_paths.txt
+PATH_GROUP  ?= clk
+
+.PHONY: path-pictures
+
+path-pictures: $(REPORTS)/worst_path.png
+
+$(REPORTS)/worst_path.png $(REPORTS)/worst_path_zoom.png &: $(RESULTS)/9_eco.def $(RESULTS)/9_eco.odb $(PATH_REPORT) flow/path_picture.py
+	@mkdir -p $(LOGS)
+	PICTURE_IN=$(abspath $<) PICTURE_PATHS=$(abspath $(PATH_REPORT)) PICTURE_GROUP=$(PATH_GROUP) \
+	  PICTURE_OUT=$(abspath $(REPORTS)/worst_path.png) PICTURE_ZOOM_OUT=$(abspath $(REPORTS)/worst_path_zoom.png) \
+	  klayout -zz -r flow/path_picture.py > $(LOGS)/path_picture.log 2>&1 || { tail -5 $(LOGS)/path_picture.log; exit 1; }
+	@grep 'path picture' $(LOGS)/path_picture.log
 
 # Units, macros, pins and straps of the final layout. FLOORPLAN_DEF can name
 # an earlier stage's DEF, such as 6_placed.def, before the ECO has run.

@@ -25,7 +25,8 @@ GRADE_KEEP_MODULES := pdr_reset_sync
 GRADE_VIEWS       := $(GRADE)/flow/views
 GRADE_SIGNOFF_OUT := $(BUILD)/signoff/pdr_slice_1100
 
-.PHONY: grade-source grade-own-checks grade-own-checks-bad grade-check-views grade-lef-compare-bad
+.PHONY: grade-source grade-own-checks grade-own-checks-bad grade-check-views grade-lef-compare-bad \
+        grade-power-points eco1-power-points grade-energy grade-energy-bad
 
 grade-source: $(GRADE_DESIGN)
 
@@ -137,4 +138,52 @@ grade-lef-compare-bad: $(GRADE_REFERENCE_LEF) $(GRADE_VIEWS)/pdr_slice.lef
 	    echo "$$name: the comparison passed a bad abstract"; exit 1; \
 	  fi; \
 	  $(call judge_case,$$name,$${broken%.lef}.log); \
+	done
+
+# ------------------------------------------------------------------------------
+# Energy per beat
+# ------------------------------------------------------------------------------
+
+# Release 1.2's power points are those of the ECO's layout, with the ECO's own
+# bench and configuration and the parasitics of its sign-off run
+ECO_POWER_LABEL := release_1.2
+ECO_POWER_SPEF  ?= $(wildcard $(BUILD)/signoff/pdr_slice_eco1/parasitics/TT.spef)
+ECO_POWER_DIR   ?= $(ECO_RESULTS)
+
+eco1-power-points: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory power-points $(ECO_CHECK_SETTINGS) POWER_LABEL=$(ECO_POWER_LABEL) \
+	  POWER_LAYOUT_DIR=$(ECO_POWER_DIR) POWER_STAGE=$(ECO_STAGE) POWER_SPEF=$(ECO_POWER_SPEF)
+
+grade-power-points: $(GRADE_DESIGN) $(GRADE_TIMESCALE)
+	$(call grade_make,power-points)
+
+# Logic energy per beat at the streaming point, one beat per cycle, against
+# release 1.2's on its own layout
+GRADE_ENERGY_MOST  := 1.10
+GRADE_ENERGY_CASES  = $(sort $(wildcard tests/cases/grade_energy_*.sed))
+ECO_STREAMING      := $(BUILD)/power/$(ECO_POWER_LABEL)/activity/streaming.txt
+GRADE_STREAMING    := $(GRADE)/power/9_eco/activity/streaming.txt
+
+# $(call beat_energy,grade's streaming report)
+beat_energy = python3 scripts/beat_energy.py --most $(GRADE_ENERGY_MOST) \
+  --point release_1.2 $(ECO_SIGNOFF) $(ECO_STREAMING) --point grade_1100 $(GRADE_SIGNOFF) $(1)
+
+grade-energy:
+	@mkdir -p $(GRADE)/power
+	@$(call beat_energy,$(GRADE_STREAMING)) > $(GRADE)/power/energy.log 2>&1; \
+	status=$$?; \
+	$(call report,$(GRADE)/power/energy.log,beat energy) || status=1; \
+	exit $$status
+
+grade-energy-bad:
+	@mkdir -p $(GRADE)/power/cases
+	@for fault in $(GRADE_ENERGY_CASES); do \
+	  name=$$(basename $$fault .sed); \
+	  broken=$(GRADE)/power/cases/$$name.txt; \
+	  sed -E -f $$fault $(GRADE_STREAMING) > $$broken; \
+	  if cmp -s $(GRADE_STREAMING) $$broken; then echo "$$name: changes nothing"; exit 1; fi; \
+	  if $(call beat_energy,$$broken) > $${broken%.txt}.log 2>&1; then \
+	    echo "$$name: the check passed a bad report"; exit 1; \
+	  fi; \
+	  $(call judge_case,$$name,$${broken%.txt}.log); \
 	done

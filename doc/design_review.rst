@@ -229,3 +229,135 @@ Each is listed below with its fix and the test that covers it.
      - The ECO's placement stage reports ``ICGx8DC_ASAP7_75t_L`` driving the 32 flops with
        a clock slew of 44.8 ps at the slow corner, and sign-off's frozen, electrical and
        clocks checks of ``pdr_slice_eco1`` judge the result.
+
+4 Review of release 1.3
+=======================
+
+The 1.1 GHz grade ``pdr_slice_1100`` (*Glencoe-PDR Slice Specification*, section 9) was reviewed
+after its first trial layouts, by a review that had no part in that section. The layout flow had
+run before the review, so the flow's reports and the trial sign-offs of two layouts were read as
+evidence, an earlier layout signed off at commit 8ba3ae0 and a later one at commit 6fb4f4a. The
+review read section 9 with the sections that it cites, the grade's constraints and sign-off
+configuration and the *Glencoe-PDR Slice Interface*. Seven cases were worked through them: the
+link budgets, the crossing and reset bounds, run r19's worst paths re-timed at 909 ps, scan
+shift, the reset synchronizers, power and static drop, and the testbench at 909 ps.
+
+Most of the budgets held. The serializer link keeps 909 - 650 = 259 ps, the parts of both tables
+of section 9.3 add up to it, and the later layout reads +43.3 ps at ``link_credit`` at SS
+against the +44.7 ps foreseen (trial sign-off at commit 6fb4f4a). Counted from the reference
+register at the mean, the insertion delay cancels in its nominal value. A port register clocked
+late by some amount loses that much setup on an output and gains it on an input, and the reverse
+for hold, so a ``link_`` output register clocked more than about 15 ps later than release 1.2's
+misses the +20 ps target well inside the 45 ps port limit. Section 9.9 already keeps useful skew
+on those registers within their margin. One core period is enough for the crossing. The held
+fields change at the ``reg_clk`` edge that raises the request level, and the core takes them at
+the second ``clk`` edge after the first edge that can sample that level, which leaves two
+periods less the skew (about 1.79 ns) against the bound of 909 ps. The read data have two
+``reg_clk`` periods. Run r19's worst paths, re-timed to -28.9 ps, closed in the later layout,
+whose worst ``func`` setup at SS is +43.3 ps, with ``accum_loop`` at +202.6 ps and the crossing
+at +276.5 ps against the +221.2 ps foreseen. Its chains hold 1,299 to 1,300 flops and 86, hold
+reads +8.9 ps at FF in both modes, and the static drop reads 0.717% (5.02 mV) against the 0.72%
+estimate, over the window of R16. The ``link_`` output slacks of the later layout and its SRAM
+clock lead after routing were not read, because the project's own checks have not run on it. The
+six faults found are listed below. Where the fix was a change to the specification, section 9
+now carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Synthesis of the earlier layout merged the test bypass of ``pdr_reset_sync`` into the
+       logic behind it, with a redundant term that still read ``rst_n``. In ``func`` the pin
+       then reached 1,225 endpoints past the synchronizer, clock-gate enables among them
+       (``u_accum.g_written[0].u_map_gate``), held only by the reset's bound of 909 ps, so the
+       release of an asynchronous pin could be taken in different cycles across the block.
+       Section 9.4 said that the bound limits only the wire to the synchronizer, and nothing in
+       the plan kept it so. The crossings check of the trial sign-off at commit 8ba3ae0 failed
+       on it.
+     - High
+     - Synthesis of the grade keeps ``pdr_reset_sync`` whole, so that the bypass stays a
+       multiplexer at the synchronizer's output (section 9.4).
+     - The trial sign-off of the later layout at commit 6fb4f4a passed the crossings check, 5 of
+       5 items, and its reset bound reads +852.3 ps on ``reg_rst_n``. To be covered by the
+       grade's closing sign-off run.
+   * - R16
+     - The project's own simulations took a precision of 1 ps from the tools' make include,
+       whatever the design file said, so the grade's power window, power point, gate and reset
+       runs drove ``clk`` at 910 ps. The sign-off window was set from such a run. Its bounds,
+       31,927.805 to 34,257.405 ns, are edges of a 910 ps clock, 2,560 of its cycles apart. The
+       sign-off bench runs at 909 ps with 100 fs, where the same bounds span 2,329.6 ns, or
+       2,562.8 cycles, and lie on no edge. The trial sign-off at commit 6fb4f4a counted power
+       and static drop over exactly that span, and the window check passed only because it ran
+       at 910 ps too. At 909 ps that window began 9.4 cycles before its point and ended 6.6
+       cycles before the point's end. The configuration point, 48.685 to 30,778.475 ns, lay on
+       the same 910 ps edges.
+     - Medium
+     - Every simulation of the grade takes the design file's precision of 100 fs, through a
+       directive ahead of the bench (commit 9f9300c). The bounds of both points come from the
+       window check at 909 ps (section 9.8).
+     - The window check at 909 ps found the streaming point at 31,936.352 to 34,263.391 ns,
+       2,560 cycles of 909 ps, and the configuration point at 48.632 to 30,779.195 ns, both now
+       configured (commit 9f9300c). To be covered by the grade's sign-off power and drop checks,
+       ``make grade-power-points`` and ``make grade-energy`` on these bounds.
+   * - R17
+     - The testbench's ``RASTER_PEAK`` sweep finds by reads the offset at which a tile's figure
+       meets the access edge, and then expects a ``CLEAR`` at that offset to act at the same edge.
+       The access edge comes 3 + floor((55 + p) / T) edges after the reference, where p is the
+       reference's phase against ``clk``, so the sweep holds only while p stays on one side of
+       0.449 ns at T = 909 ps. At 909 ps each ``reg_clk`` cycle moves p by 1 ps. In run r21's
+       trace the deciding read and the ``CLEAR`` at the same offset came 552 ``reg_clk`` cycles
+       apart, which moves p by about 550 ps at 909 ps, against 60 ps at 910 ps, where the run
+       failed. Run r21's record takes the 1 ps per cycle to mean nearly the same phase. With
+       another seed a correct design can fail the faults run, and a failing run stops the
+       coverage and mutant checks, as in the trial sign-off at commit 8ba3ae0.
+     - Medium
+     - The sweep must rest on no phase. It can place each reference at a fixed time after a
+       ``clk`` edge, or find each access's own edge and judge the ``CLEAR`` against it. Section
+       9.4 states the drift, and run r21's record is to be corrected.
+     - To be covered by the faults runs at 909 ps with the changed sweep, and by runs at more
+       seeds and at ``reg_clk`` periods slightly off 10 ns, which move the phase. With the
+       present sweep the faults runs at 909 ps passed in the trial sign-off at commit 6fb4f4a.
+   * - R18
+     - Section 9.3 said that ``credit_q`` is clocked 19.3 ps after the reference at FF, and
+       section 9.6 that every path pays the derate on the unshared part of its clock. The check
+       of an input credits no clock path common to the reference register and the capture
+       register. The ``link_credit`` paths of run r19, setup at SS and hold at FF, and of both
+       trial sign-offs, setup at SS, show 0.0 ps of reconvergence credit, against 12.0 ps at
+       ``link_data[0]`` in run r19, so an input pays the early and the late derate on both whole
+       insertions. In run r19 at least 26.7 ps of the
+       38.9 ps at SS is derate, since no port register lay more than 12.2 ps from the mean. In
+       the later layout ``credit_q`` is clocked 10.6 ps after the mean at SS, which should add
+       setup, yet the check takes the reference 27.9 ps after it (248.4 against 220.5 ps).
+     - Low
+     - Sections 9.3 and 9.6 state it. No clock arrival of ``credit_q`` removes it, and a deeper
+       tree costs it directly. The figures of the tables stand.
+     - The trial sign-off at commit 6fb4f4a reads +43.3 ps at ``link_credit`` at SS. To be
+       covered by ``make grade-own-checks``, whose targets check judges the ``link_credit``
+       setup at SS and hold at FF.
+   * - R19
+     - Section 9.4 derived the crossing bound as one ``clk`` period that follows the clock, yet
+       kept 909 ps in ``shift``, where ``clk`` runs at 10 ns. The crossing's paths end on
+       functional data pins, which take nothing while ``scan_en`` is high, so the bound costs
+       nothing there. The worst setup path of ``shift`` is then the crossing (+276.5 ps from
+       ``u_regs.held_addr_q[13]`` to ``u_regs.read_word_q[22]``, trial sign-off at commit
+       6fb4f4a), and the ``shift`` setup target reads the functional crossing again rather than a
+       shift path. The rule as written gives 10 ns.
+     - Low
+     - Section 9.4 says that ``shift`` keeps the functional bound so that both modes time the
+       crossing alike, and what the ``shift`` setup figure then measures. The constraints stand.
+     - The trial sign-off at commit 6fb4f4a, ``shift`` setup at SS +276.5 ps on the crossing.
+   * - R20
+     - The target table of section 9.1 left out the clock-gate check and the coverage and mutant
+       bars (90% and 90%, 85% and 70%), which the grade keeps. The coverage and mutant checks of
+       the trial sign-off at commit 8ba3ae0 ended in error, and section 9.1 named no target that
+       this missed.
+     - Low
+     - Both rows stand in section 9.1.
+     - The trial sign-off at commit 6fb4f4a reads 99.8% and 99.5% coverage and 96.7% and 85.0%
+       of mutants caught. The gate check is to be covered by ``make grade-own-checks``.

@@ -1529,8 +1529,11 @@ Static drop per rail at the streaming point, 1.1 GHz             at most 3%
 Sustained throughput at 909 ps                                   1.000 beat per cycle
 Logic energy per beat at the streaming point, TT (section 9.8)   at most 10% above release
                                                                  1.2's, total reported
-Scan chains                                                      8 on ``clk`` within 5%, 1 on
-                                                                 ``reg_clk``, shift at 100 MHz
+Scan chains and clock gates                                      8 on ``clk`` within 5%, 1 on
+                                                                 ``reg_clk``, shift at 100 MHz,
+                                                                 gate check passes
+Line and branch coverage, mutants caught (all and control)       at least 90% and 90%, 85% and
+                                                                 70%
 Die and LEF pins                                                 equal to release 1.2's
 ===============================================================  ==============================
 
@@ -1579,9 +1582,13 @@ Margin                                                                          
 ===========================================================================  ========
 
 ``credit_q`` has no logic before it (section 3.6). Its minimum external delay of 0 counts from
-the mean arrival, while ``credit_q`` is clocked 19.3 ps after that reference at FF, and hold
-repair therefore put two delay cells on the input. The credit path spends the 259 ps as listed
-below.
+the mean arrival. The check of an input credits no clock path common to the reference register
+and the capture register (run r19 reads 0.0 ps of reconvergence credit here, and 12.0 ps at
+``link_data[0]``), so an input pays the early and the late derate on both whole insertions. At
+FF the check takes the reference 19.3 ps before ``credit_q``, and hold repair put two
+delay cells on the input. At SS at least 26.7 ps of the 38.9 ps below is derate, because no
+port register lies more than 12.2 ps from the mean, and no clock arrival of ``credit_q``
+removes it. The credit path spends the 259 ps as listed below.
 
 ===========================================================================  ========
 Part of the 259 ps at ``link_credit``                                        ps
@@ -1601,13 +1608,20 @@ there would return setup margin. Both registers stay within the 40 um of section
 ------------------------
 
 The maximum delays of section 7.4 become 909 ps. The reset bound applies in ``func`` and limits
-only the wire from each reset pin to its synchronizer. The crossing bound applies in ``func``
-and ``shift``, without clock latency. The captured fields and the read data are held steady
-under the handshake, and the two-flop synchronizer takes more than one ``clk`` period to pass
-the request or the acknowledge, and they need only settle within one period. Because this holds
-at any period, the bound follows the clock. In ``shift`` both clocks run at 10 ns, the crossing
-keeps this bound, and the resets are timed as ordinary inputs with 6 ns inside. The worst paths
-are listed below. The worst crossing is the address decode of the read register, 664.0 ps long.
+only the wire from each reset pin to its synchronizer. That holds only while the test bypass
+stays a multiplexer at the synchronizer's output, so synthesis keeps ``pdr_reset_sync`` whole.
+Merged into the logic behind the synchronizer in the first synthesis at 909 ps, the bypass left
+a redundant term on ``rst_n`` that reached 1,225 endpoints in ``func`` (trial sign-off at commit
+8ba3ae0). The crossing bound applies in ``func`` and ``shift``, without clock latency. The
+captured fields and the read data are held steady under the handshake, and the two-flop
+synchronizer takes more than one ``clk`` period to pass the request or the acknowledge, and they
+need only settle within one period. Because this holds at any period, the bound follows the
+clock in ``func``. In ``shift`` both clocks run at 10 ns, but the crossing keeps the bound of
+909 ps, so that both modes time it alike. Its paths end on functional data pins, which take
+nothing while ``scan_en`` is high, so the bound costs nothing there, and the worst setup path of
+``shift`` is this crossing rather than a shift path. The resets are timed in ``shift`` as
+ordinary inputs with 6 ns inside. The worst paths are listed below. The worst crossing is the
+address decode of the read register, 664.0 ps long.
 
 =========================================================  ==========  ===========  ===========
 Bound                                                      Modes       r19, 1 ns    909 ps
@@ -1617,6 +1631,10 @@ Bound                                                      Modes       r19, 1 ns
 ``u_regs.held_addr_q[9]`` to ``u_regs.read_word_q[20]``    both        +312.2 ps    +221.2 ps
 ``u_regs.read_word_q[26]`` to ``u_regs.reg_rdata[26]``     both        +864.4 ps    +773.4 ps
 =========================================================  ==========  ===========  ===========
+
+The ratio of the two clocks is no longer whole. Each ``reg_clk`` cycle moves its edges 1 ps
+later against ``clk`` (10,000 less 11 x 909 ps), so their phase sweeps a whole ``clk`` period
+every 909 ``reg_clk`` cycles. No check of the grade may rest on a fixed phase between them.
 
 9.5 Accumulate loop
 -------------------
@@ -1660,7 +1678,8 @@ SRAM clock lead on the registers' mean at SS and FF          41.2 to 55.8 and 21
 
 A tree like release 1.2's leaves 17.0 ps of the limit for useful skew. Its insertion delay does
 not shrink with the period and is 25.3% of it at SS, and every path pays the derate on the
-unshared part of its branches, so the grade's tree should be no deeper.
+unshared part of its branches, so the grade's tree should be no deeper. An input port pays it on
+its own whole insertion and on the reference register's (section 9.3).
 
 The SRAM clock lead is set by hold at the macro inputs, where the 50 ps of hold, the 8 ps of
 uncertainty and the clock-to-output at FF do not depend on the period. The lead therefore stays
@@ -1699,15 +1718,18 @@ Combinational cells                               5.38            5.92
 Total                                            79.84           87.82
 ======================================  ==============  ==============
 
-The logic's energy per beat is the logic's power (the total less both SRAM parts) over the
-clock frequency, measured by ``make power-points`` at TT in the streaming window of section
-6.6, whose 2,560 cycles last 2,327.04 ns at 909 ps. The workload run drives ``clk`` at 909 ps,
-because the sign-off power check needs the run's period to equal the mode's. Release 1.2 gives
-21.55 mW at 1.0 GHz, or 21.55 pJ per beat, so the grade may use 23.70 pJ, or 26.07 mW at
-1.1 GHz. Scaled unchanged the logic needs 23.70 mW, which leaves 2.37 mW for the SLVT leakage,
-larger cells and buffers of closing at 909 ps. ``make power-points`` has not been run on
-release 1.2's layout, and its figure here is the sign-off check's split, which matched
-``make power-points`` within 0.01 mW on release 1.1's layout in the same run.
+The logic's energy per beat is the logic's power (the total less both SRAM parts) over the clock
+frequency, measured by ``make power-points`` at TT in the streaming window of section 6.6, whose
+2,560 cycles last 2,327.04 ns at 909 ps. The workload run drives ``clk`` at 909 ps, because the
+sign-off power check needs the run's period to equal the mode's. Every simulation of the grade,
+the project's own included, runs at a precision of 100 fs, at which the half period of 454.5 ps
+is exact. At 1 ps the bench's ``clk`` runs at 910 ps, and 2,560 of its cycles last 2,329.6 ns
+and frame no point of a run at 909 ps. Release 1.2 gives 21.55 mW at 1.0 GHz, or 21.55 pJ per
+beat, so the grade may use 23.70 pJ, or 26.07 mW at 1.1 GHz. Scaled unchanged the logic needs
+23.70 mW, which leaves 2.37 mW for the SLVT leakage, larger cells and buffers of closing at
+909 ps. ``make power-points`` has not been run on release 1.2's layout, and its figure here is
+the sign-off check's split, which matched ``make power-points`` within 0.01 mW on release 1.1's
+layout in the same run.
 
 The static drop is linear in the currents. Release 1.2's 0.65% (4.57 mV) on the worse rail, at
 the lower macro of the second dose plane, scales to 0.72% (5.0 mV) with the total above and to

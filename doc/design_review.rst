@@ -258,9 +258,9 @@ whose worst ``func`` setup at SS is +43.3 ps, with ``accum_loop`` at +202.6 ps a
 at +276.5 ps against the +221.2 ps foreseen. Its chains hold 1,299 to 1,300 flops and 86, hold
 reads +8.9 ps at FF in both modes, and the static drop reads 0.717% (5.02 mV) against the 0.72%
 estimate, over the window of R16. The ``link_`` output slacks of the later layout and its SRAM
-clock lead after routing were not read, because the project's own checks have not run on it. The
-six faults found are listed below. Where the fix was a change to the specification, section 9
-now carries it.
+clock lead after routing were not read by this review, which read no output of the project's own
+checks. The six faults found are listed below. Where the fix was a change to the specification,
+section 9 now carries it.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ now carries it.
        on it.
      - High
      - Synthesis of the grade keeps ``pdr_reset_sync`` whole, so that the bypass stays a
-       multiplexer at the synchronizer's output (section 9.4).
+       multiplexer at the synchronizer's output (commits 4d89ef3 and 9f9300c, section 9.4).
      - The trial sign-off of the later layout at commit 6fb4f4a passed the crossings check, 5 of
        5 items, and its reset bound reads +852.3 ps on ``reg_rst_n``. To be covered by the
        grade's closing sign-off run.

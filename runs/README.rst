@@ -228,3 +228,33 @@ over that layout.
      - 0
      - 15,234.7 (placed cells and macros, ECO)
      - ``r20_release.rst``
+   * - r21
+     - 8ba3ae0
+     - grade's bench at 909 ps: a CLEAR-edge sweep failed at 910 ps; the bench's precision set to 100 fs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r21_bench_909.rst``
+   * - r22
+     - 8ba3ae0
+     - grade's first layout, trial sign-off FAIL (bench, crossings, power)
+     - +51.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,402.4 (placed cells and macros)
+     - ``r22_grade_first.rst``
+   * - r23
+     - 6fb4f4a
+     - grade's second layout, trial sign-off FAIL (stale GDS), then DRC and LVS PASS on a new GDS
+     - +43.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 15,379.1 (placed cells and macros)
+     - ``r23_grade_second.rst``

@@ -19,11 +19,12 @@ SIGNOFF := signoff/pdr_slice.toml
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 FLOW_GRADE :=
+FLOW_GRADE_INPUTS :=
 
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl $(FLOW_GRADE)
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/checks.tcl $(FLOW_GRADE) $(FLOW_GRADE_INPUTS)
 
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))

@@ -253,8 +253,40 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     -region [span bottom $from [expr {$from + $eighth - 2.0}]]
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# A grade takes another layout's pins shape for shape from a table, so that
+# its abstract keeps theirs
+if {[info exists frozen_pin_table]} {
+  set tech  [[ord::get_db] getTech]
+  set table [open $frozen_pin_table]
+  set built 0
+  while {[gets $table line] >= 0} {
+    if {[regexp {^# units (\d+)} $line -> units] && $units != $dbu} {
+      error "pin table: $units units per um, the database has $dbu"
+    }
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table: no port $name"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+    incr built
+  }
+  close $table
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+  }
+  if {$built != $signal_ports} {
+    error "pin table: $built pins for $signal_ports signal ports"
+  }
+  puts "pins: $built taken from [file tail $frozen_pin_table]"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 # ------------------------------------------------------------------------------
 # Taps

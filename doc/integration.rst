@@ -336,3 +336,154 @@ The kit gives the SRAMs a typical timing view only. Both corners use it, with a 
 their own, so every slack on a path into or out of an SRAM is an estimate. The kit has no
 layout for the SRAMs, so the GDS holds them as empty cells, and DRC and LVS treat them as
 black boxes. The chip's DRC and LVS must take the same view or add the macro layouts.
+
+10 Speed grade at 1.1 GHz
+=========================
+
+``pdr_slice_1100`` is a faster grade of release 1.2. It has release 1.2's function, ports and
+registers, and is synthesized and laid out anew for a ``clk`` period of 909 ps (1.1 GHz) in
+release 1.2's die and pins (*Glencoe-PDR Slice Specification*, section 9). Its views keep the
+cell name ``pdr_slice`` and the file names of section 2, so a chip takes either release 1.2's set
+or the grade's set whole. The grade's figures below come from the sign-off report of run r24
+(commit 7ba1181), a trial layout in which every check of the sign-off command passed except the
+run record, and no lock comparison was made, so the grade is not signed off. Release 1.2's
+figures are those of run r19.
+
+10.1 Changes at the chip
+------------------------
+
+What changes for the chip is listed below. The external port delays are absolute times of the
+chip and stay at 400 ps on the figure link, 650 ps on the serializer link and 4 ns on the
+register port. The top's unflopped repeat of the link bus therefore keeps its 650 ps, and the
+block's own share falls from 350 ps to 259 ps.
+
+================================  ========================  ==============================
+Item                              Release 1.2               1.1 GHz grade
+================================  ========================  ==============================
+``clk`` period in ``func``        1,000 ps                  909 ps
+Reset pins to synchronizers       1,000 ps                  909 ps
+``clk`` and ``reg_clk`` crossing  1,000 ps                  909 ps
+Scan ports 0 to 7 in ``func``     500 ps                    454.5 ps
+SRAM planning figures             4.0, 2.5, 2.0 and 1.0 mW  4.4, 2.75, 2.2 and 1.1 mW
+Views                             ``build/eco1/views``      ``build/grade1100/flow/views``
+================================  ========================  ==============================
+
+The reset and crossing bounds time only wires and registers inside the block and reach the
+chip through the SDC views. The resets stay asynchronous at the pins with the rules of section
+7, so three cycles of ``clk`` now last 2.73 ns. The SRAM planning figures are those of
+``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_256x32``, scaled
+with the clock.
+
+``make grade-views`` runs the grade's synthesis and every layout stage and writes the views into
+``build/grade1100/flow/views``: the GDS, the LEF, Liberty at SS and FF in ``func`` at 909 ps, the
+netlist, SPEF at SS and FF, the SDC of ``func`` and of ``shift``, and the manifest. ``make
+grade-check-views`` runs the checks of section 2 on them and compares the abstract with release
+1.2's.
+
+10.2 What stays
+---------------
+
+The outline of 196.56 x 142.56 um and every pin's layer and shapes are release 1.2's, so the LEF
+abstract is the same and a chip that placed and routed release 1.2 takes the grade in the same
+place. In run r24 the comparison found the outline and all 305 pins equal. The supply pins
+``VDD`` and ``VSS`` on the M9 straps, the routing layers and obstructions of section 5, the scan
+ports and their nine chains on ``clk`` and ``reg_clk`` (section 8), ``reg_clk`` at 10 ns and
+``shift`` mode at 100 MHz on both clocks are unchanged. The chains are stitched by the grade's own
+placement, so their lengths differ from those of section 8.
+
+10.3 Clocks
+-----------
+
+The insertion delay of each clock, from its pin to the registers' clock pins, is listed below
+as the sign-off command timed it at SS and FF with its extracted parasitics in run r24.
+
+.. figures of run r24, to be replaced by the closing run
+
+===========  ======  ==========  ============  =========  ============  =========
+Clock        Corner  Registers   Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
+===========  ======  ==========  ============  =========  ============  =========
+``clk``      SS          10,393         223.4      233.8         247.2       23.8
+``clk``      FF          10,393         136.8      143.4         157.4       20.6
+``reg_clk``  SS              86          85.2       89.7          91.9        6.7
+``reg_clk``  FF              86          49.4       52.9          54.7        5.3
+===========  ======  ==========  ============  =========  ============  =========
+
+The mean arrival of ``clk`` is 4.3 ps later at SS and 0.6 ps later at FF than release 1.2's, and
+that of ``reg_clk`` 4.4 and 2.2 ps later, so a chip that balanced its tree against release 1.2
+must balance it again against the means above. The ``clk`` skew is within the specification's
+limit of 45 ps, and no port register lies more than 9.6 ps from the mean at SS.
+
+10.4 Ports and the serializer link
+----------------------------------
+
+The external delays count from the mean clock arrival at the port registers, with the driver
+and load of section 4. The slack that run r24 leaves inside each budget in ``func`` is listed
+below, setup at SS and hold at FF, as the worst endpoint of each group in the sign-off command's
+timing.
+
+.. figures of run r24, to be replaced by the closing run
+
+==========================================  ========  ========  ===========  ==========
+Ports                                       Outside   Inside    Setup, SS    Hold, FF
+==========================================  ========  ========  ===========  ==========
+``fig_valid``, ``fig_data``                 400 ps    509 ps    +230.1 ps    +13.7 ps
+``fig_ready``                               400 ps    509 ps    +259.3 ps    +86.0 ps
+``link_valid``, ``link_data``               650 ps    259 ps    +93.5 ps     +49.3 ps
+``link_credit``                             650 ps    259 ps    +49.6 ps     +19.4 ps
+``reg_`` inputs                             4 ns      6 ns      +5,810.7 ps  +13.6 ps
+``reg_`` outputs                            4 ns      6 ns      +5,776.0 ps  +53.7 ps
+``scan_in``, ``scan_out`` 0 to 7            454.5 ps  454.5 ps  +227.6 ps    +13.9 ps
+==========================================  ========  ========  ===========  ==========
+
+The sign-off command reads the link outputs higher than the project's targets check, by 27.4 ps
+at ``link_data[0]`` in run r19. That check judges the grade's target of +20 ps on the link and
+has no result for run r24.
+
+The top must deliver ``link_data`` and ``link_valid`` to the serializer's registers, and
+``link_credit`` from the serializer to the block's pin, within the same 650 ps of external delay
+as before, counted from the block's mean clock arrival of the table in section 10.3. It must hold
+the serializer's clock within the chip's own skew budget of that arrival. At one beat per cycle
+the link carries 140.8 Gbit/s. The serializer must still return each credit within 8 cycles of
+its beat (*Glencoe-PDR Slice Specification*, section 3.6), which at 909 ps is 7.27 ns.
+
+10.5 Power and static drop
+--------------------------
+
+The power at the streaming point, measured by the sign-off power check at TT over the 2,560
+cycles of the workload run's throughput window at 909 ps (31,936.4 to 34,263.4 ns), is listed
+below beside release 1.2's at 1.0 GHz. The check carries the standard cells' leakage (1.33 mW in
+run r24) in the logic's parts.
+
+.. figures of run r24, to be replaced by the closing run
+
+======================================  ===================  ===================
+Part                                    r19, 1.0 GHz (mW)    r24, 1.1 GHz (mW)
+======================================  ===================  ===================
+SRAM views (clock-pin energy)                        36.29                39.79
+SRAM planning figures                                22.00                24.20
+Sequential cells                                     10.99                12.37
+Clock network                                         5.17                 5.59
+Combinational cells                                   5.38                 6.04
+Total                                                79.84                87.99
+Logic (total less both SRAM parts)                   21.55                24.00
+======================================  ===================  ===================
+
+At one beat per cycle the logic uses 21.81 pJ per beat (24.00 mW times 909 ps), 1.2% above
+release 1.2's 21.55 pJ and within the specification's limit of 10% above it. The split is the
+sign-off check's, and ``make grade-energy``, which judges that target, has no result for run r24.
+Every SRAM part is an estimate (section 6).
+
+The static drop at the streaming point, fed at the block's M9 supply pins, is 0.72% (5.02 mV)
+on the worse rail in run r24, at the lower macro of the second dose plane, against 0.65%
+(4.57 mV) in run r19. The levels above the block have 2.28% of the supply, or 16.0 mV, left.
+
+10.6 Hold
+---------
+
+.. figures of run r24, to be replaced by the closing run
+
+The worst hold at the ports is +13.6 ps (section 10.4). Inside the block, run r24 reads +10.9 ps
+at FF in both modes, from ``u_raster.stage_address[8][6]`` to ``[9][6]``, with 22 endpoints below
++12 ps, and +12.7 ps at the worst macro input (``wen_in`` of ``u_accum.u_plane0_upper``). The
+specification keeps a hold repair margin of 12 ps for the chip's flat timing (section 9.7), so
+flat timing of the chip should count on 10.9 ps until the closing run's figures replace these.

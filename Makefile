@@ -419,7 +419,7 @@ signoff:
 	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-own-checks CHECK_SPEF_SS=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(GRADE_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
-	for target in grade-views grade-check-views grade-lef-compare-bad grade-pictures \
+	for target in grade-views grade-check-views grade-lef-compare-bad grade-pictures grade-path-pictures \
 	    grade-power-points eco1-power-points grade-energy grade-energy-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \

@@ -31,6 +31,9 @@ set reports $::env(FLOW_REPORTS)
 # holds the release target of sign-off's setup slack
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
 set hold_misses  [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+if {[info exists macro_hold_margin]} {
+  incr hold_misses [llength [macro_hold_ends]]
+}
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 detailed_route -check_only -output_drc $reports/9_eco_drc_before.rpt

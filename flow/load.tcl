@@ -109,5 +109,39 @@ proc repair_hold {args} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin {*}$args
   set_dont_use [get_lib_cells $hold_delay_cells]
+  repair_macro_hold
+}
+
+# Macro inputs under a margin of their own, where a build sets one
+proc macro_hold_ends {} {
+  global macro_hold_margin macro_masters
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $macro_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      lappend ends [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+# A delay cell before each macro input left under that margin, for up to
+# three rounds, since one cell may not be enough
+proc repair_macro_hold {} {
+  global macro_hold_margin macro_delay_cell
+  if {![info exists macro_hold_margin]} return
+  unset_dont_use [get_lib_cells $macro_delay_cell]
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [macro_hold_ends]
+    if {![llength $ends]} break
+    foreach pin $ends {
+      insert_buffer -buffer_cell $macro_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name macro_hold -net_name macro_hold
+      incr inserted
+    }
+  }
+  set_dont_use [get_lib_cells $macro_delay_cell]
+  puts "macro hold: $inserted delay cells, [llength [macro_hold_ends]] inputs left under $macro_hold_margin ps"
 }
 

@@ -258,3 +258,23 @@ over that layout.
      - 0
      - 15,379.1 (placed cells and macros)
      - ``r23_grade_second.rst``
+   * - r24
+     - 7ba1181
+     - grade with release 1.2's pins, trial sign-off: every check but the record passed
+     - +49.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 15,391.9 (placed cells and macros)
+     - ``r24_grade_pins.rst``
+   * - r25
+     - 7ba1181 and hold settings
+     - grade repaired to 14 ps of hold, 17 ps at macro inputs; dropped for cost
+     - +49.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 15,410.5 (placed cells and macros)
+     - ``r25_grade_hold.rst``

@@ -1698,6 +1698,13 @@ unit, and +16.5 ps at the worst macro input, with 1,159 hold cells. The grade's 
 shorten its short paths along with its long ones, and hold is therefore repaired afresh after
 its own tree with the same 12 ps margin, which is kept for the chip level's flat timing.
 
+Sign-off reads hold below the flow's own timer, by about 1.5 ps at register ends with its own
+parasitics and by up to 3.2 ps at a dose-plane macro's input, whose clock comes from a driver
+of its own (runs r23 to r25). The grade therefore repairs macro inputs to 17 ps, at a cost of
+about 20 delay cells. A 14 ps margin at every end cost 363 cells for 0.7 ps of sign-off hold
+(run r25) and is not used, so sign-off's worst hold at register ends can stand 1 to 2 ps
+under the 12 ps margin.
+
 9.8 Power and static drop
 -------------------------
 

@@ -31,8 +31,18 @@ layout scripts keep their content.
      - ``flow/grade_1100.tcl``
    * - The grade's copy of the patched sources and its make rules
      - ``grade/design.py``, ``grade/grade.mk``
-   * - Locked limits of the grade
-     - ``signoff/pdr_slice_1100.limits.toml``
+   * - Locked limits of the grade, and its sign-off configuration with its power window and
+       goals
+     - ``signoff/pdr_slice_1100.limits.toml``, ``signoff/pdr_slice_1100.toml``
+   * - Release 1.1's pins as a table, built shape for shape by the grade's floorplan
+     - ``grade/pins_r17.txt``, written by ``scripts/pin_table.py``
+   * - Synthesis that keeps the reset synchronizer whole, so that ``rst_n`` reaches no logic
+       past it
+     - ``SYNTH_KEEP_MODULES`` in ``grade/grade.mk``, ``tools/synth.tcl``
+   * - A hold margin of 17 ps at macro inputs
+     - ``repair_macro_hold`` in ``flow/load.tcl``, set in ``flow/grade_1100.tcl``
+   * - The grade's own targets, energy per beat against release 1.2's, and worst-path picture
+     - ``grade/targets_1100.tcl``, ``scripts/beat_energy.py``, ``flow/path_picture.py``
 
 The port budgets outside the block (400 ps, 650 ps and 4 ns) are times of the chip and stay
 as they are, so the east link leaves the block 259 ps in place of 350 ps and the figure link

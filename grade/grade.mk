@@ -72,10 +72,13 @@ GRADE_CONFIG_TO_NS   := 30779.195
 GRADE_TARGET_CASES := $(filter-out %/targets_sdc_fast_clock.sed,$(sort $(wildcard tests/cases/targets_*.sed))) \
   $(sort $(wildcard tests/cases/grade_targets_*.sed))
 
-# Hold repair depends on the fast corner and the hold uncertainty, which the
-# grade shares with release 1.1, and not on the period, so it keeps release
-# 1.1's ceiling of hold cells
-GRADE_HOLD_CELLS := 1209
+# Hold repair to 12 ps depends on the fast corner and the hold uncertainty,
+# which the grade shares with release 1.1, and not on the period, so the
+# grade keeps release 1.1's ceiling of 1,209 hold cells for it. The grade's
+# macro inputs are repaired to 17 ps as well (flow/grade_1100.tcl), which put
+# 15 to 22 more delay cells before them in runs r25 and r26, and the ceiling
+# allows 40 for those. Run r26 had 1,222 in all and failed the old ceiling.
+GRADE_HOLD_CELLS := 1249
 
 # The patched bench runs at 909 ps, and the gate count is release 1.2's (61)
 grade_settings = RTL="$(call grade_list,["files"])" BENCH_FILES="$(GRADE_TIMESCALE) $(call grade_list,["bench"]["files"])" \

@@ -284,8 +284,8 @@ section 9 now carries it.
      - Synthesis of the grade keeps ``pdr_reset_sync`` whole, so that the bypass stays a
        multiplexer at the synchronizer's output (commits 4d89ef3 and 9f9300c, section 9.4).
      - The trial sign-off of the later layout at commit 6fb4f4a passed the crossings check, 5 of
-       5 items, and its reset bound reads +852.3 ps on ``reg_rst_n``. To be covered by the
-       grade's closing sign-off run.
+       5 items, and its reset bound reads +852.3 ps on ``reg_rst_n``. The closing run r26 at
+       commit 7a7b0c3 passed it too, 5 of 5 items.
    * - R16
      - The project's own simulations took a precision of 1 ps from the tools' make include,
        whatever the design file said, so the grade's power window, power point, gate and reset
@@ -303,8 +303,9 @@ section 9 now carries it.
        window check at 909 ps (section 9.8).
      - The window check at 909 ps found the streaming point at 31,936.352 to 34,263.391 ns,
        2,560 cycles of 909 ps, and the configuration point at 48.632 to 30,779.195 ns, both now
-       configured (commit 9f9300c). To be covered by the grade's sign-off power and drop checks,
-       ``make grade-power-points`` and ``make grade-energy`` on these bounds.
+       configured (commit 9f9300c). In the closing run r26 the sign-off power and drop checks
+       passed on these bounds (4 of 4 and 2 of 2 items), and so did ``make
+       grade-power-windows``, ``make grade-power-points`` and ``make grade-energy``.
    * - R17
      - The testbench's ``RASTER_PEAK`` sweep finds by reads the offset at which a tile's figure
        meets the access edge, and then expects a ``CLEAR`` at that offset to act at the same edge.
@@ -320,9 +321,10 @@ section 9 now carries it.
      - The sweep must rest on no phase. It can place each reference at a fixed time after a
        ``clk`` edge, or find each access's own edge and judge the ``CLEAR`` against it. Section
        9.4 states the drift, and run r21's record is to be corrected.
-     - To be covered by the faults runs at 909 ps with the changed sweep, and by runs at more
-       seeds and at ``reg_clk`` periods slightly off 10 ns, which move the phase. With the
-       present sweep the faults runs at 909 ps passed in the trial sign-off at commit 6fb4f4a.
+     - Open: the testbench is locked, so the sweep is unchanged, and the runs at more seeds and
+       at ``reg_clk`` periods off 10 ns were not made. With the present sweep the faults runs at
+       909 ps passed in the trial sign-offs from commit 6fb4f4a on and in the closing run r26.
+       Run r21's record is corrected.
    * - R18
      - Section 9.3 said that ``credit_q`` is clocked 19.3 ps after the reference at FF, and
        section 9.6 that every path pays the derate on the unshared part of its clock. The check
@@ -337,9 +339,9 @@ section 9 now carries it.
      - Low
      - Sections 9.3 and 9.6 state it. No clock arrival of ``credit_q`` removes it, and a deeper
        tree costs it directly. The figures of the tables stand.
-     - The trial sign-off at commit 6fb4f4a reads +43.3 ps at ``link_credit`` at SS. To be
-       covered by ``make grade-own-checks``, whose targets check judges the ``link_credit``
-       setup at SS and hold at FF.
+     - The trial sign-off at commit 6fb4f4a reads +43.3 ps at ``link_credit`` at SS. In the
+       closing run r26 the targets check of ``make grade-own-checks`` read +50.0 ps of setup at
+       SS and +19.1 ps of hold at FF there.
    * - R19
      - Section 9.4 derived the crossing bound as one ``clk`` period that follows the clock, yet
        kept 909 ps in ``shift``, where ``clk`` runs at 10 ns. The crossing's paths end on
@@ -360,4 +362,5 @@ section 9 now carries it.
      - Low
      - Both rows stand in section 9.1.
      - The trial sign-off at commit 6fb4f4a reads 99.8% and 99.5% coverage and 96.7% and 85.0%
-       of mutants caught. The gate check is to be covered by ``make grade-own-checks``.
+       of mutants caught. In the closing run r26 the gate check passed on all 61 gates in every
+       bench run, on the RTL, the synthesized netlist and the final netlist.

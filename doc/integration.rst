@@ -344,10 +344,9 @@ black boxes. The chip's DRC and LVS must take the same view or add the macro lay
 registers, and is synthesized and laid out anew for a ``clk`` period of 909 ps (1.1 GHz) in
 release 1.2's die and pins (*Glencoe-PDR Slice Specification*, section 9). Its views keep the
 cell name ``pdr_slice`` and the file names of section 2, so a chip takes either release 1.2's set
-or the grade's set whole. The grade's figures below come from the sign-off report of run r24
-(commit 7ba1181), a trial layout in which every check of the sign-off command passed except the
-run record, and no lock comparison was made, so the grade is not signed off. Release 1.2's
-figures are those of run r19.
+or the grade's set whole. The grade's figures below come from the sign-off report of its
+closing run r26 (commit 7a7b0c3), in which the grade passed every check of the sign-off
+command. Release 1.2's figures are those of run r19.
 
 10.1 Changes at the chip
 ------------------------
@@ -385,7 +384,7 @@ grade-check-views`` runs the checks of section 2 on them and compares the abstra
 
 The outline of 196.56 x 142.56 um and every pin's layer and shapes are release 1.2's, so the LEF
 abstract is the same and a chip that placed and routed release 1.2 takes the grade in the same
-place. In run r24 the comparison found the outline and all 305 pins equal. The supply pins
+place. In run r26 the comparison found the outline and all 305 pins equal. The supply pins
 ``VDD`` and ``VSS`` on the M9 straps, the routing layers and obstructions of section 5, the scan
 ports and their nine chains on ``clk`` and ``reg_clk`` (section 8), ``reg_clk`` at 10 ns and
 ``shift`` mode at 100 MHz on both clocks are unchanged. The chains are stitched by the grade's own
@@ -395,49 +394,46 @@ placement, so their lengths differ from those of section 8.
 -----------
 
 The insertion delay of each clock, from its pin to the registers' clock pins, is listed below
-as the sign-off command timed it at SS and FF with its extracted parasitics in run r24.
-
-.. figures of run r24, to be replaced by the closing run
+as the sign-off command timed it at SS and FF with its extracted parasitics in run r26.
 
 ===========  ======  ==========  ============  =========  ============  =========
 Clock        Corner  Registers   Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
 ===========  ======  ==========  ============  =========  ============  =========
-``clk``      SS          10,393         223.4      233.8         247.2       23.8
-``clk``      FF          10,393         136.8      143.4         157.4       20.6
-``reg_clk``  SS              86          85.2       89.7          91.9        6.7
-``reg_clk``  FF              86          49.4       52.9          54.7        5.3
+``clk``      SS          10,393         224.3      234.5         248.1       23.8
+``clk``      FF          10,393         137.3      143.8         158.0       20.8
+``reg_clk``  SS              86          85.3       89.8          92.0        6.7
+``reg_clk``  FF              86          49.5       52.9          54.8        5.3
 ===========  ======  ==========  ============  =========  ============  =========
 
-The mean arrival of ``clk`` is 4.3 ps later at SS and 0.6 ps later at FF than release 1.2's, and
-that of ``reg_clk`` 4.4 and 2.2 ps later, so a chip that balanced its tree against release 1.2
+The mean arrival of ``clk`` is 5.0 ps later at SS and 1.0 ps later at FF than release 1.2's, and
+that of ``reg_clk`` 4.5 and 2.2 ps later, so a chip that balanced its tree against release 1.2
 must balance it again against the means above. The ``clk`` skew is within the specification's
-limit of 45 ps, and no port register lies more than 9.6 ps from the mean at SS.
+limit of 45 ps, and no port register lies more than 9.7 ps from the mean at SS by the project's
+targets check (13.6 ps by the sign-off command's own measure).
 
 10.4 Ports and the serializer link
 ----------------------------------
 
 The external delays count from the mean clock arrival at the port registers, with the driver
-and load of section 4. The slack that run r24 leaves inside each budget in ``func`` is listed
+and load of section 4. The slack that run r26 leaves inside each budget in ``func`` is listed
 below, setup at SS and hold at FF, as the worst endpoint of each group in the sign-off command's
 timing.
-
-.. figures of run r24, to be replaced by the closing run
 
 ==========================================  ========  ========  ===========  ==========
 Ports                                       Outside   Inside    Setup, SS    Hold, FF
 ==========================================  ========  ========  ===========  ==========
-``fig_valid``, ``fig_data``                 400 ps    509 ps    +230.1 ps    +13.7 ps
-``fig_ready``                               400 ps    509 ps    +259.3 ps    +86.0 ps
+``fig_valid``, ``fig_data``                 400 ps    509 ps    +231.4 ps    +13.0 ps
+``fig_ready``                               400 ps    509 ps    +258.2 ps    +86.1 ps
 ``link_valid``, ``link_data``               650 ps    259 ps    +93.5 ps     +49.3 ps
-``link_credit``                             650 ps    259 ps    +49.6 ps     +19.4 ps
-``reg_`` inputs                             4 ns      6 ns      +5,810.7 ps  +13.6 ps
-``reg_`` outputs                            4 ns      6 ns      +5,776.0 ps  +53.7 ps
-``scan_in``, ``scan_out`` 0 to 7            454.5 ps  454.5 ps  +227.6 ps    +13.9 ps
+``link_credit``                             650 ps    259 ps    +49.9 ps     +19.1 ps
+``reg_`` inputs                             4 ns      6 ns      +5,811.3 ps  +13.5 ps
+``reg_`` outputs                            4 ns      6 ns      +5,774.7 ps  +54.1 ps
+``scan_in``, ``scan_out`` 0 to 7            454.5 ps  454.5 ps  +227.5 ps    +13.7 ps
 ==========================================  ========  ========  ===========  ==========
 
 The sign-off command reads the link outputs higher than the project's targets check, by 27.4 ps
-at ``link_data[0]`` in run r19. That check judges the grade's target of +20 ps on the link and
-has no result for run r24.
+at ``link_data[0]`` in run r19. That check, which judges the grade's target of +20 ps on the
+link, read +65.9 ps on the outputs and +50.0 ps on ``link_credit`` in run r26.
 
 The top must deliver ``link_data`` and ``link_valid`` to the serializer's registers, and
 ``link_credit`` from the serializer to the block's pin, within the same 650 ps of external delay
@@ -452,12 +448,10 @@ its beat (*Glencoe-PDR Slice Specification*, section 3.6), which at 909 ps is 7.
 The power at the streaming point, measured by the sign-off power check at TT over the 2,560
 cycles of the workload run's throughput window at 909 ps (31,936.4 to 34,263.4 ns), is listed
 below beside release 1.2's at 1.0 GHz. The check carries the standard cells' leakage (1.33 mW in
-run r24) in the logic's parts.
-
-.. figures of run r24, to be replaced by the closing run
+run r26) in the logic's parts.
 
 ======================================  ===================  ===================
-Part                                    r19, 1.0 GHz (mW)    r24, 1.1 GHz (mW)
+Part                                    r19, 1.0 GHz (mW)    r26, 1.1 GHz (mW)
 ======================================  ===================  ===================
 SRAM views (clock-pin energy)                        36.29                39.79
 SRAM planning figures                                22.00                24.20
@@ -468,22 +462,22 @@ Total                                                79.84                87.99
 Logic (total less both SRAM parts)                   21.55                24.00
 ======================================  ===================  ===================
 
-At one beat per cycle the logic uses 21.81 pJ per beat (24.00 mW times 909 ps), 1.2% above
-release 1.2's 21.55 pJ and within the specification's limit of 10% above it. The split is the
-sign-off check's, and ``make grade-energy``, which judges that target, has no result for run r24.
+At one beat per cycle the logic uses 21.82 pJ per beat (24.00 mW times 909 ps), 1.2% above
+release 1.2's 21.55 pJ and within the specification's limit of 10% above it. ``make
+grade-energy`` judged that target in run r26 on ``make power-points``'s figures of each layout,
+21.816 against 21.549 pJ.
 Every SRAM part is an estimate (section 6).
 
 The static drop at the streaming point, fed at the block's M9 supply pins, is 0.72% (5.02 mV)
-on the worse rail in run r24, at the lower macro of the second dose plane, against 0.65%
+on the worse rail in run r26, at the lower macro of the second dose plane, against 0.65%
 (4.57 mV) in run r19. The levels above the block have 2.28% of the supply, or 16.0 mV, left.
 
 10.6 Hold
 ---------
 
-.. figures of run r24, to be replaced by the closing run
-
-The worst hold at the ports is +13.6 ps (section 10.4). Inside the block, run r24 reads +10.9 ps
-at FF in both modes, from ``u_raster.stage_address[8][6]`` to ``[9][6]``, with 22 endpoints below
-+12 ps, and +12.7 ps at the worst macro input (``wen_in`` of ``u_accum.u_plane0_upper``). The
-specification keeps a hold repair margin of 12 ps for the chip's flat timing (section 9.7), so
-flat timing of the chip should count on 10.9 ps until the closing run's figures replace these.
+The worst hold at the ports is +13.0 ps (section 10.4). Inside the block, run r26 reads +10.1 ps
+at FF in both modes, from ``u_raster.stage_address[8][6]`` to ``[9][6]``, with 21 endpoints below
++12 ps, and +13.7 ps at the worst macro input (``wdata_in[36]`` of ``u_accum.u_plane0_lower``),
+whose inputs the grade repairs to 17 ps. The specification keeps a hold repair margin of 12 ps
+for the chip's flat timing (section 9.7), so flat timing of the chip should count on 10.1 ps
+inside the block.

@@ -9,8 +9,11 @@ Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It
 anew from synthesis with the core clock at a period of 909 ps, in release 1.2's outline and
 with its pins, and it keeps release 1.2's registers, ports and throughput of one beat per
 cycle (*Glencoe-PDR Slice Specification*, section 9). Release 1.2 stays as it was, and
-``make`` rebuilds it as before. The grade's closure is under way. It is not signed off, and it
-has no closing run, release commit or tag yet.
+``make`` rebuilds it as before. The grade is signed off: its closing run r26 at commit 7a7b0c3
+gave SIGNOFF PASS for release 1.1, release 1.2's ECO and the grade in one ``make signoff`` from
+a fresh clone, and the release is tagged ``v1.3``. The grade's own checks failed in that run on
+the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
+the grade's hold margin at macro inputs (run r26's record).
 
 1.1 Contents
 ------------
@@ -64,11 +67,9 @@ database with release 1.2.
 1.3 Targets
 -----------
 
-The targets of the grade are listed below beside those of release 1.2. The grade's figures
-are not measured yet. The energy per beat is the logic's power at the streaming point at TT
-divided by the clock frequency.
-
-.. figures pending
+The targets of the grade are listed below beside those of release 1.2, with the grade's
+figures from run r26 at commit 7a7b0c3. The energy per beat is the logic's power at the
+streaming point at TT divided by the clock frequency.
 
 .. list-table::
    :header-rows: 1
@@ -81,90 +82,94 @@ divided by the clock frequency.
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, with ``[frozen]``
-     - to be measured
+     - SIGNOFF PASS, 28 checks
    * - Setup slack at SS, 5% OCV, both modes
      - at least +20 ps
      - at least +45 ps
-     - to be measured
+     - +49.9 ps (``shift`` +283.1 ps)
    * - Hold slack at FF, both modes
      - at least 0, repaired with a 12 ps margin
      - at least 0, new paths to 12 ps
-     - to be measured
+     - +10.1 ps; the flow repairs to 12 ps, and macro inputs to 17 ps
    * - ``accum_loop`` setup slack at SS
      - at least +100 ps
      - at least +200 ps
-     - to be measured
+     - +236.1 ps
    * - ``link_`` outputs and ``link_credit``, setup at SS and hold at FF
      - setup at least +20 ps, hold at least 0
      - setup at least +120 ps, hold at least 0
-     - to be measured
+     - setup +65.9 and +50.0 ps, hold +33.3 and +19.1 ps
    * - ``fig_`` inputs, ``fig_ready`` and ``reg_`` ports, setup and hold
      - at least 0
      - at least 0
-     - to be measured
+     - setup +230.5 ps, hold +13.0 ps at worst
    * - SLVT share
      - at most 35%
      - at most 35%
-     - to be measured
+     - 16.7%
    * - Static IR drop per rail at the streaming point
      - at most 3%
      - at most 3%
-     - to be measured
+     - 0.72% (5.02 mV)
    * - Sustained throughput
      - 1.000 beat per cycle
      - 1.000 beat per cycle
-     - to be measured
+     - 1.000
    * - Logic's energy per beat at the streaming point, TT
      - at most 1.10 times release 1.2's
      - none set
-     - to be measured
+     - 21.82 pJ, 1.012 times release 1.2's 21.55 pJ
    * - Power at the streaming point, TT, SRAMs included
      - none set
      - at most 1% above release 1.1's 79.76 mW
-     - to be measured
+     - 88.00 mW
    * - Clock skew at SS, port registers from the mean clock arrival
      - at most 45 ps
      - at most 50 ps
-     - to be measured
+     - 23.8 ps, 13.6 ps
    * - Scan: 8 chains on ``clk`` within 5% and the ``reg_clk`` chain, shifted at 100 MHz, and
        the clock-gate check
      - every chain shifts, every gate passes
      - every chain shifts, every gate passes
-     - to be measured
+     - every chain shifts (1,299 to 1,300 flops on ``clk``, 86 on ``reg_clk``), 61 gates pass
    * - Line and branch coverage
      - at least 90%, 90%
      - at least 90%, 90%
-     - to be measured
+     - 99.8%, 99.5%
    * - Mutants caught, all and control
      - at least 85%, 70%
      - at least 85%, 70%
-     - to be measured
+     - 96.7%, 85.0%
    * - Outline and abstract
      - die 196.560 x 142.560 um, LEF pins and outline equal to release 1.2's
      - outline and pins equal to release 1.1's
-     - to be measured
+     - 196.560 x 142.560 um, abstract equal to release 1.2's (305 pins)
    * - Standard cells after synthesis
      - about 48,000, at most 72,000
      - at most 72,000
-     - to be measured
+     - 57,729
    * - Placed standard cells, cell area, utilization
      - none set
      - none set
-     - to be measured
+     - 62,306, 9,704.7 um\ :sup:`2`, 58.36%
 
 The base of the energy target is release 1.2's logic at the streaming point, 21.55 mW at
 1.0 GHz or 21.55 pJ per beat, which leaves the grade 23.70 pJ per beat, or 26.07 mW at 1.1 GHz
 (specification, section 9.8). That figure is the sign-off power check's split of run r19 at
-commit 44344ee, because ``make power-points`` has not been run on release 1.2's layout. On
-release 1.1's layout the two agreed within 0.01 mW in the same run.
+commit 44344ee, and ``make eco1-power-points`` measured the same 21.549 mW on release 1.2's
+layout in run r26, where ``make grade-power-points`` measured the grade's 24.000 mW at
+1.1 GHz. Both read their own layout's sign-off parasitics at TT.
 
 1.4 Known limitations
 ---------------------
 
 The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
 so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
-planning figures scaled with the clock, also an estimate (section 3.3). The base of the energy
-target is the sign-off power check's split, not a measurement by ``make power-points``.
+planning figures scaled with the clock, also an estimate (section 3.3). Sign-off reads the
+grade's worst hold at +10.1 ps at a register end, under the 12 ps margin that the flow repairs
+to, because the two timers part by 1.5 to 2.4 ps at such ends (runs r23 to r25). The
+testbench's ``RASTER_PEAK`` CLEAR-edge sweep assumes a fixed phase between the two clocks,
+which holds at 1.0 GHz but not in general at 909 ps (run r21).
 
 2 Release 1.2
 =============

@@ -13,7 +13,10 @@ DEF of the same layout, drawn by ``flow/picture.py``. ``signoff.csv`` is generat
 SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main figures
 within 2% of it. ``eco1_routed.png`` is the GDS of release 1.2's ECO'd layout from run r19, and
 ``eco1_cells.png``, drawn by ``flow/eco1_picture.py``, shows the cells that the ECO added in red
-over that layout.
+over that layout. ``grade_floorplan.png`` and ``grade_routed.png`` are the 1.1 GHz grade's final
+layout from run r26, drawn the same way, and ``grade_worst_path.png`` and
+``grade_worst_path_zoom.png``, drawn by ``flow/path_picture.py``, show its worst path of ``clk``
+by the flow's own timing, whole and zoomed to its region.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +281,13 @@ over that layout.
      - 0
      - 15,410.5 (placed cells and macros)
      - ``r25_grade_hold.rst``
+   * - r26
+     - 7a7b0c3
+     - release 1.1 rebuilt, release 1.2's ECO and the 1.1 GHz grade, all three SIGNOFF PASS
+     - +49.9 (grade)
+     - 0
+     - +10.1 (grade)
+     - 0
+     - 0
+     - 15,392.8 (placed cells and macros, grade)
+     - ``r26_closing.rst``

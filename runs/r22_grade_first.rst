@@ -4,10 +4,9 @@ Run r22: First layout and trial sign-off of the 1.1 GHz grade
 
 Commit 8ba3ae0, ``make grade-gds`` from synthesis to GDS in 5 minutes on 8 threads, then
 ``signoff run signoff/pdr_slice_1100.toml`` on a copy of the build, with the configuration
-file not yet committed. Synthesis at 909 ps reported its estimate::
-
-    Note: [FLOW-040] 58207 cells, 10479 of them registers, area 14026.6; the clock of 909 ps
-    is missed by 23 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+file not yet committed. Synthesis at 909 ps estimated 58,207 cells and a miss of 23 ps
+against the clock before any layout repair (its summary is kept in
+``tools/logs/grade_1100.txt``).
 
 The layout met the grade's timing at its first pass. The flow's own timing after its last
 repair round read::

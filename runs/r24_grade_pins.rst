@@ -17,9 +17,8 @@ and ``make grade-views grade-check-views`` then printed::
     INFO  305 pins and the outline 196.56 x 142.56 um compared with build/eco1/views/pdr_slice.lef
     abstract comparison: equal
 
-The floorplan's guard was seen to fail once on a table without ``scan_out[3]``::
-
-    Error: layout_stage.tcl, 16 pin table: 302 pins for 303 signal ports
+The floorplan's guard was seen to fail once, stopping the stage, on a table without
+``scan_out[3]`` ("pin table: 302 pins for 303 signal ports", ``tools/logs/grade_1100.txt``).
 
 Sign-off passed every check but the record, which needs a recorded run::
 

@@ -124,6 +124,33 @@ than release 1.2's. How that 1.2% splits between the grade's 654 more placed cel
 sizes was not measured. The SRAMs' view power rose from
 36.28 to 39.80 mW with the clock, and their planning figures from 22.0 to 24.2 mW.
 
+The worst setup path at SS and the worst hold path at FF read as below in sign-off's timing
+reports (times in ns, the clock lines shortened)::
+
+    Startpoint: link_credit (input port clocked by clk)
+    Endpoint: u_reorder.credit_q$_DFF_P_
+                                  0.6500    0.9042 v input external delay
+         1    1.4168    0.0122    0.0039    0.9081 v link_credit (in)
+         1    6.2832    0.0146    0.0192    0.9273 v input3962/Y (BUFx6f_ASAP7_75t_SL)
+         1    0.6189    0.0221    0.0609    0.9882 v hold5913/Y (HB3xp67_ASAP7_75t_L)
+         1    0.7115    0.0189    0.0435    1.0317 v hold5914/Y (HB2xp67_ASAP7_75t_L)
+                                  0.9090    0.9090   clock clk (rise edge)
+                        0.0235    0.0034    1.1296 ^ u_reorder.credit_q$_DFF_P_/CLK
+                                 -0.0300    1.0996   clock uncertainty
+                                 -0.0180    1.0816   library setup time
+                                            0.0499   slack (MET)
+
+    Startpoint: u_raster.stage_address[8][6]$_DFF_P_
+    Endpoint: u_raster.stage_address[9][6]$_DFF_P_
+                        0.0097    0.0008    0.1302 ^ u_raster.stage_address[8][6]$_DFF_P_/CLK
+         2    2.0194    0.0185    0.0326    0.1628 ^ u_raster.stage_address[8][6]$_DFF_P_/QN
+         1    0.6545    0.0090    0.0178    0.1849 v hold6288/Y (HB2xp67_ASAP7_75t_L)
+                        0.0099    0.0002    0.1688 ^ u_raster.stage_address[9][6]$_DFF_P_/CLK
+                                  0.0080    0.1768   clock uncertainty
+                                 -0.0063    0.1705   clock reconvergence pessimism
+                                  0.0044    0.1749   library hold time
+                                            0.0101   slack (MET)
+
 The worst setup path at SS is the credit input (+49.9 ps), whose register
 ``u_reorder.credit_q`` stands 47.5 um from its pin behind two hold delay cells. The worst of
 the logic are the right edge unit's stage 2 to 3 sums (+59.4 ps). The worst hold, +10.1 ps at FF

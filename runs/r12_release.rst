@@ -85,4 +85,4 @@ checksums as in run r11. The GDS differs only in the dates that it records.
      - b5387aa31b52
 
 The known limitations of the release are listed in the *Glencoe-PDR Slice Release Notes*,
-section 2. The DRC deck again ran on 60 of the die's 300 windows in each of the two runs.
+under release 1.0 (section 4.3 since release 1.3). The DRC deck again ran on 60 of the die's 300 windows in each of the two runs.

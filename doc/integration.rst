@@ -316,7 +316,8 @@ flop has only an inverted output, so a value is inverted once for every flop tha
      - Ports
    * - 0 to 7
      - ``clk``
-     - 1,294 to 1,295
+     - 1,294 to 1,295 (release 1.1), 1,295 to 1,323 (release 1.2), 1,299 to 1,300 (1.1 GHz
+       grade)
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 8
      - ``reg_clk``
@@ -325,7 +326,8 @@ flop has only an inverted output, so a value is inverted once for every flop tha
 
 Each chain is ordered by the clock tree's leaf buffers once the tree stands, with its ends
 and flops fixed before (*Glencoe-PDR Slice Specification*, section 4.5). The chains were
-shifted through the final netlist in run r17. The SRAMs are not on the
+shifted through the final netlist in run r17, through release 1.2's and the grade's in run
+r26. The SRAMs are not on the
 chains, and ``test_mode`` passes both reset pins straight to their domains, so that scan
 capture controls the resets.
 

@@ -11,7 +11,8 @@ with its pins, and it keeps release 1.2's registers, ports and throughput of one
 cycle (*Glencoe-PDR Slice Specification*, section 9). Release 1.2 stays as it was, and
 ``make`` rebuilds it as before. The grade is signed off: its closing run r26 at commit 7a7b0c3
 gave SIGNOFF PASS for release 1.1, release 1.2's ECO and the grade in one ``make signoff`` from
-a fresh clone, and the release is tagged ``v1.3``. The grade's own checks failed in that run on
+a fresh clone. The release is commit b112041, tagged ``v1.3``, at which ``signoff run ...
+--release`` passed for all three configurations on run r26's build (run r27). The grade's own checks failed in that run on
 the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
 the grade's hold margin at macro inputs (run r26's record).
 

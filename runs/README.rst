@@ -291,3 +291,13 @@ by the flow's own timing, whole and zoomed to its region.
      - 0
      - 15,392.8 (placed cells and macros, grade)
      - ``r26_closing.rst``
+   * - r27
+     - b112041 (v1.3)
+     - release bars of all three configurations on run r26's build, SIGNOFF PASS
+     - +49.9 (grade)
+     - 0
+     - +10.1 (grade)
+     - 0
+     - 0
+     - 15,392.8 (placed cells and macros, grade)
+     - ``r27_release.rst``

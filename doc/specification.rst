@@ -1777,3 +1777,194 @@ section 7.4 carry over with the bounds of section 9.4.
    within their margin.
 5. An RTL change, last, only for a path that the means above leave short, with its reason from
    a report (section 6.2), and with release 1.2's behaviour at every port and register.
+
+10 Spare cells and the metal-only ECO (release 1.4)
+===================================================
+
+Release 1.4 lays the 1.1 GHz grade of section 9 out again from the same synthesized netlist,
+with spare cells, as the base ``pdr_slice_1100``, and makes one functional change on that base
+in metal alone as ``pdr_slice_1100_eco2``: two sticky stall flags in ``STATUS``. This section is
+the plan of both. It was written before the base's layout and before the ECO, and the design
+review (section 5 of the design review) worked cases through it before either was built.
+
+10.1 Targets
+------------
+
+The base keeps every target of section 9.1. The ECO keeps them as well, except that the energy
+per beat is reported and not bounded, and adds the targets below.
+
+====================================================  ==============================================
+Target                                                Limit
+====================================================  ==============================================
+Spare cells, base                                     0.5% to 2% of the standard-cell area; every
+                                                      point of the standard-cell area within 20 um
+                                                      of a cluster, along the axes
+Cells of the ECO against the base                     none added, removed, resized or moved; fill
+                                                      included
+Layers that the ECO changes                           M1 to M5 and V1 to V4 only; V5 to M9 and every
+                                                      layer below M1 equal to the base's
+Setup of the ECO's new paths, SS, 909 ps              at least +20 ps, each new path reported
+Clock tree, pins, pin order, outline                  equal to the base's
+Scan of the ECO's netlist                             every chain shifts, the used spare flops
+                                                      included
+Equivalence of the ECO's netlist                      proved equal to the patched RTL, resynthesized
+====================================================  ==============================================
+
+10.2 Spare-cell clusters
+------------------------
+
+Every cluster holds the cells below, all LVT, and two tie cells. The nine logic cells give seven
+functions: enough for a set/clear register (flop, OAI21, inverter), an AND-OR read path (AOI21
+and inverter, or AO22), a two-bit comparator (XOR2 into NOR2) and a 2:1 multiplexer (AO22 with an
+inverter on the select).
+
+========================  =====  =====================================================
+Cell                      Count  Use
+========================  =====  =====================================================
+``SDFHx1_ASAP7_75t_L``    1      scan flop, clocked by ``clk``, in a ``clk`` chain
+``INVx2_ASAP7_75t_L``     2      inversion, and a repeater on a long new wire
+``NAND2x1_ASAP7_75t_L``   1      AND with an inverter
+``NOR2x1_ASAP7_75t_L``    1      OR with an inverter, and the comparator's output
+``AOI21x1_ASAP7_75t_L``   1      AND-OR read term
+``OAI21x1_ASAP7_75t_L``   1      set/clear next state
+``AO22x1_ASAP7_75t_L``    1      two-term select or multiplexer
+``XOR2x1_ASAP7_75t_L``    1      comparator bit
+``TIELOx1_ASAP7_75t_L``   1      ties every logic input and the flop's D
+``TIEHIx1_ASAP7_75t_L``   1      held for the ECO, output open
+========================  =====  =====================================================
+
+A cluster takes 1.28 um2 (flop 0.365, the rest 0.919). The threshold voltage and drive follow
+from the path that a spare may join. The grade's flops and clock buffers are LVT, and its logic
+is LVT with SLVT where setup needed it (section 9.9). An LVT x1 gate at SS drives a 20 um load
+in about 25 to 35 ps, so a new path of a flop, three spare gates and 150 um of M4 and M5 takes
+about 250 ps of the 909 ps, and a spare never needs SLVT, which leaks about ten times as much
+while idle. RVT would cost about 30% more delay for little leakage saved. The x1 drives keep
+the input load on the nets that an ECO taps (0.5 to 0.7 fF) close to a minimum gate's, so a
+tapped net loses little of its slack; the x2 inverters can repeat a long new wire.
+
+Names start with ``spare_``: cluster ``NN`` holds ``spare_cNN_sdfh``, ``spare_cNN_inv0``,
+``spare_cNN_inv1``, ``spare_cNN_nand2``, ``spare_cNN_nor2``, ``spare_cNN_aoi21``,
+``spare_cNN_oai21``, ``spare_cNN_ao22``, ``spare_cNN_xor2``, ``spare_cNN_tielo`` and
+``spare_cNN_tiehi``, and its tie net is ``spare_cNN_lo``. Scripts find them by that prefix.
+
+10.3 Pattern
+------------
+
+The distance between a point and a cluster is taken along the axes, |dx| + |dy|, to the nearest
+cell of the cluster. Points of one such distance from a centre form a diamond, and diamonds of
+radius r tile the plane with centres in rows r apart, 2r apart within a row, each row shifted by
+r against the last. The base uses r = 16 um, not 20, so that legalization (at most about 2 um),
+the cluster's own extent and the rows' edges keep every point within 20 um: rows of centres
+every 16 um from the core's lower edge, 32 um apart within a row, odd rows shifted by 16 um.
+A centre that falls in a macro or its halo, or on no row, moves to the nearest free point of
+the standard-cell area. The flow then samples the standard-cell area (rows outside the macros
+and their halos) every 1 um and adds a cluster at the worst sample until every sample lies
+within 18 um of a cluster, which the check then measures at 20 um on the final layout. The
+192.24 by 138.24 um core gives about 65 centres, or about 85 um2 of spares: 0.9% of the grade's
+9,705 um2 of cells, inside the 0.5% to 2% bound.
+
+Clusters are placed after global placement, each at its centre with its cells side by side on
+one or two rows, and the detailed placement legalizes them with the rest. Every later step
+leaves them alone: the spares' logic cells and tie cells are marked do-not-touch when they are
+made, so that repair neither sizes nor buffers them, and the flops once the clock tree is built,
+since the tree builder cannot take a do-not-touch flop as a sink.
+
+10.4 Ties, scan and clock
+-------------------------
+
+Each cluster's ``TIELO`` drives every input of its logic cells and its flop's D, through the
+net ``spare_cNN_lo``; its ``TIEHI`` drives nothing until an ECO needs a 1. Outputs stay open.
+The flop's CLK joins the ``clk`` net before the clock tree is built, so the tree takes it as a
+sink of the free-running ``clk`` tree and not of a gated branch. Its SE joins the nearest
+scan-enable net, and it is stitched into the ``clk`` chain whose link passes nearest: the link
+from flop A to flop B becomes A to spare to B. The post-tree reordering of section 7 then treats
+it like any other flop of its chain. About 8 spare flops join each of the eight chains, which
+keeps them within 5% of each other. An ECO that uses the flop changes only its D, so neither
+the tree nor the chains change.
+
+10.5 The credit register
+------------------------
+
+Run r26's worst setup path is ``link_credit`` into ``u_reorder.credit_q`` at +49.9 ps. The input
+arrives 650 ps after the edge at SS. At FF its earliest arrival (section 9.2) is less than the
+register's clock latency plus the 12 ps hold margin, so hold repair puts about 105 ps of delay
+cells (HB3 and HB2 at FF) on the path, and these cost about twice that at SS. The register
+itself stood 47.5 um from its pin, so the input buffer drove a long wire ahead of the delay
+cells. The base places ``credit_q`` beside its pin, in the link strip, after global placement
+and before repair, so that the buffer, the delay cells and the register sit together and the
+only long wire is from ``credit_q`` to the credit counter, a register-to-register path with most
+of the period free. The delay that hold needs is unchanged; what the move saves is the wire's
+delay at SS.
+
+10.6 The flags
+--------------
+
+``STATUS[5]`` (``CREDIT_STALL``) and ``STATUS[6]`` (``FIG_STALL``) are two registers on the free
+``clk``, in the register block, with the functions below (``rst`` is the core reset in ``clk``,
+``clear`` the one-cycle decode of a ``CONTROL`` write with bit 0 set):
+
+* ``credit_stall_set = frame_full[read_frame] & (credits == 0)``, from the reorder stage: a frame
+  has a beat to read and the counter holds the read.
+* ``fig_stall_set = fig_valid & ~fig_ready``, from the figure input.
+* ``flag <= ~(rst | clear) & (flag | set)``.
+
+A ``CLEAR`` write clears both, and a stall at the same ``clk`` edge as the clear is lost, as
+counter increments are (section 4 of the interface). A stall that lasts past that edge sets the
+flag again at the next edge. A core reset clears both; a register-port reset alone does not
+touch them. They are read through ``read_word_q`` like every other bit of ``STATUS``, which
+copies the word in ``clk`` at the start of the access, so the flags cross to ``reg_clk`` on the
+existing crossing and need no new one. ``STATUS`` bits 31 to 7 still read 0.
+
+10.7 Mapping onto the spares
+----------------------------
+
+In gates, with the spare flop's only output QN holding the flag:
+
+* ``D = OAI21(A1 = flag, A2 = set, B = nrc)``, so QN = ``~(rst | clear) & (flag | set)``
+  after the edge; ``nrc = ~(rst | clear)`` from one inverter, shared by both flags.
+* ``fig_stall_set = INV(NAND2(fig_valid, ~ready_q))``.
+* ``credit_stall_set`` from a NOR2 of the reorder's existing nets for ``~frame_full[read_frame]``
+  and ``credits != 0``, or from an INV and NOR2 where only one polarity exists.
+* Read: ``read_word_q[b]``'s D becomes ``INV(AOI21(load_status, flag, d_old))``, where
+  ``d_old`` is the existing D net, which is 0 whenever the access loads ``STATUS``, and
+  ``load_status`` is the existing or built decode of a register read of index 2.
+
+Existing nets are taken where one carries the needed function, found by simulation
+signatures on the base's final netlist and chosen nearest to the spare; the rest is built from
+spares. Each gate takes the nearest free spare of its kind to the mean of the pins that it
+joins, so the set logic and the flags sit by their sources and the read gates by
+``read_word_q``. About 12 spare gates and 2 flops are used, from about five clusters. Where the
+nearest cluster lacks a kind, the next nearest is taken, so a region without it costs wire and
+not function: a 40 um detour on M4 adds about 10 ps at SS. The longest new wire runs from the
+figure or reorder side to ``read_word_q``, about 150 um, driven by an x1 gate or repeated by an
+x2 inverter, which is about 60 ps at SS of a 909 ps register-to-register path.
+
+10.8 Metal-only method
+----------------------
+
+The ECO starts from the base's routed, filled database and changes only connections: spare pins
+leave the tie nets, join existing nets or new ones, and one existing D net per read bit moves
+from the flop to the spare. No cell is added, removed, resized or moved. The changed nets are
+routed on M2 to M5, with M1 for pin access, while every other net stays exactly as routed: in a
+scratch session each unchanged net becomes a fixed obstruction of its own shapes, so that the
+router cannot move a neighbour, and the changed nets' new routes are then copied into the base.
+A changed net whose base route used V5 or above would lose those shapes, so such a net is not
+tapped: another net of the same function, or a spare, takes its place. Sign-off's frozen check
+keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against the base's
+final layout, with V5, M6, V6, M7, V7, M8, V8 and M9 under ``layers``, and its goals bound the
+cells added, removed and moved to 0.
+
+The masks are listed from the two GDS files: each layer of the ECO's GDS is compared with the
+base's, and the list names every layer that differs. Only M1 to M5 and V1 to V4 may differ.
+
+10.9 Verification
+-----------------
+
+* The ECO's ``rtl``, ``model`` and ``tb`` patches apply on top of release 1.2's patched copy; the
+  new tests drive stalls and ``CLEAR`` writes with no assumption on the phase between ``reg_clk``
+  and ``clk`` (design review R17), and check every ``STATUS`` read against the patched model.
+* Sign-off's ``equiv`` proves the ECO's final netlist against the patched RTL resynthesized, and
+  its ``rtl`` check against the patched RTL.
+* The project's scan shift runs every chain on the ECO's netlist, the used spare flops included.
+* The spare-cell check reads the placed and the final base: pattern, distance, contents, ties,
+  names and do-not-touch, with bad cases that it must fail.

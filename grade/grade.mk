@@ -91,8 +91,13 @@ grade_settings = RTL="$(call grade_list,["files"])" BENCH_FILES="$(GRADE_TIMESCA
   POWER_RUN="$(GRADE_POWER_RUN)" POWER_CONFIG_FROM_NS=$(GRADE_CONFIG_FROM_NS) POWER_CONFIG_TO_NS=$(GRADE_CONFIG_TO_NS) \
   POWER_SDC=$(GRADE_FUNC) POWER_SPEF=$(wildcard $(GRADE_SIGNOFF_OUT)/parasitics/TT.spef)
 
+# The grade's layout runs on 7 threads, so that make signoff can build it
+# beside release 1.1 (8 threads) on 15 cores. Results repeat exactly only at
+# a fixed count.
+GRADE_THREADS := 7
+
 # $(call grade_make,targets): a make of this Makefile on the grade's build
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE) $(grade_settings) $(1)
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE) LAYOUT_THREADS=$(GRADE_THREADS) $(grade_settings) $(1)
 
 # make grade-synth, grade-place, grade-gds, grade-early, ...: the stage of
 # the same name on the grade

@@ -443,3 +443,4 @@ include eco/eco.mk
 include eco/layout.mk
 include scripts/eco_patch.mk
 include grade/grade.mk
+include eco/eco2.mk

@@ -403,12 +403,14 @@ is ignored, and every access is acknowledged.
      - ``CONTROL``
      - WO, reads 0
      - 0
-     - Bit 0 ``CLEAR``: writing 1 clears the six counters and ``RASTER_PEAK``
+     - Bit 0 ``CLEAR``: writing 1 clears the six counters and ``RASTER_PEAK``, and in release
+       1.4's ECO the stall flags
    * - 0x0008
      - ``STATUS``
      - RO
      - 0x0000_000C
-     - Bits 3:0 the credit counter, bit 4 the tile parity (below)
+     - Bits 3:0 the credit counter, bit 4 the tile parity, bits 5 and 6 the stall flags
+       of release 1.4's ECO (below)
    * - 0x000C
      - ``GAIN``
      - RW
@@ -458,12 +460,44 @@ is ignored, and every access is acknowledged.
      - 256 words of the fault map (section 4.3)
 
 The six counters are 32 bits wide and wrap. ``CLAMPED`` and ``LOST`` count the events of a tile
-after its last record is accepted and before its first beat is sent. Bits of ``STATUS`` above
-bit 4 read 0. ``STATUS[4]`` is the parity of the next tile whose first pixels have not yet
+after its last record is accepted and before its first beat is sent. In releases 1.1 to 1.3
+and in the base of release 1.4, bits of ``STATUS`` above bit 4 read 0. ``STATUS[4]`` is the parity of the next tile whose first pixels have not yet
 entered the splitter. It reads 0 after the core reset and toggles once for each tile, after the
 tile's last record is accepted and before its first beat is sent. With no tile in the block and
 every credit returned, ``STATUS[4]`` is the number of tiles since the core reset, mod 2, and
 ``STATUS[3:0]`` reads 12.
+
+Release 1.4's ECO (``pdr_slice_1100_eco2``) adds two sticky stall flags, which show whether
+the link or the figure source held the block up since the last ``CLEAR``. Bits of ``STATUS``
+above bit 6 read 0. Each flag is a ``clk`` register that is set at a ``clk`` edge at which its
+condition below holds, and stays set until a ``CLEAR`` or a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Name
+     - Set at a ``clk`` edge at which
+   * - 5
+     - ``CREDIT_STALL``
+     - The credit counter (``STATUS[3:0]``) is 0 while a pass frame is full, so that the
+       reorder stage holds a beat back for want of a credit. A frame is full from the cycle
+       after its last beat is written until the read of its last beat is issued, so at the
+       ports a frame is full from before its first beat is sent until its last beat is sent.
+   * - 6
+     - ``FIG_STALL``
+     - ``fig_valid`` is high and ``fig_ready`` is low, both as sampled at that edge.
+
+The flags read 0 after the core reset. Seen from the ports, ``CREDIT_STALL`` is set when the
+counter reaches 0 with beats of a frame still to send, that is, when the link stops inside a
+frame because every credit is outstanding. It stays 0 while ``link_credit`` returns each
+credit within 8 cycles (section 3.3), and it stays 0 when the counter reaches 0 only after the
+last beat of the last full frame was sent. Between two frames, with the counter at 0 while the
+next frame is completed, the flag may or may not be set, since the ports do not show when a
+frame is complete. ``FIG_STALL`` is set in the first cycle in which the source offers a record
+that the block does not take, including the edge F + 2 after a core reset if ``fig_valid`` is
+high then (section 5).
 
 ``RASTER_PEAK`` shows how close the tiles come to the block's budget of 256 rasterizer cycles
 per tile, beyond which the link no longer carries one beat per cycle (*Glencoe-PDR Slice
@@ -526,6 +560,20 @@ case is listed below. Where the order is free, any of the outcomes given is corr
        after ``reg_ack`` rose. A tile in between may or may not be in it (order free), and a
        tile is in it only if every earlier tile is. The value is one that ``RASTER_PEAK`` held,
        never a mix of two.
+   * - Stall flag read while a stall begins
+     - The read returns the flag as it stood at one ``clk`` edge between ``reg_req`` rising and
+       ``reg_ack`` rising. A stall at an edge before ``reg_req`` rose is seen, and a stall that
+       first occurs after ``reg_ack`` rose is not (order free in between).
+   * - ``CLEAR`` while a stall occurs
+     - The clear takes effect at one ``clk`` edge between the write's ``reg_req`` rising and its
+       ``reg_ack`` rising. A stall at that edge is lost with the clear, so a flag reads 0 after
+       the write unless a stall occurred at a later edge. A stall that occurs only before
+       ``reg_req`` rose is cleared, a stall at an edge after ``reg_ack`` rose sets the flag
+       again, and a stall in between may or may not be seen (order free). A stall that lasts
+       through the whole access sets the flag again at the edge after the clear.
+   * - Register-port reset while a flag is set
+     - The flags are unaffected, since they lie in ``clk``. An access cut off by the reset may or
+       may not have cleared them if it was a ``CLEAR`` write (order free).
    * - ``CLEAR`` while tiles are in flight
      - A tile whose first beat was sent before ``reg_req`` rose is forgotten, and a tile whose
        last record is accepted after ``reg_ack`` rose is counted. Any other tile is forgotten or
@@ -534,6 +582,7 @@ case is listed below. Where the order is free, any of the outcomes given is corr
    * - Core reset while tiles are in flight
      - Every tile in flight is lost and not counted. ``RASTER_PEAK`` reads 0 from edge E + 2 of
        the reset until the figure of a tile whose record 0 is accepted after the reset is taken.
+       The stall flags read 0 from edge E + 2 until a stall at edge F + 2 or later.
    * - Request during a core reset
      - Not acknowledged until the core reset ends, then served (section 4.1).
    * - Core reset during an access

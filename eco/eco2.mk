@@ -22,7 +22,9 @@ eco2-source: $(ECO2_DESIGN)
 # ------------------------------------------------------------------------------
 
 # Each patch must apply exactly, with no offset or fuzz
-$(ECO2_DESIGN): $(GRADE_DESIGN) $(ECO2_PATCHES)
+ECO2_RUNS := eco/eco2/runs.txt
+
+$(ECO2_DESIGN): $(GRADE_DESIGN) $(ECO2_PATCHES) $(ECO2_RUNS) eco/eco2/design.py
 	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(ECO2_SRC)
 	for patch in $(ECO2_PATCHES); do \
@@ -31,7 +33,7 @@ $(ECO2_DESIGN): $(GRADE_DESIGN) $(ECO2_PATCHES)
 	    || { cat $(ECO2_SRC)/patch.log; exit 1; }; \
 	  if grep -qiE 'offset|fuzz' $(ECO2_SRC)/patch.log; then cat $(ECO2_SRC)/patch.log; exit 1; fi; \
 	done
-	sed 's|$(GRADE_SRC)/|$(ECO2_SRC)/|g' $(GRADE_DESIGN) > $@.new && mv $@.new $@
+	python3 eco/eco2/design.py $(GRADE_DESIGN) $(GRADE_SRC) $(ECO2_SRC) $(ECO2_RUNS) > $@.new && mv $@.new $@
 
 eco2-patch-check: $(ECO2_DESIGN)
 	@echo "eco2: $(words $(ECO2_PATCHES)) patches apply to the grade's sources"

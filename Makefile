@@ -44,13 +44,13 @@ all: place
 # ------------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates: each
-# stamp holds a hash of the inputs and is rewritten only when that hash moves
+# stamp holds a hash of the inputs and is rewritten only when that hash moves.
+# Each make writes its own temporary file, since two makes can share a stamp.
 define content_stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | sha256sum > $$@.new
-	@echo "$(LANES) $(3)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { cat $(2) | sha256sum; echo "$(LANES) $(3)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),synth $(SYNTH_KEEP_MODULES)))
@@ -397,12 +397,32 @@ early: $(RESULTS)/6_placed.def
 # Rebuilds release 1.1 to the GDS, makes release 1.2's ECO on it, and signs
 # off both: every check of the sign-off command, the project's own checks and
 # the hand-off views, and for release 1.1 both power operating points with the
-# sign-off run's parasitics. The 1.1 GHz grade is then built to its GDS and
-# signed off alike, with the abstract compared to release 1.2's and its energy
-# per beat to release 1.2's on the ECO's layout. Each step runs even when one
-# before it failed, and the target fails if any did.
+# sign-off run's parasitics. Beside it, on the remaining cores, the 1.1 GHz
+# grade is built to its GDS with spare cells, release 1.4's metal-only ECO is
+# made on it, and both are signed off alike, with the spare cells, the masks
+# and the abstracts checked. The abstracts and energies that compare the two
+# sides are checked last. Each step runs even when one before it failed, and
+# the target fails if any did. Each side writes its own log.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+.PHONY: signoff-release signoff-grade signoff-compare
+
 signoff:
 	$(MAKE) clean
+	$(MAKE) eco1-source grade-source eco2-source
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	echo "release 1.1 and 1.2: $(SIGNOFF_LOGS)/release.log"; \
+	$(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	echo "grade and release 1.4: $(SIGNOFF_LOGS)/grade.log"; \
+	$(MAKE) signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	wait $$release || status=1; \
+	wait $$grade || status=1; \
+	$(MAKE) signoff-compare || status=1; \
+	grep -h -E '^(SIGNOFF|own checks|signoff side)' $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/grade.log; \
+	exit $$status
+
+signoff-release:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) eco1 || status=1; \
@@ -414,13 +434,35 @@ signoff:
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-own-checks CHECK_SPEF_SS=$(BUILD)/signoff/pdr_slice_eco1/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(BUILD)/signoff/pdr_slice_eco1/parasitics/FF.spef || status=1; \
-	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures eco1-bad || status=1; \
+	$(MAKE) eco1-nets eco1-views eco1-check-views eco1-pictures eco1-bad eco1-power-points || status=1; \
+	echo "signoff side release: exit $$status"; \
+	exit $$status
+
+signoff-grade:
+	status=0; \
 	$(MAKE) grade-gds || status=1; \
+	$(MAKE) grade-spare-check grade-spare-check-bad || status=1; \
+	$(MAKE) eco2-synth eco2-layout eco2-masks eco2-bad || status=1; \
 	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-own-checks CHECK_SPEF_SS=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(GRADE_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
-	for target in grade-views grade-check-views grade-lef-compare-bad grade-pictures grade-path-pictures \
-	    grade-power-points eco1-power-points grade-energy grade-energy-bad; do \
+	for target in grade-views grade-pictures grade-path-pictures grade-power-points; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	signoff run $(ECO2_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-own-checks CHECK_SPEF_SS=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(ECO2_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	for target in eco2-views eco2-check-views eco2-lef-compare-bad eco2-pictures eco2-power-points; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	echo "signoff side grade: exit $$status"; \
+	exit $$status
+
+# The grade's abstract against release 1.2's, and both layouts' energy per
+# beat against release 1.2's
+signoff-compare:
+	status=0; \
+	for target in grade-check-views grade-lef-compare-bad grade-energy grade-energy-bad eco2-energy; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -434,7 +476,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1 \
-	  $(GRADE) $(BUILD)/signoff-ci-grade $(BUILD)/signoff-ci-grade-bench
+	  $(GRADE) $(BUILD)/signoff-ci-grade $(BUILD)/signoff-ci-grade-bench $(ECO2) $(BUILD)/signoff-ci-eco2-bench \
+	  $(SIGNOFF_LOGS)
 
 FORCE:
 
@@ -444,3 +487,4 @@ include eco/layout.mk
 include scripts/eco_patch.mk
 include grade/grade.mk
 include eco/eco2.mk
+include eco/eco2_checks.mk

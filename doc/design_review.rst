@@ -364,3 +364,195 @@ section 9 now carries it.
      - The trial sign-off at commit 6fb4f4a reads 99.8% and 99.5% coverage and 96.7% and 85.0%
        of mutants caught. In the closing run r26 the gate check passed on all 61 gates in every
        bench run, on the RTL, the synthesized netlist and the final netlist.
+
+5 Review of release 1.4
+=======================
+
+The spare cells and the stall flags' metal-only ECO of release 1.4 were reviewed on the
+*Glencoe-PDR Slice Specification*, section 10, as written, before the base's first layout run
+and before the ECO, by a review that had no part in the plan. The review read that section with
+sections 4.5, 7 and 9 of the specification, the *Glencoe-PDR Slice Interface*, sections 4 and 5,
+the register block, the reorder stage and the figure input of the RTL, release 1.2's patch, the
+scan and clock-tree scripts, the grade's settings and the sign-off command's frozen check. Where
+the plan rests on the layout, the grade's final database as make builds it from release 1.3's
+sources was read and timed with the flow's own timer and parasitics, because the base is laid
+out again in the same floorplan and pins. Cell delays and limits are the kit's libraries' at SS
+and FF.
+
+Five cases were worked through cycle by cycle or path by path: a stall and a ``CLEAR`` that
+meet, a ``STATUS`` read across the crossing with each reset, a used spare flop in shift mode,
+the new wires at 909 ps, and a region without the needed spare. The mapping's nets, the ties,
+the equivalence and frozen checks and the mask list were read against them. Much of the plan
+held. The next state ``~(rst | clear) & (flag | set)`` does what section 10.6 says, and the
+OAI21 into a flop whose only output is inverted builds exactly that. With every credit returned
+after 8 cycles the counter stays at 1 or more while a frame is full, so ``CREDIT_STALL`` stays 0
+in the workload, and at 9 cycles it reaches 0 with a frame full and the flag is set. A read
+copies both flags at its access edge together with the credit count and the parity, the crossing
+from ``read_word_q`` to ``reg_rdata`` is unchanged, and a register-port reset touches neither
+flag.
+
+In shift mode a used spare flop takes SI whatever its D, so its chain, the clock tree and its
+sinks and the frozen check's ``clock_tree`` item are unchanged, and the added load on its output
+only slows the hop to the next flop, which helps that hop's hold. The nets that the flags would
+tap at their sources (``u_fig_in.ready_q``, the credit, frame and ``read_frame`` registers and
+the D nets of ``read_word_q[5]`` and ``read_word_q[6]``) have 217 to 368 ps of setup slack at SS
+and run on M1 to M5. Hold of the figure stall's set path needs no repair. The AND2 that first
+carries ``fig_valid`` gives its output at 169.9 ps at FF against 168.9 ps required at
+``u_fig_in.pin_valid_q``, and three spare gates add about 17 ps by the libraries. A flag's loop
+through its own OAI21 holds by about 20 ps, also by the libraries. The pattern's lattice covers
+16 um, and the band above its last row of centres, up to 26 um from them, is filled by the
+sampling loop. A cluster of 1.283 um\ :sup:`2` and 83 um\ :sup:`2` for 65 clusters (0.86% of the
+cells) agree with the kit's cell sizes. The frozen check's keep list, layers and goals match the
+targets of section 10.1, and so does the mask list.
+
+Four questions were not settled. Neither the base's nor the ECO's sign-off configuration says
+how the structure check treats the spare cells (inputs tied, outputs open, a ``TIEHI`` without a
+load), or how the equivalence check treats the unused spare flops, which no RTL register
+matches. The routing of the long nets of R25 on M2 to M5 among fixed nets was not tried. Nor was
+it tried whether hold repair skips or stops at a hop into a do-not-touch flop (R27). The base's
+first sign-off and the ECO's first scratch routing answer them. The nine faults found are listed
+below with the fixes proposed for section 10 and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - Section 10.6 defines the flags by internal nets and leaves the interface as it was, with
+       the bits of ``STATUS`` above bit 4 reading 0 and no case for a flag in section 4.4.
+       ``CREDIT_STALL`` needs ``frame_full[read_frame]``, which no port shows. The serializer
+       withholds credits, and the counter reaches 0 in the cycle in which the transposer
+       completes the next frame, so a testbench cannot tell whether the flag must read 1. The
+       edge at which a ``CLEAR`` acts is not seen at the ports either, so a stall during the
+       write cannot be judged.
+     - Medium
+     - The interface gives each flag as seen at the ports. ``CREDIT_STALL`` is set when the
+       counter, known from ``link_valid`` two cycles after each issue and from ``link_credit``
+       one cycle ahead of ``credit_q``, is 0 while beats of a frame whose first beat was sent
+       remain. It stays 0 while every credit returns within 8 cycles, and it is order free when
+       the counter is 0 only between frames. Section 4.4 gains a flag read, a ``CLEAR`` (a stall
+       between ``reg_req`` rising and ``reg_ack`` rising is order free, and a stall through the
+       whole write sets the flag again), a register-port reset and a core reset.
+     - ``+test=credit_margin`` at 9 cycles must read ``CREDIT_STALL`` as 1, and
+       ``+test=workload`` at 8 cycles as 0 after its window. ``CLEAR`` writes against a
+       held-back link are judged by the windows at several ``reg_clk`` phases (R17).
+   * - R22
+     - A figure source reset by ``rst_n`` offers record 0 in the first cycle after the reset, as
+       the reset tests do. Edge F + 1 still clears the flag, but at edge F + 2 ``rst`` is low,
+       ``fig_valid`` is high and ``fig_ready`` is still low (Interface, section 5). So
+       ``FIG_STALL`` reads 1 after a reset in which no record was held back, while section 10.6
+       says that a core reset clears both flags.
+     - Medium
+     - Either the interface states that the flag may be set at edge F + 2, or the set term also
+       needs a record in the skid (``skid_count_q != 0``). In operation ``ready_q`` is low only
+       with one or two records in the skid, so the term then differs only in the first cycle
+       after a reset. It costs a NOR2 in place of the INV, fed by an existing net of
+       ``skid_count_q == 0``.
+     - ``+test=core_reset`` reads ``STATUS`` after each reset with a record offered in the
+       first cycle after it. The RTL patch, the model and the mapping follow the chosen rule,
+       so the equivalence proof covers it.
+   * - R23
+     - Section 10.7 takes ``load_status`` as the decode of a register read of index 2. If that
+       net lacks ``reg_access``, the held address stays on ``STATUS`` after the read, and at
+       every later edge of the register block's gated clock (a tile event, say)
+       ``read_word_q[5]`` takes ``flag | read_word_q[5]``. A flag set after the access edge then
+       changes the bit while ``reg_clk`` copies it into ``reg_rdata``, which the held-data
+       scheme of the crossing forbids, and the next state differs from the RTL's.
+     - Medium
+     - ``load_status`` is the one-cycle strobe
+       ``reg_access & ~held_we_q & (held_addr_q[13:6] == 0) & (index == 2)``, found or built
+       with exactly that function. Only under it is ``d_old`` known to be 0.
+     - The ECO's equivalence proof of ``read_word_q[5]`` and ``read_word_q[6]``, and a bench run
+       that reads ``STATUS`` while tile events and a new stall fall between the access and
+       ``reg_ack``.
+   * - R24
+     - In the grade's layout of release 1.3 the only net that carries ``fig_valid`` is its input
+       buffer's output, which runs on M6 and M7 through V5 and V6 from the buffer at (3.1, 76.4)
+       um to the pin register's AND2 at (8.8, 121.0) um. The pin itself is on M6. Under section
+       10.8 the net may not be tapped, and no other net has its function, because the others
+       carry ``fig_valid & ~rst`` (the D of ``pin_valid_q``, through two ``HB1xp67``) and
+       ``fig_valid & ready_q`` (the enable of the pin register's clock gate). No spare can stand
+       in for a pin.
+     - Medium
+     - A tap may take a net that equals the term wherever the flag's next state depends on it.
+       Here ``fig_valid & ~rst`` serves, because ``rst`` clears the flag anyway, and the
+       equivalence proof judges it. Better, the scratch session keeps every shape of a changed
+       net and routes only the new branch on M2 to M5 from a segment on those layers, so that no
+       net is left out for its upper layers.
+     - The ECO lists every tapped net with its layers in the base. The frozen check's
+       ``layers`` item and the equivalence proof judge the result.
+   * - R25
+     - Sections 10.3 and 10.7 measure distances along the axes, but the macros block M1 to M4
+       and the ECO may not use M6, so no new wire can cross a macro from west to east. In the
+       grade's layout of release 1.3 the figure stall's sources lie by the pin register at (8.8,
+       121.0) um and ``read_word_q[5]`` and ``read_word_q[6]`` at (139.4, 130.1) and (141.7,
+       132.8) um, with the fault map (x 125.7 to 134.1 um, y 97.2 to 139.2 um) between them. The
+       flag's wire to its read gate and the clear term's wire back to its OAI21 are each about
+       145 um along the axes, about 160 um through the 2.3 um margin north of the fault map and
+       about 195 um round its south end. A cluster 16 um away across a dose-plane column is
+       likewise about 60 um away for such a wire.
+     - Medium
+     - The distance rule and the choice of each spare measure a path on M2 to M5 that avoids
+       the macros and their halos. The plan names both long nets, their route and their
+       repeaters (R26).
+     - The spare-cell check, with a bad case of a point whose nearest cluster lies across the
+       fault map, and the ECO's report of each new net's routed length.
+   * - R26
+     - At SS the kit's ``SDFHx1`` rises in 272 ps into 23 fF and in 535 ps into 46 fF, its limit,
+       ``NAND2x1`` and ``OAI21x1`` about alike, and ``AOI21x1`` takes at most 23 fF, while every
+       slew is held to 320 ps. A 150 um wire on M4 and M5 is about 28 fF, so the flag's flop or
+       an x1 gate driving it, as section 10.7 allows, gives about 350 ps of slew at its own pin,
+       and the 160 to 195 um of R25 give more. Section 10.7 gives about 60 ps for that wire,
+       while an x1 driver takes about 210 ps and an ``INVx2`` about 125 ps, both with the wire's
+       own 40 ps. A 40 um detour adds about 40 ps to an x1 gate, not 10 ps. One x2 inverter also
+       inverts the flag, which the AOI21 read term needs true.
+     - Medium
+     - No x1 spare or spare flop drives more than about 60 um (12 fF, about 145 ps of slew). A
+       longer wire is repeated by pairs of ``INVx2`` at most about 100 um apart, from clusters
+       along its route. The plan's delays are taken from the libraries, which give about 300 to
+       400 ps for the longest new path, well inside 909 ps.
+     - The ECO's slew, capacitance and fanout report and sign-off's electrical check, with the
+       setup of each new path at SS reported.
+   * - R27
+     - The layout database refuses to connect or disconnect a pin of a do-not-touch instance,
+       and global connection skips its supply pins (seen in a scratch session of the layout
+       tool). Cluster cells marked as they are made stay off VDD and VSS unless their supplies
+       are joined first, and the flow's supply check then stops the stage. Spare flops marked
+       once the tree stands stop the chain reordering that follows it (section 4.5, which
+       section 10.4 calls section 7) as soon as a spare's predecessor changes. Hold repair
+       cannot put delay cells on a hop into a marked flop, and the ECO cannot reconnect a marked
+       spare.
+     - Medium
+     - Each cluster's pins, tie net and supplies are joined before its cells are marked. The
+       flops are marked at the end of the clock-tree stage, after the reordering and hold
+       repair, and the ECO clears the mark on each spare that it uses. Section 10.4 cites
+       section 4.5.
+     - The base's placement and clock-tree stages pass the flow's supply check. The spare-cell
+       check reads the marks and the supply pins on the final base, and sign-off's hold in
+       ``shift`` covers the hops into spare flops.
+   * - R28
+     - A spare flop is stitched into the chain link that passes nearest. In the register block
+       that link can be the hop from the first stage of ``u_regs.u_req_sync`` to its second, or
+       the same hop of the core reset synchronizer. The first stage then also feeds the spare's
+       SI, the reordering no longer keeps the two stages together, and a chain can end on a first
+       stage, against section 4.5.
+     - Low
+     - A link from a synchronizer's first stage to its second is never split.
+     - The spare-cell check, with a bad case of a spare between two synchronizer stages.
+   * - R29
+     - Section 10.5 gives about 105 ps of delay cells on the ``link_credit`` path at FF and twice
+       that at SS. For ``HB3xp67`` and ``HB2xp67`` at SS, section 9.3 gives 99.4 ps (run r19)
+       and run r26's sign-off path 104.4 ps (60.9 and 43.5 ps), about twice their delay at FF.
+       In run r26 the input buffer drives 6.3 fF in 19.2 ps, and that is all that moving
+       ``credit_q`` can shorten, while the shorter wire makes the input earlier at FF, so hold
+       repair adds delay back.
+     - Low
+     - Section 10.5 takes the figures of section 9.3 and expects less setup gain from the move
+       than the buffer's 19.2 ps, with hold at FF repaired as before.
+     - The base's ``link_credit`` setup at SS and hold at FF from ``make grade-own-checks``,
+       against run r26's +50.0 and +19.1 ps.

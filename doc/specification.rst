@@ -1835,12 +1835,15 @@ Cell                      Count  Use
 
 A cluster takes 1.28 um2 (flop 0.365, the rest 0.919). The threshold voltage and drive follow
 from the path that a spare may join. The grade's flops and clock buffers are LVT, and its logic
-is LVT with SLVT where setup needed it (section 9.9). An LVT x1 gate at SS drives a 20 um load
-in about 25 to 35 ps, so a new path of a flop, three spare gates and 150 um of M4 and M5 takes
-about 250 ps of the 909 ps, and a spare never needs SLVT, which leaks about ten times as much
-while idle. RVT would cost about 30% more delay for little leakage saved. The x1 drives keep
-the input load on the nets that an ECO taps (0.5 to 0.7 fF) close to a minimum gate's, so a
-tapped net loses little of its slack; the x2 inverters can repeat a long new wire.
+is LVT with SLVT where setup needed it (section 9.9). At SS an LVT x1 gate or the ``SDFHx1``
+drives about 60 um of M4 and M5 (12 fF) with about 145 ps of slew, inside the 320 ps limit,
+and an ``INVx2`` about twice that. A new wire longer than 60 um is therefore repeated by a pair
+of ``INVx2`` from clusters along its route, at most 100 um apart, which keeps its polarity. By
+the libraries the longest new path of section 10.7, a flop, about 190 um of wire with two
+repeater pairs and three gates, takes 300 to 400 ps of the 909 ps, so a spare never needs SLVT,
+which leaks about ten times as much while idle. RVT would cost about 30% more delay for little
+leakage saved. The x1 inputs (0.5 to 0.7 fF) keep the load that an ECO adds to a tapped net
+close to a minimum gate's, so a tapped net loses little of its slack.
 
 Names start with ``spare_``: cluster ``NN`` holds ``spare_cNN_sdfh``, ``spare_cNN_inv0``,
 ``spare_cNN_inv1``, ``spare_cNN_nand2``, ``spare_cNN_nor2``, ``spare_cNN_aoi21``,
@@ -1865,9 +1868,13 @@ within 18 um of a cluster, which the check then measures at 20 um on the final l
 
 Clusters are placed after global placement, each at its centre with its cells side by side on
 one or two rows, and the detailed placement legalizes them with the rest. Every later step
-leaves them alone: the spares' logic cells and tie cells are marked do-not-touch when they are
-made, so that repair neither sizes nor buffers them, and the flops once the clock tree is built,
-since the tree builder cannot take a do-not-touch flop as a sink.
+leaves them alone: the spares' logic cells and tie cells are marked do-not-touch once their
+pins, tie net and supplies are joined, since the database then refuses to connect a pin of the
+cell and global connection skips its supply pins. Repair then neither sizes nor buffers them.
+The flops stay unmarked through the clock-tree stage, because the tree builder cannot take a
+marked flop as a sink, the chain reordering after the tree reconnects their SI, and hold repair
+may put delay cells on a hop into them. They are marked at the end of that stage. An ECO clears
+the mark on each spare that it uses.
 
 10.4 Ties, scan and clock
 -------------------------
@@ -1877,8 +1884,10 @@ net ``spare_cNN_lo``; its ``TIEHI`` drives nothing until an ECO needs a 1. Outpu
 The flop's CLK joins the ``clk`` net before the clock tree is built, so the tree takes it as a
 sink of the free-running ``clk`` tree and not of a gated branch. Its SE joins the nearest
 scan-enable net, and it is stitched into the ``clk`` chain whose link passes nearest: the link
-from flop A to flop B becomes A to spare to B. The post-tree reordering of section 7 then treats
-it like any other flop of its chain. About 8 spare flops join each of the eight chains, which
+from flop A to flop B becomes A to spare to B. A link from a synchronizer's first stage to its
+second is never split, so the two stages stay together and no chain ends on a first stage
+(section 4.5). The post-tree reordering of section 4.5 then treats the spare like any other flop
+of its chain. About 8 spare flops join each of the eight chains, which
 keeps them within 5% of each other. An ECO that uses the flop changes only its D, so neither
 the tree nor the chains change.
 
@@ -1887,14 +1896,16 @@ the tree nor the chains change.
 
 Run r26's worst setup path is ``link_credit`` into ``u_reorder.credit_q`` at +49.9 ps. The input
 arrives 650 ps after the edge at SS. At FF its earliest arrival (section 9.2) is less than the
-register's clock latency plus the 12 ps hold margin, so hold repair puts about 105 ps of delay
-cells (HB3 and HB2 at FF) on the path, and these cost about twice that at SS. The register
-itself stood 47.5 um from its pin, so the input buffer drove a long wire ahead of the delay
-cells. The base places ``credit_q`` beside its pin, in the link strip, after global placement
-and before repair, so that the buffer, the delay cells and the register sit together and the
-only long wire is from ``credit_q`` to the credit counter, a register-to-register path with most
-of the period free. The delay that hold needs is unchanged; what the move saves is the wire's
-delay at SS.
+register's clock latency plus the 12 ps hold margin, so hold repair puts two delay cells on the
+path, ``HB3xp67`` and ``HB2xp67``, which take 104.4 ps at SS in run r26 (99.4 ps in run r19,
+section 9.3) and about half that at FF. The register itself stood 47.5 um from its pin, and the
+input buffer drove 6.3 fF of wire in 19.2 ps ahead of the delay cells. The base places
+``credit_q`` beside its pin, in the link strip, after global placement and before repair, so
+that the buffer, the delay cells and the register sit together and the only long wire is from
+``credit_q`` to the credit counter, a register-to-register path with most of the period free.
+The move can save at most the buffer's 19.2 ps at SS. The shorter wire also makes the input
+earlier at FF, so hold repair adds some delay back, and the setup gain is expected to be a few
+picoseconds.
 
 10.6 The flags
 --------------
@@ -1922,22 +1933,31 @@ In gates, with the spare flop's only output QN holding the flag:
 
 * ``D = OAI21(A1 = flag, A2 = set, B = nrc)``, so QN = ``~(rst | clear) & (flag | set)``
   after the edge; ``nrc = ~(rst | clear)`` from one inverter, shared by both flags.
-* ``fig_stall_set = INV(NAND2(fig_valid, ~ready_q))``.
+* ``fig_stall_set = INV(NAND2(fig_valid, ~ready_q))``. Where the only net of ``fig_valid`` is
+  routed on V5 or above, as its input buffer's output was in release 1.3's layout, the D net of
+  ``u_fig_in.pin_valid_q`` (``fig_valid & ~rst``) serves in its place, because ``rst`` clears
+  the flag anyway.
 * ``credit_stall_set`` from a NOR2 of the reorder's existing nets for ``~frame_full[read_frame]``
   and ``credits != 0``, or from an INV and NOR2 where only one polarity exists.
 * Read: ``read_word_q[b]``'s D becomes ``INV(AOI21(load_status, flag, d_old))``, where
   ``d_old`` is the existing D net, which is 0 whenever the access loads ``STATUS``, and
-  ``load_status`` is the existing or built decode of a register read of index 2.
+  ``load_status`` is the one-cycle strobe
+  ``reg_access & ~held_we_q & (held_addr_q[13:6] == 0) & (index == 2)``, found or built with
+  exactly that function. An address decode without ``reg_access`` would keep loading the flag
+  into ``read_word_q`` after the access, while ``reg_clk`` copies it.
 
 Existing nets are taken where one carries the needed function, found by simulation
 signatures on the base's final netlist and chosen nearest to the spare; the rest is built from
 spares. Each gate takes the nearest free spare of its kind to the mean of the pins that it
 joins, so the set logic and the flags sit by their sources and the read gates by
-``read_word_q``. About 12 spare gates and 2 flops are used, from about five clusters. Where the
-nearest cluster lacks a kind, the next nearest is taken, so a region without it costs wire and
-not function: a 40 um detour on M4 adds about 10 ps at SS. The longest new wire runs from the
-figure or reorder side to ``read_word_q``, about 150 um, driven by an x1 gate or repeated by an
-x2 inverter, which is about 60 ps at SS of a 909 ps register-to-register path.
+``read_word_q``. Distances for that choice are taken along a path on M2 to M5 that goes round
+the macros and their halos, since the ECO may not cross a macro on M6. About 12 spare gates and
+2 flops are used, plus the repeaters, from about eight clusters. Where the nearest cluster
+lacks a kind, the next nearest is taken, so a region without it costs wire and not function: a
+40 um detour adds about 40 ps at SS to an x1 driver. In release 1.3's layout the figure stall's
+sources lie by the pin register at the west edge and ``read_word_q`` at the east, with the fault
+map between them, so the flag's wire to its read gate and the clear term's wire back to its
+flop are each 145 to 195 um long. Each is repeated as section 10.2 gives.
 
 10.8 Metal-only method
 ----------------------

@@ -196,7 +196,8 @@ modes.
 -------------
 
 A record is accepted at each rising edge of ``clk`` at which ``fig_valid`` and ``fig_ready`` are
-both high. The source may offer a record in any cycle, and every record accepted is kept.
+both high. The source may offer a record in any cycle and may withdraw an offer that was not
+taken, and every record accepted is kept.
 
 ``fig_ready`` comes from a register and may fall in any cycle. It falls in the cycle after a
 record could not pass into a figure buffer because both were taken. The record accepted at the
@@ -497,7 +498,8 @@ last beat of the last full frame was sent. Between two frames, with the counter 
 next frame is completed, the flag may or may not be set, since the ports do not show when a
 frame is complete. ``FIG_STALL`` is set in the first cycle in which the source offers a record
 that the block does not take, including the edge F + 2 after a core reset if ``fig_valid`` is
-high then (section 5).
+high then (section 5). A read of ``STATUS`` returns all its bits as they stood at one ``clk``
+edge, the flags with the credit counter and the parity.
 
 ``RASTER_PEAK`` shows how close the tiles come to the block's budget of 256 rasterizer cycles
 per tile, beyond which the link no longer carries one beat per cycle (*Glencoe-PDR Slice
@@ -572,8 +574,9 @@ case is listed below. Where the order is free, any of the outcomes given is corr
        again, and a stall in between may or may not be seen (order free). A stall that lasts
        through the whole access sets the flag again at the edge after the clear.
    * - Register-port reset while a flag is set
-     - The flags are unaffected, since they lie in ``clk``. An access cut off by the reset may or
-       may not have cleared them if it was a ``CLEAR`` write (order free).
+     - The flags are unaffected, since they lie in ``clk``. A ``CLEAR`` write cut off by the
+       reset may or may not act (order free), and if it acts, it does so no later than the
+       third ``clk`` edge after edge E + 2 of the register-port reset.
    * - ``CLEAR`` while tiles are in flight
      - A tile whose first beat was sent before ``reg_req`` rose is forgotten, and a tile whose
        last record is accepted after ``reg_ack`` rose is counted. Any other tile is forgotten or

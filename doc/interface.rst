@@ -499,7 +499,8 @@ next frame is completed, the flag may or may not be set, since the ports do not 
 frame is complete. ``FIG_STALL`` is set in the first cycle in which the source offers a record
 that the block does not take, including the edge F + 2 after a core reset if ``fig_valid`` is
 high then (section 5). A read of ``STATUS`` returns all its bits as they stood at one ``clk``
-edge, the flags with the credit counter and the parity.
+edge, the flags with the credit counter and the parity. A ``CLEAR`` never acts at an edge of a
+core reset, since the register port waits for the reset to end (section 4.1).
 
 ``RASTER_PEAK`` shows how close the tiles come to the block's budget of 256 rasterizer cycles
 per tile, beyond which the link no longer carries one beat per cycle (*Glencoe-PDR Slice

@@ -441,7 +441,7 @@ signoff-release:
 signoff-grade:
 	status=0; \
 	$(MAKE) grade-gds || status=1; \
-	$(MAKE) grade-spare-check grade-spare-check-bad || status=1; \
+	$(MAKE) grade-spare-check grade-spare-check-bad grade-spare-picture || status=1; \
 	$(MAKE) eco2-synth eco2-layout eco2-masks eco2-bad || status=1; \
 	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-own-checks CHECK_SPEF_SS=$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef \
@@ -486,5 +486,6 @@ include eco/eco.mk
 include eco/layout.mk
 include scripts/eco_patch.mk
 include grade/grade.mk
+include grade/spares.mk
 include eco/eco2.mk
 include eco/eco2_checks.mk

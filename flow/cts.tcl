@@ -328,6 +328,19 @@ foreach inst [lreverse $repeaters] {
 }
 puts "cts: scan hops between leaves $leaf_hops_before before, $leaf_hops_after after, $removed repair cells removed"
 
+# Spare flops are held from here on, now that they are sinks of the tree and
+# their chains are ordered again
+if {[info exists spare_prefix]} {
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lappend spare_flops [$inst getName]
+    }
+  }
+  set_dont_touch $spare_flops
+  puts "cts: [llength $spare_flops] spare flops held"
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets from the tree
 # ------------------------------------------------------------------------------

@@ -17,6 +17,57 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
+# Registers beside their pins
+# ------------------------------------------------------------------------------
+
+# The register that a port's net feeds goes to the nearest row to the port's
+# pin, on the site nearest it, and detailed placement legalizes it with the rest
+if {[info exists pin_side_registers]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach port $pin_side_registers {
+    set bterm [$block findBTerm $port]
+    set register ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm CLK] ne "NULL"} { set register [$iterm getInst] }
+    }
+    if {$register eq ""} { error "global: $port feeds no register" }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best [list $x [$box yMin] [$row getOrient]]
+        set best_distance $distance
+      }
+    }
+    set box [$register getBBox]
+    set before [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    lassign $best x y orient
+    $register setOrient $orient
+    $register setLocation $x $y
+    puts [format "global: %s placed %.1f um from %s, %.1f um before" [$register getName] \
+      [expr {$best_distance / double($dbu)}] $port [expr {$before / double($dbu)}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+if {[info exists spare_prefix]} {
+  source [file dirname [info script]]/spares.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Checks and results
 # ------------------------------------------------------------------------------
 

@@ -488,4 +488,5 @@ include scripts/eco_patch.mk
 include grade/grade.mk
 include grade/spares.mk
 include eco/eco2.mk
+include eco/eco2_layout.mk
 include eco/eco2_checks.mk

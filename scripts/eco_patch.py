@@ -7,6 +7,7 @@
 #   eco_patch.py --old ROUTED.v --new SYNTH.v --edits OUT.eco --report OUT.txt
 #                [--out-netlist PATCHED.v] [--inserted 'scan_out*'] [--liberty FILE ...]
 #   eco_patch.py --old ROUTED.v --new SYNTH.v --check EDITS.eco --report OUT.txt
+#                [--spares PREFIX]
 #
 # The first form writes the edits that turn the old netlist into one that is
 # equivalent to the new one, applies them in memory and checks the result by
@@ -21,6 +22,12 @@
 # register index is rarely hit by random patterns. For the same reason a new
 # net that is almost constant is taken from an old one only where both cones
 # are small enough to enumerate.
+#
+# A metal-only ECO reuses spare flops for new registers. Its edit line
+# 'reuse SPARE REGISTER same|inverted' gives the spare the new register's name
+# for the check, and says whether the spare holds the register's value or its
+# complement. With --spares, the spare flops left unused, which the new netlist
+# lacks, are not counted as missing registers.
 
 import argparse
 import fnmatch
@@ -315,6 +322,7 @@ class Netlist:
         self.instances = {}      # name -> [master, {pin: net}]
         self.nets = set()
         self.path = ''
+        self.inverted = set()    # registers that hold their complement
 
     def port_bits(self, direction=None):
         for name, port_direction, msb, lsb in self.ports:
@@ -645,7 +653,7 @@ class Design:
             if cell.kind == 'flop':
                 for pin, inverted in cell.state_polarity.items():
                     if pins.get(pin):
-                        self.sources[pins[pin]] = ('reg:' + name, inverted)
+                        self.sources[pins[pin]] = ('reg:' + name, inverted ^ (name in netlist.inverted))
             elif cell.kind == 'macro':
                 for pin, direction in cell.pins.items():
                     if direction == 'output' and pins.get(pin):
@@ -803,6 +811,26 @@ class Stimulus:
                         part |= generator.getrandbits(self.group)
                 value |= part << (position * self.group)
             self.cache[name] = value
+        return self.cache[name]
+
+
+class BusStimulus(Stimulus):
+    """Words in which every bus of registers or ports holds a value from 0 to 7.
+
+    Each bus takes a small number in every pattern, so that decodes of a low
+    register index or of a counter at zero, which random words miss, are hit
+    in about one pattern of eight. Single bits keep the skewed groups."""
+
+    BUS_BIT = re.compile(r'^(\w+:.*)\[(\d+)\]([^\[\]]*)$')
+
+    def word(self, name):
+        if name not in self.cache:
+            bit = self.BUS_BIT.match(name)
+            if bit is None:
+                return super().word(name)
+            index = int(bit.group(2))
+            generator = random.Random(f'{self.seed}/bus/{bit.group(1)}{bit.group(3)}/{index}')
+            self.cache[name] = generator.getrandbits(self.width) if index < 3 else 0
         return self.cache[name]
 
 
@@ -1249,7 +1277,7 @@ def read_edits(path):
         raise PatchError(f'{path}: no such file')
     commands = []
     arity = {'cell': (2, 2), 'net': (1, 1), 'connect': (3, None), 'disconnect': (2, 2),
-             'clock': (3, 3), 'remove': (1, 1), 'remove_net': (1, 1)}
+             'clock': (3, 3), 'remove': (1, 1), 'remove_net': (1, 1), 'reuse': (3, 3)}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split('#', 1)[0].split()
@@ -1322,6 +1350,19 @@ def apply_edits(netlist, cells, commands, path):
                 raise PatchError(f'{where}: no instance {arguments[0]}')
             for bits in patched.instances.pop(arguments[0])[1].values():
                 pins_on.subtract(bits)
+        elif command == 'reuse':
+            name, register, polarity = arguments
+            if name not in patched.instances:
+                raise PatchError(f'{where}: no instance {name}')
+            if register in patched.instances:
+                raise PatchError(f'{where}: instance {register} exists')
+            if polarity not in ('same', 'inverted'):
+                raise PatchError(f'{where}: polarity must be same or inverted, not {polarity}')
+            if not cells.get(patched.instances[name][0]) or cells[patched.instances[name][0]].kind != 'flop':
+                raise PatchError(f'{where}: {name} is not a flop')
+            patched.instances[register] = patched.instances.pop(name)
+            if polarity == 'inverted':
+                patched.inverted.add(register)
         elif command == 'remove_net':
             net = arguments[0]
             if pins_on[net] > 0:
@@ -1335,7 +1376,8 @@ def apply_edits(netlist, cells, commands, path):
 # Check
 # ------------------------------------------------------------------------------
 
-def check(patched, new, cells, hold, seed, width, candidates, changed_keys, report):
+def check(patched, new, cells, hold, seed, width, candidates, changed_keys, report, spare_prefix=None,
+          small_values=False):
     stimulus = Stimulus(seed, width)
     patched_design = Design(patched, cells, hold, new.inserted)
     patched_values = simulate(patched_design, stimulus)
@@ -1343,6 +1385,8 @@ def check(patched, new, cells, hold, seed, width, candidates, changed_keys, repo
     failures = []
 
     missing = set(new.registers) ^ set(patched_design.registers)
+    unused = {name for name in missing if spare_prefix and name.startswith(spare_prefix) and name not in new.registers}
+    missing -= unused
     for name in sorted(missing):
         failures.append(f'register {name} is in {"the new netlist" if name in new.registers else "the patched netlist"} only')
     missing = set(new.clock_gates) ^ set(patched_design.clock_gates)
@@ -1358,8 +1402,24 @@ def check(patched, new, cells, hold, seed, width, candidates, changed_keys, repo
         new_value = new_values.get(new_net, 0) if new_net else 0
         patched_net = patched_points[key]
         patched_value = patched_values.get(patched_net, 0) if patched_net else 0
+        if key[0] in patched.inverted:
+            patched_value ^= stimulus.mask
         if new_value != patched_value:
             failures.append(f'{key[0]}/{key[1]} differs from the new netlist')
+    if small_values:
+        bus_stimulus = BusStimulus(seed, width)
+        bus_patched = simulate(patched_design, bus_stimulus)
+        bus_new = simulate(new, bus_stimulus)
+        for key, new_net in sorted(new.endpoints().items()):
+            patched_net = patched_points.get(key)
+            if key not in patched_points:
+                continue
+            new_value = bus_new.get(new_net, 0) if new_net else 0
+            patched_value = bus_patched.get(patched_net, 0) if patched_net else 0
+            if key[0] in patched.inverted:
+                patched_value ^= bus_stimulus.mask
+            if new_value != patched_value:
+                failures.append(f'{key[0]}/{key[1]} differs from the new netlist with buses at small values')
     patched_clocks = patched_design.clock_points()
     for key, new_net in sorted(new.clock_points().items()):
         patched_net = patched_clocks.get(key)
@@ -1379,8 +1439,12 @@ def check(patched, new, cells, hold, seed, width, candidates, changed_keys, repo
             failures.append(f'{where}: candidate nets {" ".join(nets)} carry different values')
 
     report.append('')
-    report.append(f'Check (seed {seed}, {width} patterns): {compared} endpoints compared, '
-                  f'{len(candidates)} candidate lists, {len(failures)} failures')
+    report.append(f'Check (seed {seed}, {width} patterns{", and as many with buses at small values" if small_values else ""}): '
+                  f'{compared} endpoints compared, {len(candidates)} candidate lists, {len(failures)} failures')
+    if patched.inverted:
+        report.append(f'Registers held inverted in the patched netlist: {", ".join(sorted(patched.inverted))}')
+    if unused:
+        report.append(f'Unused spare flops, not compared: {len(unused)}')
     new_points = new.endpoints()
     for key in changed_keys:
         new_net = new_points.get(key)
@@ -1426,6 +1490,9 @@ def main():
     parser.add_argument('--hold', nargs='*', default=['scan_en=0'], help='input ports held at a value')
     parser.add_argument('--inserted', nargs='*', default=[],
                         help='output ports that layout added or rewired, left out of the comparison')
+    parser.add_argument('--spares', help='name prefix of spare flops that the new netlist may lack')
+    parser.add_argument('--small-values', action='store_true',
+                        help='check again with every bus held at values from 0 to 7')
     parser.add_argument('--patterns', type=int, default=16384)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--check-seed', type=int, default=2)
@@ -1584,9 +1651,11 @@ def main():
         if arguments.out_netlist:
             write_verilog(patched, cells, arguments.out_netlist,
                           f'Generated by scripts/eco_patch.py from {arguments.old} and {edit_path}')
+            inverted = patched.inverted
             patched = read_verilog(arguments.out_netlist)
+            patched.inverted = inverted
         failures = check(patched, new, cells, hold, arguments.check_seed, arguments.patterns,
-                         candidates, changed_keys, report)
+                         candidates, changed_keys, report, arguments.spares, arguments.small_values)
         report.append('')
         report.append(f'Run time {time.time() - started:.0f} s')
         verdict = 'FAIL' if failures else 'PASS'

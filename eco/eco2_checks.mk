@@ -29,7 +29,8 @@ eco2_settings = $(grade_settings) RTL="$(call eco2_list,["files"])" \
   PLACED_DEF=$(ECO2_FINAL)/9_eco.def GATE_NETLISTS="synth:$(ECO2)/synth/pdr_slice.v 9_eco:$(ECO2_FINAL)/9_eco.v"
 
 # $(call eco2_make,targets): a make of this Makefile on the ECO's layout
-eco2_make = $(MAKE) --no-print-directory BUILD=$(ECO2) LAYOUT_THREADS=$(GRADE_THREADS) $(eco2_settings) $(ECO2_OLD) $(1)
+eco2_make = $(MAKE) --no-print-directory BUILD=$(ECO2) LAYOUT_THREADS=$(GRADE_THREADS) $(eco2_settings) \
+  KEEP_OLD="$(ECO2_OLD)" $(ECO2_OLD) $(1)
 
 # ------------------------------------------------------------------------------
 # Final layout under the grade's names
@@ -97,8 +98,15 @@ eco2-lef-compare-bad: $(GRADE_VIEWS)/pdr_slice.lef $(ECO2_VIEWS)/pdr_slice.lef
 # Pictures
 # ------------------------------------------------------------------------------
 
-eco2-pictures: $(ECO2_DESIGN) eco2-final
-	$(call eco2_make,pictures)
+# The routed layout and its floorplan, and the ECO's changed nets with the
+# spares they use over the base's cells
+eco2-pictures: $(ECO2_DESIGN) eco2-final $(ECO2_FLOW)/reports/eco2_spares.png
+	$(call eco2_make,$(ECO2_FLOW)/reports/routed.png $(ECO2_FLOW)/reports/floorplan.png)
+
+$(ECO2_FLOW)/reports/eco2_spares.png: $(ECO2)/results/12_eco2.def $(ECO2)/results/12_eco2_nets.txt $(ECO2_EDITS) flow/spare_picture.py
+	@mkdir -p $(@D)
+	PICTURE_IN=$(abspath $<) PICTURE_NETS=$(abspath $(ECO2)/results/12_eco2_nets.txt) PICTURE_EDITS=$(abspath $(ECO2_EDITS)) \
+	  PICTURE_OUT=$(abspath $@) python3 flow/spare_picture.py
 
 # ------------------------------------------------------------------------------
 # Energy per beat

@@ -13,9 +13,10 @@ source = os.environ["PICTURE_IN"]
 target = os.environ["PICTURE_OUT"]
 prefix = os.environ.get("PICTURE_PREFIX", "spare_")
 
-# With a list of changed nets, their wires are drawn and the spares on them
-# marked as used
+# With a list of changed nets and the ECO's edits, the nets' wires are drawn
+# and the spares that the edits connect are marked as used
 changed_list = os.environ.get("PICTURE_NETS", "")
+edit_list = os.environ.get("PICTURE_EDITS", "")
 
 scale = 5            # pixels per um
 margin = 20          # pixels around the die
@@ -70,13 +71,18 @@ if not spares:
     fail(f"no cell of {source} starts with {prefix}")
 
 changed = set()
+used = set()
 if changed_list:
     changed = {line.split()[0] for line in open(changed_list) if line.strip() and not line.startswith("#")}
     if not changed:
         fail(f"{changed_list} names no net")
+    if not edit_list:
+        fail("changed nets need the edits that name the used spares")
+    used = {line.split()[1] for line in open(edit_list) if line.startswith("connect") and line.split()[1].startswith(prefix)}
+    if not used:
+        fail(f"{edit_list} connects no spare")
 
-# Changed nets: their pins and their wire segments by layer
-used = set()
+# Changed nets: their wire segments by layer
 segments = []
 found = set()
 for entry in re.split(r"^\s*- ", nets.group(1), flags=re.M)[1:]:
@@ -84,9 +90,6 @@ for entry in re.split(r"^\s*- ", nets.group(1), flags=re.M)[1:]:
     if name not in changed:
         continue
     found.add(name)
-    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0]):
-        if instance.startswith(prefix):
-            used.add(instance)
     for part in re.split(r"\+ ROUTED|NEW", entry)[1:]:
         fields = part.split()
         if not fields or fields[0] not in layer_colours:

@@ -14,6 +14,10 @@ CHECK_STAGE := $(shell for netlist in $$(ls $(RESULTS)/*.v 2>/dev/null | sort -V
                  [ -f $${netlist%.v}.def ] && basename $${netlist%.v}; done | tail -1)
 endif
 
+# Make options that a check's own make passes on, such as -o for layout files
+# that must not be rebuilt (make's -o does not reach a sub-make by itself)
+KEEP_OLD ?=
+
 # The sources that the simulations read, apart from the ones that synthesis
 # reads, so that a check of a patched copy leaves the build alone
 CHECK_RTL ?= $(RTL)
@@ -58,7 +62,7 @@ own-checks:
 	@echo "own checks on $(CHECK_STAGE)"; \
 	failed=""; \
 	for check in check-floorplan scan-shift reset-sim clock-check targets-check gate-check power-windows hold-cells; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(KEEP_OLD) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"

@@ -179,7 +179,7 @@ power-points-bad: $(POWER_POINTS)/bench/power_bench $(POWER_DEF)
 	  sed -E -f $$fault $(POWER_CONFIG) > $$folder/config.toml; \
 	  log=$$folder/points.log; \
 	  if ( $(call power_activity,$$folder,$$folder/config.toml) ) > $$log 2>&1 \
-	     && ( $(MAKE) --no-print-directory -s power-report-only POWER_ACTIVITY_DIR=$$folder ) >> $$log 2>&1; then \
+	     && ( $(MAKE) --no-print-directory -s $(KEEP_OLD) power-report-only POWER_ACTIVITY_DIR=$$folder ) >> $$log 2>&1; then \
 	    echo "$$name: the report passed a bad configuration"; exit 1; \
 	  fi; \
 	  cat $$folder/run.log >> $$log 2>/dev/null; \

@@ -483,3 +483,75 @@ at FF in both modes, from ``u_raster.stage_address[8][6]`` to ``[9][6]``, with 2
 whose inputs the grade repairs to 17 ps. The specification keeps a hold repair margin of 12 ps
 for the chip's flat timing (section 9.7), so flat timing of the chip should count on 10.1 ps
 inside the block.
+
+11 Spare cells and the metal-only ECO (release 1.4)
+===================================================
+
+Release 1.4 is the 1.1 GHz grade of section 10 laid out again with spare cells, as the base
+``pdr_slice_1100``, and a metal-only ECO on that base, ``pdr_slice_1100_eco2``, which adds the
+stall flags ``STATUS[5]`` and ``STATUS[6]`` (*Glencoe-PDR Slice Interface*, section 4.2). Both
+keep section 10's function otherwise, its ports, its outline and its pins. The base is a new
+layout from the same synthesized netlist, so a chip takes it with all masks. The ECO then
+differs from the base only in wires and vias on M2 to M5, so a chip that has taped out the base
+re-cuts only those masks. The figures below are those of the closing run named in the README.
+
+11.1 What the chip receives for the ECO
+---------------------------------------
+
+``make eco2-views`` writes the ECO's views into ``build/eco2/flow/views``, with the file names of
+section 2, and adds the mask list ``masks.txt``. The mask list comes from a comparison of the
+ECO's GDS with the base's, layer by layer, and names every layer that differs, with its count
+of shapes. ``make eco2-masks`` fails if any layer outside M1 to M5 and V1 to V4 differs.
+
+=================================  ===============================================================
+Item                               Against the base
+=================================  ===============================================================
+Layers that differ                 M2, M3, M4, M5, V1, V2, V3 and V4
+Layers that stay                   every layer below M1, M1, and V5 to M9
+Cells                              none added, removed, resized or moved, fill included
+Clock tree                         unchanged, its cells, places and sinks
+Abstract (LEF)                     equal: outline and all 305 pins
+Liberty, netlist, SPEF, SDC        renewed: the new paths and the two flags' registers
+=================================  ===============================================================
+
+Because the abstract is the base's, the chip's floorplan and its routing to the block stay. The
+chip should take the ECO's views whole and run its own timing again, since the netlist and
+the parasitics differ. The comparison reads shapes, not text labels.
+
+11.2 Spare cells of the base
+----------------------------
+
+The base holds 71 clusters of the spares of *Glencoe-PDR Slice Specification*, section 10.2, 781
+cells in all (91.1 um\ :sup:`2`, 0.93% of the cells), named ``spare_cNN_<kind>``. Every point of
+the standard-cell area lies within 15.5 um of a cluster along the axes. Each cluster's flop is
+clocked by the free-running ``clk`` tree and sits in a ``clk`` chain, so the chains are longer
+than in section 10 (1,305 to 1,312 flops). The spares that the ECO used, and those left for a
+later change, are listed below by kind.
+
+=========  ===========  ===========  ===========
+Kind       In the base  Used         Left
+=========  ===========  ===========  ===========
+SDFHx1     71           2            69
+INVx2      142          4            138
+NAND2x1    71           2            69
+NOR2x1     71           1            70
+AOI21x1    71           2            69
+OAI21x1    71           2            69
+AO22x1     71           0            71
+XOR2x1     71           0            71
+TIELO      71           0            71
+TIEHI      71           0            71
+=========  ===========  ===========  ===========
+
+Of the flops left, 19 have a scan link routed on V5 or above and cannot be used by a change on
+M1 to M5 alone. A later metal-only change should start from ``build/eco2/flow/results`` with
+the same method (specification, section 10.8).
+
+11.3 Timing, power and test
+---------------------------
+
+The base and the ECO keep section 10's clocks, constraints and port budgets. The ECO's new
+paths have at least 173 ps of setup slack at SS and 37 ps of hold slack at FF by the flow's
+timer, so they bind nothing at the chip. The spare flops take the clock at every edge, which
+the power of the base includes. Scan keeps nine chains; the ECO's two used spare flops shift
+like every other flop, and ``reg_rdata[6:5]`` read 0 in the base.

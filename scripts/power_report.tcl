@@ -131,6 +131,56 @@ set typical [group_power typical]
 set slow    [group_power slow]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare cells, where a layout has them, and the clock buffers that drive
+# nothing but spare flops, in mW at the typical corner
+proc spare_power {} {
+  global spare_prefix
+  set spares [get_cells -quiet ${spare_prefix}*]
+  if {![llength $spares]} { fail "no cell starts with $spare_prefix" }
+  set leaves {}
+  foreach buffer [get_cells -quiet clkbuf*] {
+    set sinks [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"]
+    if {![llength $sinks]} continue
+    set own 1
+    foreach sink $sinks {
+      if {![string match ${spare_prefix}* [get_full_name [get_cells -of_objects $sink]]]} { set own 0; break }
+    }
+    if {$own} { lappend leaves $buffer }
+  }
+  set number {[-+0-9.eE]+}
+  set result {}
+  foreach {group cells} [list spares $spares spare_clock $leaves] {
+    set total 0.0
+    if {[llength $cells]} {
+      with_output_to_variable text [list report_power -corner typical -instances $cells -digits 6]
+      set counted 0
+      foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp "^($number)\\s+($number)\\s+($number)\\s+($number)\\s+(\\S+)\$" $line -> internal switching leakage power name]} {
+          set total [expr {$total + 1000.0 * $power}]
+          incr counted
+        }
+      }
+      if {$counted != [llength $cells]} { fail "the power report of $group has $counted lines for [llength $cells] cells" }
+    }
+    lappend result $group [llength $cells] $total
+  }
+  return $result
+}
+
+if {[info exists spare_prefix]} {
+  set spare_report [open [file rootname $::env(POWER_REPORT)]_spares.txt w]
+  foreach {group count mw} [spare_power] {
+    puts $spare_report [format "%-24s %10.3f %6d cells" ${group}_mw $mw $count]
+    puts [format "INFO  %s: %-18s %10.3f, %d cells" $point ${group}_mw $mw $count]
+  }
+  close $spare_report
+}
+
+# ------------------------------------------------------------------------------
 # Planning figures of the macros
 # ------------------------------------------------------------------------------
 

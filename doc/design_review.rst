@@ -321,10 +321,13 @@ section 9 now carries it.
      - The sweep must rest on no phase. It can place each reference at a fixed time after a
        ``clk`` edge, or find each access's own edge and judge the ``CLEAR`` against it. Section
        9.4 states the drift, and run r21's record is to be corrected.
-     - Open: the testbench is locked, so the sweep is unchanged, and the runs at more seeds and
-       at ``reg_clk`` periods off 10 ns were not made. With the present sweep the faults runs at
+     - Open for the locked testbench, whose sweep is unchanged. With it the faults runs at
        909 ps passed in the trial sign-offs from commit 6fb4f4a on and in the closing run r26.
-       Run r21's record is corrected.
+       Run r21's record is corrected. Release 1.4's ECO copy of the bench starts each sweep
+       access by stretching one low phase of ``reg_clk``, so every reference meets ``clk`` at
+       one phase: the faults runs at 24 seeds and ``reg_clk`` periods of 9.1, 9.7, 10, 10.3 and
+       11.7 ns failed 37 of 120 times on the grade's bench and 0 of 120 times on the ECO's
+       (commit 0ec107d).
    * - R18
      - Section 9.3 said that ``credit_q`` is clocked 19.3 ps after the reference at FF, and
        section 9.6 that every path pays the derate on the unshared part of its clock. The check
@@ -369,8 +372,10 @@ section 9 now carries it.
 =======================
 
 The spare cells and the stall flags' metal-only ECO of release 1.4 were reviewed on the
-*Glencoe-PDR Slice Specification*, section 10, as written, before the base's first layout run
-and before the ECO, by a review that had no part in the plan. The review read that section with
+*Glencoe-PDR Slice Specification*, section 10, as written at commit 1088eec, before any layout of
+the base was complete and before the ECO, by a review that had no part in the plan. A first trial
+of the spare-cell script was running as the review ended, and the review read none of its
+results (run r28). The plan was amended by the findings in commit df294bb. The review read that section with
 sections 4.5, 7 and 9 of the specification, the *Glencoe-PDR Slice Interface*, sections 4 and 5,
 the register block, the reorder stage and the figure input of the RTL, release 1.2's patch, the
 scan and clock-tree scripts, the grade's settings and the sign-off command's frozen check. Where

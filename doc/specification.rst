@@ -1871,10 +1871,11 @@ one or two rows, and the detailed placement legalizes them with the rest. Every 
 leaves them alone: the spares' logic cells and tie cells are marked do-not-touch once their
 pins, tie net and supplies are joined, since the database then refuses to connect a pin of the
 cell and global connection skips its supply pins. Repair then neither sizes nor buffers them.
-The flops stay unmarked through the clock-tree stage, because the tree builder cannot take a
-marked flop as a sink, the chain reordering after the tree reconnects their SI, and hold repair
-may put delay cells on a hop into them. They are marked at the end of that stage. An ECO clears
-the mark on each spare that it uses.
+The flops stay unmarked through the tree and the chain reordering after it, because the tree
+builder cannot take a marked flop as a sink and the reordering reconnects their SI. They are
+marked once the chains are ordered again. Hold repair can still put delay cells on the scan hop
+into a marked flop, as on any hop, and did so on 18 spare flops in run r28. An ECO works from
+the base's DEF, which carries no mark.
 
 10.4 Ties, scan and clock
 -------------------------
@@ -1952,12 +1953,40 @@ spares. Each gate takes the nearest free spare of its kind to the mean of the pi
 joins, so the set logic and the flags sit by their sources and the read gates by
 ``read_word_q``. Distances for that choice are taken along a path on M2 to M5 that goes round
 the macros and their halos, since the ECO may not cross a macro on M6. About 12 spare gates and
-2 flops are used, plus the repeaters, from about eight clusters. Where the nearest cluster
+2 flops are used, plus any repeaters, from about eight clusters. Where the nearest cluster
 lacks a kind, the next nearest is taken, so a region without it costs wire and not function: a
 40 um detour adds about 40 ps at SS to an x1 driver. In release 1.3's layout the figure stall's
 sources lie by the pin register at the west edge and ``read_word_q`` at the east, with the fault
 map between them, so the flag's wire to its read gate and the clear term's wire back to its
 flop are each 145 to 195 um long. Each is repeated as section 10.2 gives.
+
+On the base of release 1.4 the mapping came out as listed below (run r28, as in run r29).
+``~(rst | clear)`` exists as a net of the counters' clear, so no inverter is needed for it. Each gate
+lies near the mean of the pins it joins, so the flags' flops stand between their sources and the
+read gates, and the longest new connection is 59.7 um from driver to load along the axes. No
+repeater was used, and sign-off's electrical check found every slew within its limit. ``fig_valid``'s only net runs on M6, so the D net of ``pin_valid_q``
+serves. No net carries ``credits != 0``, so the set term is a NAND2 of ``frame_full[read_frame]``
+and a net that equals ``credits == 0`` wherever that frame is full, with an inverter, and no net
+carries the read strobe, so it is a NOR2 of two existing nets.
+
+==========================  ============  =======================  ==========================
+Gate                        Kind          Spare                    Inputs
+==========================  ============  =======================  ==========================
+Read strobe of ``STATUS``   NOR2          ``spare_c56_nor2``       address decode, access term
+Credit set, inverted        NAND2         ``spare_c44_nand2``      frame full, counter at 0
+Credit set                  INV           ``spare_c44_inv1``       credit set, inverted
+Credit next state           OAI21         ``spare_c44_oai21``      flag, set, ``~(rst|clear)``
+``CREDIT_STALL``            SDFHx1        ``spare_c44_sdfh``       next state
+Figure set, inverted        NAND2         ``spare_c60_nand2``      ``fig_valid & ~rst``,
+                                                                   ``~ready_q``
+Figure set                  INV           ``spare_c61_inv0``       figure set, inverted
+Figure next state           OAI21         ``spare_c55_oai21``      flag, set, ``~(rst|clear)``
+``FIG_STALL``               SDFHx1        ``spare_c55_sdfh``       next state
+Read bit 5, inverted        AOI21         ``spare_c50_aoi21``      strobe, flag, old D
+Read bit 5                  INV           ``spare_c50_inv0``       read bit 5, inverted
+Read bit 6, inverted        AOI21         ``spare_c56_aoi21``      strobe, flag, old D
+Read bit 6                  INV           ``spare_c56_inv0``       read bit 6, inverted
+==========================  ============  =======================  ==========================
 
 10.8 Metal-only method
 ----------------------

@@ -2,7 +2,178 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 prepares the 1.1 GHz grade for metal-only changes and makes one. Its base,
+``pdr_slice_1100``, is the grade laid out again from release 1.3's synthesized netlist with 71
+clusters of spare cells and with the credit register beside its pin. Its ECO,
+``pdr_slice_1100_eco2``, adds the sticky stall flags ``STATUS[5]`` (``CREDIT_STALL``) and
+``STATUS[6]`` (``FIG_STALL``) on spare cells alone, so that it differs from the base only in
+wires and vias on M2 to M5 (*Glencoe-PDR Slice Specification*, section 10, and *Glencoe-PDR
+Slice Interface*, section 4.2). Releases 1.0 to 1.3 stay buildable from their commits; release
+1.3's grade without spares is commit b112041.
+Its closing run r29 at commit 1e5b5f8 gave SIGNOFF PASS for release 1.1, release 1.2's ECO, the
+base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0. The release
+commit is tagged ``v1.4`` once ``signoff run ... --release`` has passed for all four
+configurations on run r29's build (run r30).
+
+1.1 Contents
+------------
+
+The release adds the items listed below. Release 1.1's and 1.2's sources, constraints and
+layout scripts keep their content, and release 1.1 still rebuilds byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Where
+   * - Spare-cell clusters after global placement, their settings, and the register behind
+       ``link_credit`` placed beside its pin
+     - ``flow/spares.tcl``, ``flow/global_place.tcl``, ``flow/grade_1100.tcl``; spare flops
+       held in ``flow/cts.tcl``
+   * - The spare-cell check, its bad cases and picture
+     - ``scripts/spare_check.py``, ``tests/cases/spares_*.sed``, ``grade/spares.mk``,
+       ``flow/spare_picture.py``
+   * - The flags as patches on the grade's copy: RTL, model and testbench, with the runs that
+       carry the new tests
+     - ``eco/eco2/``, ``eco/eco2.mk``
+   * - Mapping onto spares, the edit check, the metal-only routing and the splice
+     - ``scripts/eco2_map.py``, ``scripts/eco_patch.py``, ``flow/eco2.tcl``,
+       ``flow/eco2_save.tcl``, ``flow/eco2_timing.tcl``, ``scripts/def_splice.py``,
+       ``eco/eco2_layout.mk``
+   * - The mask list from a per-layer comparison of the two GDS files
+     - ``scripts/gds_layers.py``
+   * - The ECO's own checks, views, pictures and energy
+     - ``eco/eco2_checks.mk``
+   * - The ECO's sign-off configuration, with ``[frozen]`` and its goals
+     - ``signoff/pdr_slice_1100_eco2.toml``
+
+1.2 Build
+---------
+
+``make grade-gds`` lays out the base. ``make eco2-source`` applies the three patches of
+``eco/eco2/`` without offset or fuzz to the grade's copy, ``make eco2-synth`` synthesizes the
+patched RTL as the reference of the ECO's equivalence proof, ``make eco2-edits`` maps the change
+onto the base's spares, ``make eco2-layout`` routes the changed nets and writes the ECO's DEF,
+database, netlist and GDS under ``build/eco2/results``, and ``make eco2-masks`` writes the mask
+list. ``make eco2-views`` and ``make eco2-check-views`` write and check the ECO's views, the
+mask list among them. ``make signoff`` builds and signs off releases 1.1 and 1.2 beside the base
+and the ECO.
+
+1.3 Targets
+-----------
+
+The targets are listed below with the figures of the closing run r29 at commit 1e5b5f8. Release
+1.3's grade is run r26. Setup and hold are sign-off's, and the port, loop and SLVT figures the
+project's targets check on each layout's sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 23 23
+
+   * - Figure
+     - Target
+     - Base ``pdr_slice_1100``
+     - ECO ``pdr_slice_1100_eco2``
+   * - Sign-off verdict
+     - SIGNOFF PASS; the ECO with ``[frozen]`` keeping ``base_layers``, ``pins``,
+       ``pin_order``, ``outline``, ``clock_tree`` and V5 to M9
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks, ``frozen`` 13 of 13
+   * - Cells added, removed and moved
+     - 0 each (ECO)
+     - -
+     - 0, 0 and 0, none resized, 29 nets rerouted
+   * - Layers that differ from the base's GDS
+     - M1 to M5 and V1 to V4 only (ECO)
+     - -
+     - M2 to M5 and V1 to V4
+   * - Setup slack at SS, 5% OCV, 909 ps, both modes
+     - at least +20 ps; the ECO's new paths reported
+     - +61.6 ps (``shift`` +311.7 ps)
+     - +61.8 ps (``shift`` +311.6 ps); new paths at least +173.1 ps by the flow's timer
+   * - Hold slack at FF, both modes
+     - at least 0, the base repaired to 12 ps
+     - +10.5 ps
+     - +10.5 ps; new paths at least +37.5 ps by the flow's timer
+   * - ``accum_loop`` setup slack at SS
+     - at least +100 ps
+     - +167.6 ps
+     - +167.6 ps
+   * - ``link_`` outputs and ``link_credit``
+     - setup at least +20 ps, hold at least 0
+     - setup +63.8 and +60.6 ps, hold +27.7 and +13.7 ps
+     - setup +80.0 and +61.8 ps, hold +27.4 and +13.3 ps
+   * - ``fig_``, ``fig_ready`` and ``reg_`` ports
+     - setup and hold at least 0
+     - setup +207.8 ps, hold +12.5 ps at worst
+     - setup +174.6 ps, hold +12.2 ps at worst
+   * - SLVT share, IR drop, throughput
+     - at most 35%, at most 3%, 1.000
+     - 14.5%, 0.72% (5.02 mV), 1.000
+     - 14.5%, 0.72%, 1.000
+   * - Logic's energy per beat, streaming point, TT
+     - base at most 1.10 times release 1.2's, spares' share reported; ECO reported
+     - 21.993 pJ, 1.021 times release 1.2's 21.549 pJ; spare cells 0.099 mW and their clock
+       leaves 0.103 mW of 24.195 mW
+     - 21.995 pJ, 1.021 times release 1.2's
+   * - Clock skew and port registers from the mean, SS
+     - at most 45 ps; the ECO unchanged from the base
+     - 35.6 ps, 15.6 ps
+     - 35.6 ps, 15.6 ps
+   * - Scan
+     - 8 ``clk`` chains within 5% and the ``reg_clk`` chain, shift at 100 MHz, gate check; the
+       ECO's netlist shifts through every chain
+     - 1,305 to 1,312 flops (0.5%) and 86, every chain shifts, 61 gates pass
+     - every chain shifts, 61 gates pass
+   * - Coverage and mutants
+     - 90% and 90%, 85% and 70%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+     - 99.8%, 99.5%, 96.7%, 85.0%, with a flag mutant in the draw
+   * - Equivalence
+     - the base as release 1.3; the ECO's netlist proved equal to the patched RTL resynthesized
+     - proved against its synthesized netlist
+     - proved: 163 outputs and 10,524 registers' next states
+   * - Spares
+     - 0.5% to 2% of the cell area, every point within 20 um along the axes; used and left
+       reported
+     - 71 clusters, 781 cells, 91.1 um\ :sup:`2` (0.93%), worst point 15.5 um
+     - 13 used (2 flops, 4 inverters, 2 NAND2, 1 NOR2, 2 AOI21, 2 OAI21), 768 left
+   * - Outline and abstract
+     - the base equal to release 1.2's, the ECO equal to the base's
+     - equal, 305 pins
+     - equal, 305 pins
+   * - Cells and area
+     - none set
+     - 57,729 synthesized, 63,088 placed, 9,774.2 um\ :sup:`2`, 58.62%
+     - 63,088 placed, 9,774.2 um\ :sup:`2`
+
+The credit register now stands 3.1 um from ``link_credit`` (47.5 um in run r26), and its setup
+rose from +50.0 to +60.6 ps. The ``accum_loop`` group fell from run r26's +236.1 ps, because
+repair after the tree resized fewer cells on the loop than there (run r28).
+
+1.4 Known limitations
+---------------------
+
+- The ECO's mapping picks the nets that it taps by simulation and by an exhaustive check of each
+  net's own cone, not by a proof. Sign-off's ``equiv`` proves the ECO's final netlist against
+  the patched RTL resynthesized, and ``rtl`` against the patched RTL.
+- Two mutants of the flags cannot be seen at the ports under the interface's order-free
+  windows: a stall that wins over a ``CLEAR`` at the same edge, and ``FIG_STALL`` set one edge
+  late. The bench accepts both.
+- 19 of the 71 spare flops have a scan link routed on V5 or above, so a change on M1 to M5 alone
+  cannot use them.
+- Every changed net is routed anew, not only its new branch, so a net that runs above M5 in the
+  base cannot be tapped. The mapping took ``fig_valid & ~rst`` for ``fig_valid`` for that
+  reason.
+- The mask list compares shapes, not text labels.
+- Release 1.3's limitations stand (section 2.4), apart from the ``RASTER_PEAK`` sweep, which the
+  ECO's copy of the bench makes independent of the clocks' phase. The locked bench is unchanged.
+
+2 Release 1.3
 =============
 
 Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It is laid out
@@ -16,7 +187,7 @@ a fresh clone. The release is commit b112041, tagged ``v1.3``, at which ``signof
 the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
 the grade's hold margin at macro inputs (run r26's record).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The grade adds the items listed below to release 1.2. Release 1.2's sources, constraints and
@@ -54,7 +225,7 @@ as they are, so the east link leaves the block 259 ps in place of 350 ps and the
 analysis with the clock, to 4.4 mW per 256x128, 2.75 mW per 256x64, 2.2 mW per 128x64 and
 1.1 mW for the 256x32.
 
-1.2 Build
+2.2 Build
 ---------
 
 ``make grade-source`` copies the patched sources that ``make eco1-source`` writes into
@@ -65,7 +236,7 @@ a make of its own on ``build/grade1100``, with the grade's constraints, settings
 configuration. The grade is synthesized and laid out whole, not made by ECO, so it shares no
 database with release 1.2.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of the grade are listed below beside those of release 1.2, with the grade's
@@ -161,18 +332,18 @@ commit 44344ee, and ``make eco1-power-points`` measured the same 21.549 mW on re
 layout in run r26, where ``make grade-power-points`` measured the grade's 24.000 mW at
 1.1 GHz. Both read their own layout's sign-off parasitics at TT.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
 so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
-planning figures scaled with the clock, also an estimate (section 3.3). Sign-off reads the
+planning figures scaled with the clock, also an estimate (section 4.3). Sign-off reads the
 grade's worst hold at +10.1 ps at a register end, under the 12 ps margin that the flow repairs
 to, because the two timers part by 1.5 to 2.4 ps at such ends (runs r23 to r25). The
 testbench's ``RASTER_PEAK`` CLEAR-edge sweep assumes a fixed phase between the two clocks,
 which holds at 1.0 GHz but not in general at 909 ps (run r21).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
@@ -196,7 +367,7 @@ checks and ``pdr_slice_eco1`` with 30, the record check included. ``runs/eco1_ce
 shows the ECO's new cells in red over the routed block, and ``runs/eco1_routed.png`` is the
 ECO'd layout (run r19).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -223,12 +394,12 @@ The changes from release 1.1 are listed below.
   configuration's lock, design and bench on the patched copy, and runs the netlist patcher's
   small case and its faults.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19 at
 commit 44344ee, which rebuilt release 1.1 with run r17's netlist and layout and made the ECO
-on it. The port figures come from the project's targets check (section 3.2).
+on it. The port figures come from the project's targets check (section 4.2).
 
 .. list-table::
    :header-rows: 1
@@ -354,10 +525,10 @@ registers' distance from the mean arrival and release 1.2's logic power are give
 *Glencoe-PDR Slice Specification*, sections 9.6 and 9.8. The logic power of release 1.2 is the
 sign-off power check's split, and release 1.1's is measured by ``make power-points``.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-Release 1.1's limitations (section 3.3) all stand. Those of the ECO are listed below. None of
+Release 1.1's limitations (section 4.3) all stand. Those of the ECO are listed below. None of
 them is a failed check.
 
 - The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
@@ -372,7 +543,7 @@ them is a failed check.
   review's cover statement for finding R11 is a printed outcome.
 - One scan chain holds 1,323 flops, 2.2% more than the others.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
@@ -386,7 +557,7 @@ sign-off run r17 at commit bdc28f0, SIGNOFF PASS with 28 checks. The release com
 the gated stage planes packed for the sign-off command's RTL check (runs r13 and r16).
 ``runs/floorplan.png``, ``runs/placed.png`` and ``runs/routed.png`` show run r17's layout.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -411,7 +582,7 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.1 beside those of release 1.0 are listed below, release 1.1's from run
@@ -571,7 +742,7 @@ from run r17 at commit bdc28f0.
      - none set
      - 58.28 mW of 79.76 mW, the views and the planning figures
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -609,7 +780,7 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -622,7 +793,7 @@ netlist, GDS or parasitics file is kept in it. The release commit is 4160e1b, ta
 ``v1.0``, and its release run r12 rebuilt the block from synthesis and passed the release bars
 with 29 checks, the record check included.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -659,7 +830,7 @@ checks on the newest stage, and ``make pictures`` draws the placed and routed la
 floorplan picture. How the chip level uses the views
 is given in the *Glencoe-PDR Slice Integration Notes*.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures below come from the closing run of the release, the whole sign-off run r11 at
@@ -722,7 +893,7 @@ again unchanged at the release commit.
      - 85%, 70%
      - 96.7%, 85.0%
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

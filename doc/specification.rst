@@ -1853,7 +1853,7 @@ Names start with ``spare_``: cluster ``NN`` holds ``spare_cNN_sdfh``, ``spare_cN
 10.3 Pattern
 ------------
 
-The distance between a point and a cluster is taken along the axes, |dx| + |dy|, to the nearest
+The distance between a point and a cluster is taken along the axes, ``|dx| + |dy|``, to the nearest
 cell of the cluster. Points of one such distance from a centre form a diamond, and diamonds of
 radius r tile the plane with centres in rows r apart, 2r apart within a row, each row shifted by
 r against the last. The base uses r = 16 um, not 20, so that legalization (at most about 2 um),

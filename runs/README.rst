@@ -14,9 +14,13 @@ SIGNOFF_ARGS=--record`` writes it, and the whole sign-off run holds its main fig
 within 2% of it. ``eco1_routed.png`` is the GDS of release 1.2's ECO'd layout from run r19, and
 ``eco1_cells.png``, drawn by ``flow/eco1_picture.py``, shows the cells that the ECO added in red
 over that layout. ``grade_floorplan.png`` and ``grade_routed.png`` are the 1.1 GHz grade's final
-layout from run r26, drawn the same way, and ``grade_worst_path.png`` and
-``grade_worst_path_zoom.png``, drawn by ``flow/path_picture.py``, show its worst path of ``clk``
-by the flow's own timing, whole and zoomed to its region.
+layout, drawn the same way, and ``grade_worst_path.png`` and ``grade_worst_path_zoom.png``,
+drawn by ``flow/path_picture.py``, show its worst path of ``clk`` by the flow's own timing,
+whole and zoomed to its region. Since run r29 these four are release 1.4's base with spare
+cells (run r26 drew the grade without them). ``grade_spares.png``, drawn by
+``flow/spare_picture.py``, shows the base's spare clusters in blue on a tint that covers every
+point within 20 um of one, and ``eco2_spares.png`` the stall-flag ECO's changed nets by layer
+with the spares that it uses in red, both from run r29.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +305,24 @@ by the flow's own timing, whole and zoomed to its region.
      - 0
      - 15,392.8 (placed cells and macros, grade)
      - ``r27_release.rst``
+   * - r28
+     - 1088eec to 90e7387
+     - trial layouts of release 1.4's base and ECO, trial sign-offs: base SIGNOFF PASS, ECO all
+       but the record check
+     - +61.6 (base)
+     - 0
+     - +10.5 (base)
+     - 0
+     - 0
+     - 15,462.4 (placed cells and macros, base)
+     - ``r28_trials.rst``
+   * - r29
+     - 1e5b5f8
+     - release 1.1 rebuilt, release 1.2's ECO, release 1.4's base and ECO, all four SIGNOFF PASS
+     - +61.6 (base), +61.8 (ECO)
+     - 0
+     - +10.5 (base and ECO)
+     - 0
+     - 0
+     - 15,462.4 (placed cells and macros, base and ECO)
+     - ``r29_closing.rst``

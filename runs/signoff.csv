@@ -16,19 +16,34 @@ pdr_slice,timed_endpoints,43649
 pdr_slice,wire_length_um,420522
 pdr_slice_1100,bench_cycles,2560
 pdr_slice_1100,bench_sustained_beats_per_cycle,1
-pdr_slice_1100,cell_area_um2,9704.7
+pdr_slice_1100,cell_area_um2,9774.23
 pdr_slice_1100,core_area_um2,26575.3
 pdr_slice_1100,die_area_um2,28021.6
 pdr_slice_1100,excepted_endpoints,1308
 pdr_slice_1100,exceptions,14
-pdr_slice_1100,hold_slack_ns,0.010116
+pdr_slice_1100,hold_slack_ns,0.010481
 pdr_slice_1100,max_delays_ns,0.909
 pdr_slice_1100,period_ns,0.909
-pdr_slice_1100,power_mw,87.9923
-pdr_slice_1100,setup_slack_ns,0.04986
+pdr_slice_1100,power_mw,88.1888
+pdr_slice_1100,setup_slack_ns,0.061611
 pdr_slice_1100,synth_cells,57729
-pdr_slice_1100,timed_endpoints,43786
-pdr_slice_1100,wire_length_um,423053
+pdr_slice_1100,timed_endpoints,43928
+pdr_slice_1100,wire_length_um,430209
+pdr_slice_1100_eco2,bench_cycles,2560
+pdr_slice_1100_eco2,bench_sustained_beats_per_cycle,1
+pdr_slice_1100_eco2,cell_area_um2,9774.23
+pdr_slice_1100_eco2,core_area_um2,26575.3
+pdr_slice_1100_eco2,die_area_um2,28021.6
+pdr_slice_1100_eco2,excepted_endpoints,1316
+pdr_slice_1100_eco2,exceptions,14
+pdr_slice_1100_eco2,hold_slack_ns,0.010481
+pdr_slice_1100_eco2,max_delays_ns,0.909
+pdr_slice_1100_eco2,period_ns,0.909
+pdr_slice_1100_eco2,power_mw,88.1903
+pdr_slice_1100_eco2,setup_slack_ns,0.061765
+pdr_slice_1100_eco2,synth_cells,57853
+pdr_slice_1100_eco2,timed_endpoints,43932
+pdr_slice_1100_eco2,wire_length_um,430614
 pdr_slice_eco1,bench_cycles,2560
 pdr_slice_eco1,bench_sustained_beats_per_cycle,1
 pdr_slice_eco1,cell_area_um2,9546.63

@@ -14,8 +14,8 @@ wires and vias on M2 to M5 (*Glencoe-PDR Slice Specification*, section 10, and *
 Slice Interface*, section 4.2). Releases 1.0 to 1.3 stay buildable from their commits; release
 1.3's grade without spares is commit b112041.
 Its closing run r29 at commit 1e5b5f8 gave SIGNOFF PASS for release 1.1, release 1.2's ECO, the
-base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0. The release
-commit is tagged ``v1.4`` once ``signoff run ... --release`` has passed for all four
+base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0. The release is
+commit c446561, tagged ``v1.4``, at which ``signoff run ... --release`` passed for all four
 configurations on run r29's build (run r30).
 
 1.1 Contents

@@ -326,3 +326,13 @@ with the spares that it uses in red, both from run r29.
      - 0
      - 15,462.4 (placed cells and macros, base and ECO)
      - ``r29_closing.rst``
+   * - r30
+     - c446561 (v1.4)
+     - release bars of all four configurations on run r29's build, SIGNOFF PASS
+     - +61.6 (base), +61.8 (ECO)
+     - 0
+     - +10.5 (base and ECO)
+     - 0
+     - 0
+     - 15,462.4 (placed cells and macros, base and ECO)
+     - ``r30_release.rst``

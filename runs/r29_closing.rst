@@ -69,7 +69,39 @@ The new paths by the flow's timer on the ECO's extraction (``build/eco2/reports`
 With sign-off's parasitics the targets check read +191.3 ps of setup from ``fig_valid`` to
 ``spare_c55_sdfh``, which is now the farthest register behind a ``fig_`` input (153.5 um).
 
-2 Before and after
+2 Worst paths
+=============
+
+The worst setup path of ``clk`` at SS, the same in the base and the ECO apart from the last
+digit, is the credit input, now with its register beside the pin (ECO's report, clock lines
+shortened)::
+
+    Startpoint: link_credit (input port clocked by clk)
+    Endpoint: u_reorder.credit_q$_DFF_P_
+                              0.6500    0.9046 v input external delay
+         1    0.8238    0.0098    0.0023    0.9069 v link_credit (in)
+         1    0.7985    0.0083    0.0164    0.9233 v input3962/Y (BUFx3_ASAP7_75t_SL)
+         1    0.4377    0.0243    0.0734    0.9967 v hold5882/Y (HB4xp67_ASAP7_75t_L)
+         1    0.5699    0.0134    0.0275    1.0242 v hold5883/Y (HB1xp67_ASAP7_75t_L)
+                        0.0246    0.0012    1.1328 ^ u_reorder.credit_q$_DFF_P_/CLK
+                                            0.0618   slack (MET)
+
+The worst hold at FF, +10.5 ps in both layouts and both modes, is the scan hop from the spare
+flop ``spare_c05_sdfh`` into ``u_raster.stage_triple[63]``, which sits behind a clock gate and
+takes its clock 26 ps after the spare's::
+
+    Startpoint: spare_c05_sdfh (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_raster.stage_triple[63]$_DFF_P_
+                        0.0145    0.0019    0.1317 ^ spare_c05_sdfh/CLK (SDFHx1_ASAP7_75t_L)
+         1    3.1580    0.0240    0.0349    0.1666 v spare_c05_sdfh/QN (SDFHx1_ASAP7_75t_L)
+                        0.0242    0.0012    0.1678 v u_raster.stage_triple[63]$_DFF_P_/SI
+                        0.0117    0.0008    0.1578 ^ u_raster.stage_triple[63]$_DFF_P_/CLK
+                                            0.0105   slack (MET)
+
+The flow's own timer read every hold end at +12.1 ps or more (``9_eco_slack.txt``), so the
+two timers part by 1.6 ps on this hop, as at register ends before (runs r23 to r25).
+
+3 Before and after
 ==================
 
 The figures are sign-off's, and the port, loop and SLVT figures the targets check's on each
@@ -101,7 +133,7 @@ on the ECO than on the base in the targets check, although neither layout's cell
 clock tree differ at those registers. That check takes each layout's own sign-off parasitics;
 the cause was not read.
 
-3 Not checked
+4 Not checked
 =============
 
 The release bars (``--release``) were not run here; run r30 runs them. DRC sampled 60 of the

@@ -170,6 +170,10 @@ repair after the tree resized fewer cells on the loop than there (run r28).
   base cannot be tapped. The mapping took ``fig_valid & ~rst`` for ``fig_valid`` for that
   reason.
 - The mask list compares shapes, not text labels.
+- The ECO stage's own check that every pin of a changed net is connected, and its check for
+  router markers, have no bad case yet, so neither has been seen to fail on a bad input. The
+  edit check, the refusal of nets routed above M5 or of new cells, and the mask comparison
+  each fail on their bad cases.
 - Release 1.3's limitations stand (section 2.4), apart from the ``RASTER_PEAK`` sweep, which the
   ECO's copy of the bench makes independent of the clocks' phase. The locked bench is unchanged.
 

@@ -490,3 +490,4 @@ include grade/spares.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
 include eco/eco2_checks.mk
+include compact/compact.mk

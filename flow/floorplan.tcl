@@ -42,10 +42,14 @@ foreach inst [$block getInsts] {
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 
+# Spare cells come after global placement, so a layout that carries them
+# counts them by an estimate
+set spare_area [expr {[info exists spare_area_estimate] ? $spare_area_estimate : 0.0}]
+
 # Taps grow with the core, so the outline is solved a few times over
 set tap_estimate 0.0
 for {set round 0} {$round < 4} {incr round} {
-  set core_area   [expr {($cell_area + $macro_area + $tap_estimate) / $core_utilization}]
+  set core_area   [expr {($cell_area + $spare_area + $macro_area + $tap_estimate) / $core_utilization}]
   set core_width  [expr {sqrt($core_area * $core_aspect)}]
   set core_height [expr {$core_area / $core_width}]
   set rows        [expr {$core_height / $row_height}]
@@ -315,13 +319,16 @@ foreach inst [$block getInsts] {
     set taps_area [expr {$taps_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set utilization [expr {($cell_area + $macro_area + $taps_area) / ($core_width * $core_height)}]
+set utilization [expr {($cell_area + $spare_area + $macro_area + $taps_area) / ($core_width * $core_height)}]
 set report [open $::env(FLOW_REPORTS)/floorplan.txt w]
 puts $report [format "core_width_um     %.3f" $core_width]
 puts $report [format "core_height_um    %.3f" $core_height]
 puts $report [format "cell_area_um2     %.1f" $cell_area]
 puts $report [format "macro_area_um2    %.1f" $macro_area]
 puts $report [format "tap_area_um2      %.1f" $taps_area]
+if {[info exists spare_area_estimate]} {
+  puts $report [format "spare_area_um2    %.1f" $spare_area]
+}
 puts $report [format "utilization_pct   %.2f" [expr {100 * $utilization}]]
 puts $report [format "plane_channel_um  %.3f" $plane_channel]
 close $report

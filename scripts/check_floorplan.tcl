@@ -34,6 +34,11 @@ foreach name {CHECK_DEF CHECK_FLOORPLAN CHECK_SETTINGS} {
 }
 
 source $::env(CHECK_SETTINGS)
+# A layout with settings of its own, such as the compact derivative, is held
+# to the outline and starting utilization that they name
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
 source [file dirname $::env(CHECK_SETTINGS)]/load.tcl
 read_physical
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
@@ -60,6 +65,11 @@ set target_utilization 0.54
 set target_aspect      1.4
 set target_die         {196.560 142.560}
 set target_core        {192.240 138.240}
+if {[info exists floorplan_target_utilization]} {
+  set target_utilization $floorplan_target_utilization
+  set target_die         $floorplan_target_die
+  set target_core        $floorplan_target_core
+}
 set utilization_slack  0.01
 set aspect_slack       0.02
 set chain_count        9

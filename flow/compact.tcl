@@ -1,0 +1,86 @@
+# ==============================================================================
+# compact.tcl  Layout settings of the compact derivative, read after settings.tcl
+# ==============================================================================
+
+# Only what the derivative changes stands here; every other setting is
+# release 1.2's. The plan is the specification's section on the compact
+# derivative.
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# At most 85% of the frozen die, 1.4:1, on the macro grid: a die of 183.600 x
+# 129.600 um (23,794.6 um2), which the cells, spares, taps and macros fill to
+# 63.1% at the floorplan
+set frozen_core_width  179.280
+set frozen_core_height 125.280
+set core_utilization   0.63
+
+# The spare clusters are added after global placement, so the outline's
+# derivation counts them by this estimate of their area
+set spare_area_estimate 85.0
+
+# The floorplan check holds the derivative to these
+set floorplan_target_utilization 0.63
+set floorplan_target_die  {183.600 129.600}
+set floorplan_target_core {179.280 125.280}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Release 1.2's pins moved to the compact outline, each on its side and in its
+# order (scripts/pin_move.py), built shape for shape from that table
+if {[info exists ::env(COMPACT_PIN_TABLE)]} {
+  set frozen_pin_table $::env(COMPACT_PIN_TABLE)
+}
+
+# ------------------------------------------------------------------------------
+# Arrangement
+# ------------------------------------------------------------------------------
+
+# The accumulator channel is sized for the cells that it was measured to hold:
+# run r03 placed 230 hold cells there, not the 1,152 of the first estimate, at
+# 36% density. At 60% the channel leaves room east of the planes for the fault
+# map's keep-out before the pass frames'.
+set plane_hold_cells 300
+set channel_density  0.60
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.72
+
+# ------------------------------------------------------------------------------
+# Hold, as the grade's
+# ------------------------------------------------------------------------------
+
+set macro_hold_margin 17
+set macro_delay_cell  HB1xp67_ASAP7_75t_L
+
+# The register behind link_credit goes beside its pin before repair
+set pin_side_registers {link_credit}
+
+# ------------------------------------------------------------------------------
+# Spare cells, as the grade's
+# ------------------------------------------------------------------------------
+
+set spare_prefix spare_
+set spare_radius 16.0
+set spare_reach  18.0
+set spare_sample 1.0
+set spare_cells {
+  tielo  TIELOx1_ASAP7_75t_L
+  inv0   INVx2_ASAP7_75t_L
+  inv1   INVx2_ASAP7_75t_L
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  aoi21  AOI21x1_ASAP7_75t_L
+  oai21  OAI21x1_ASAP7_75t_L
+  ao22   AO22x1_ASAP7_75t_L
+  xor2   XOR2x1_ASAP7_75t_L
+  sdfh   SDFHx1_ASAP7_75t_L
+  tiehi  TIEHIx1_ASAP7_75t_L
+}

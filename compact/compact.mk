@@ -38,6 +38,10 @@ $(COMPACT_DESIGN): $(ECO2_DESIGN) compact/design.py
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(COMPACT_SRC)
 	python3 compact/design.py $(ECO2_DESIGN) $(ECO2_SRC) $(COMPACT_SRC) $(FUNC_SDC) > $@.new && mv $@.new $@
 
+# The windows of the pins about the middle of their edges, as the Glencoe-PDR
+# Slice Interface gives them in its integration notes
+COMPACT_PIN_WINDOWS := --window west=5.4 --window east=20 --window north=25
+
 # The outline comes from the derivative's settings
 compact_setting = $$(sed -n 's/^set $(1)  *\([0-9.]*\).*/\1/p' $(COMPACT_FLOW))
 
@@ -45,7 +49,7 @@ $(COMPACT_PINS): grade/pins_r17.txt scripts/pin_move.py $(COMPACT_FLOW) flow/set
 	@mkdir -p $(@D)
 	python3 scripts/pin_move.py grade/pins_r17.txt --from-core 192.240 138.240 \
 	  --to-core $(call compact_setting,frozen_core_width) $(call compact_setting,frozen_core_height) \
-	  --margin 2.160 > $@.new && mv $@.new $@
+	  --margin 2.160 $(COMPACT_PIN_WINDOWS) > $@.new && mv $@.new $@
 
 compact_list = $$(python3 -c 'import json; d = json.load(open("$(COMPACT_DESIGN)")); print(" ".join(d$(1)))')
 

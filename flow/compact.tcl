@@ -53,6 +53,15 @@ set channel_density  0.60
 
 set place_density 0.72
 
+# The first trial left 12 horizontal gcell edges a track over the reserve,
+# all in the band south of the west planes and of the pass frames, where the
+# rasterizer's cells spread east under the macros. Routability-driven
+# placement swells the cells where the wires crowd. Its estimate counts every
+# track, while the route stage holds back 15% of the horizontal ones, so it
+# aims at 85% of the tracks.
+set place_routability_driven  1
+set place_routability_target  0.85
+
 # ------------------------------------------------------------------------------
 # Hold, as the grade's
 # ------------------------------------------------------------------------------

@@ -14,7 +14,11 @@ set_dont_use $dont_use_cells
 # Placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+set placement_modes {-timing_driven}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend placement_modes -routability_driven -routability_target_rc_metric $place_routability_target
+}
+global_placement {*}$placement_modes -density $place_density
 
 # ------------------------------------------------------------------------------
 # Registers beside their pins

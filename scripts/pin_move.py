@@ -11,9 +11,12 @@
 #   north: moved along the edge by half the change of width, likewise;
 #   south: the scan pins are spread over eighths of the core's width, so
 #     each keeps its fraction of the core's width;
-# and every move is snapped to the pin layer's track grid. The order along
-# each edge is checked to be unchanged, and pins on one layer to keep their
-# spacing.
+# and every move is snapped to the pin layer's track grid. Half the change of
+# an edge is rarely a whole number of both layers' pitches, so a pin that the
+# move leaves outside its window is pushed back in by whole tracks, and the
+# pins beyond it follow where the order or the spacing on their layer needs
+# it. The order along each edge is checked to be unchanged, and pins on one
+# layer to keep their spacing.
 
 import argparse
 import sys
@@ -39,7 +42,15 @@ def main():
     parser.add_argument("--from-core", nargs=2, type=float, required=True)
     parser.add_argument("--to-core", nargs=2, type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--window", action="append", default=[], metavar="SIDE=UM",
+                        help="half-width of a side's pin window about the middle of the edge")
     arguments = parser.parse_args()
+    windows = {}
+    for item in arguments.window:
+        side, _, value = item.partition("=")
+        if side not in ("west", "east", "north", "south") or not value:
+            stop(f"bad window '{item}'")
+        windows[side] = float(value)
 
     units = None
     pins = []
@@ -87,12 +98,58 @@ def main():
             stop(f"{name} touches no edge of the {old_width} x {old_height} outline")
         moved.append((name, layer, side, (x1, y1, x2, y2), box))
 
+    # Pins pushed back into their windows, the order and spacing kept
+    for side, half in windows.items():
+        along = 1 if side in ("west", "east") else 0
+        middle = (new_height if along else new_width) / 2
+        low, high = middle - dbu(half), middle + dbu(half)
+        on_side = [pin for pin in moved if pin[2] == side]
+        spacing = {}
+        for layer in TRACKS:
+            centres = sorted((box[along] + box[along + 2]) / 2 for _, name_layer, _, box, _ in
+                             [(None, pin[1], None, pin[3], None) for pin in on_side] if name_layer == layer)
+            gaps = [second - first for first, second in zip(centres, centres[1:])]
+            spacing[layer] = min(gaps) if gaps else 0
+
+        def centre(pin):
+            return (pin[4][along] + pin[4][along + 2]) / 2
+
+        def shifted(pin, steps):
+            pitch = TRACKS[pin[1]][1] * steps
+            box = list(pin[4])
+            box[along] += pitch
+            box[along + 2] += pitch
+            return (pin[0], pin[1], pin[2], pin[3], tuple(box))
+
+        for direction in (1, -1):
+            order = sorted(on_side, key=lambda pin: ((pin[3][along] + pin[3][along + 2]) / 2, pin[0]),
+                           reverse=direction < 0)
+            placed = []
+            for pin in order:
+                while direction * (centre(pin) - (low if direction > 0 else high)) < 0:
+                    pin = shifted(pin, direction)
+                if placed:
+                    while direction * (centre(pin) - centre(placed[-1])) <= 0 or any(
+                            other[1] == pin[1] and abs(centre(pin) - centre(other)) < spacing[pin[1]]
+                            for other in placed[-8:]):
+                        pin = shifted(pin, direction)
+                placed.append(pin)
+            if direction > 0:
+                on_side = placed
+            else:
+                on_side = placed[::-1]
+                pushed = {pin[0]: pin for pin in on_side}
+        for pin in on_side:
+            if not low <= centre(pin) <= high:
+                stop(f"{pin[0]} cannot be pushed into the {side} window of {half} um")
+        moved = [pushed.get(pin[0], pin) if pin[2] == side else pin for pin in moved]
+
     # Order along each edge, and spacing on each layer
     for side in ("west", "east", "north", "south"):
         along = 1 if side in ("west", "east") else 0
         on_side = [pin for pin in moved if pin[2] == side]
-        before = [pin[0] for pin in sorted(on_side, key=lambda pin: pin[3][along])]
-        after = [pin[0] for pin in sorted(on_side, key=lambda pin: pin[4][along])]
+        before = [pin[0] for pin in sorted(on_side, key=lambda pin: (pin[3][along] + pin[3][along + 2], pin[0]))]
+        after = [pin[0] for pin in sorted(on_side, key=lambda pin: (pin[4][along] + pin[4][along + 2], pin[0]))]
         if before != after:
             stop(f"the order along the {side} edge would change")
         for layer in TRACKS:

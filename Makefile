@@ -197,9 +197,12 @@ VIEW_CHECKS := $(FLOW)/view_checks
 COMPARISON  := $(VIEW_CHECKS)/liberty
 
 # $(call lef_check,abstract): pins, size and obstructions against the
-# interface description and the frozen outline
+# interface description and the frozen outline, or the specification's outline
+# named by LEF_OUTLINE (rows 'NAME die' and 'NAME core')
+LEF_OUTLINE ?=
 lef_check = python3 scripts/lef_check.py --lef $(1) --interface doc/interface.rst \
-  --specification doc/specification.rst --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+  --specification doc/specification.rst --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(if $(LEF_OUTLINE),--outline "$(LEF_OUTLINE)")
 
 # $(call comparison_inputs,side,corner,folder)
 comparison_inputs = CHECK_SETTINGS=flow/settings.tcl CHECK_SIDE=$(1) CHECK_CORNER=$(2) \

@@ -160,15 +160,34 @@ def read_interface(path):
     return pins, layers, supply.group(1)
 
 
-def read_outline(path):
-    """{Die: (width, height), Core: (width, height)} of the frozen outline"""
+def read_outline(path, name=None):
+    """{Die: (width, height), Core: (width, height)} of the frozen outline, or
+    of the rows 'NAME die' and 'NAME core' when a name is given"""
+    if name is None:
+        outline = {}
+        for rows in list_tables(open(path).read()):
+            for row in rows:
+                if row[0] in ("Die", "Core") and len(row) >= 3:
+                    outline[row[0]] = (float(row[1]), float(row[2]))
+        if set(outline) != {"Die", "Core"}:
+            stop("specification", f"{path} has no outline table with a Die and a Core row")
+        return outline
+
+    labels = {f"{name} die": "Die", f"{name} core": "Core"}
     outline = {}
     for rows in list_tables(open(path).read()):
         for row in rows:
-            if row[0] in ("Die", "Core") and len(row) >= 3:
-                outline[row[0]] = (float(row[1]), float(row[2]))
+            if row[0] not in labels:
+                continue
+            try:
+                size = (float(row[1]), float(row[2]))
+            except (IndexError, ValueError):
+                stop("specification", f"outline row not understood: {' | '.join(row)}")
+            if outline.get(labels[row[0]], size) != size:
+                stop("specification", f"{path} gives two different {row[0]} rows")
+            outline[labels[row[0]]] = size
     if set(outline) != {"Die", "Core"}:
-        stop("specification", f"{path} has no outline table with a Die and a Core row")
+        stop("specification", f"{path} has no outline table with a {name} die and a {name} core row")
     return outline
 
 
@@ -190,6 +209,10 @@ def routing_layers(path):
 # LEF reader
 # ------------------------------------------------------------------------------
 
+class LefError(Exception):
+    pass
+
+
 def read_lef(path):
     """The one macro of the file: size, origin, pins and obstructions"""
     macro = None
@@ -200,10 +223,10 @@ def read_lef(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        stop("lef", f"{path} cannot be read: {error}")
+        raise LefError(f"{path} cannot be read: {error}")
 
     def unparsed(index, line):
-        stop("lef", f"unparsed line {index + 1} in {state[-1]}: {line.strip()}")
+        raise LefError(f"unparsed line {index + 1} in {state[-1]}: {line.strip()}")
 
     for index, raw in enumerate(lines):
         words = raw.split("#", 1)[0].split()
@@ -282,7 +305,7 @@ def read_lef(path):
         else:
             unparsed(index, raw)
     if state != ["top", "done"] or macro is None or macro["size"] is None:
-        stop("lef", f"the file ends inside {state[-1]}, or holds no macro with a size")
+        raise LefError(f"the file ends inside {state[-1]}, or holds no macro with a size")
     return macro
 
 
@@ -314,13 +337,19 @@ def main():
     parser.add_argument("--interface", required=True)
     parser.add_argument("--specification", required=True)
     parser.add_argument("--technology", required=True)
+    parser.add_argument("--outline", metavar="NAME",
+                        help="read the rows 'NAME die' and 'NAME core' instead of the frozen outline")
     arguments = parser.parse_args()
 
     wanted, edge_layers, supply_layer = read_interface(arguments.interface)
-    outline = read_outline(arguments.specification)
+    outline = read_outline(arguments.specification, arguments.outline)
+    outline_label = "frozen die" if arguments.outline is None else f"{arguments.outline} die"
     die_width, die_height = outline["Die"]
     layers = routing_layers(arguments.technology)
-    macro = read_lef(arguments.lef)
+    try:
+        macro = read_lef(arguments.lef)
+    except LefError as error:
+        stop("lef", str(error))
     result(macro["name"] == "pdr_slice", "lef", f"one macro, {macro['name']}, read in full")
 
     # Size and origin
@@ -328,7 +357,7 @@ def main():
     result(abs(width - die_width) <= TOLERANCE and abs(height - die_height) <= TOLERANCE
            and macro["origin"] == (0.0, 0.0), "size",
            f"{width:.3f} x {height:.3f} um at origin {macro['origin'][0]:g} {macro['origin'][1]:g}, "
-           f"against the frozen die {die_width:.3f} x {die_height:.3f} um")
+           f"against the {outline_label} {die_width:.3f} x {die_height:.3f} um")
 
     # Signal pins
     faults = []

@@ -321,6 +321,30 @@ $(REPORTS)/floorplan.png: $(FLOORPLAN_DEF) flow/floorplan_picture.py
 	@grep 'wrote' $(LOGS)/floorplan_picture.log
 
 # ------------------------------------------------------------------------------
+# Congestion map at global route
+# ------------------------------------------------------------------------------
+
+# The clock tree's database routed globally as the routing stage routes it,
+# with the tracks and usage of every gcell edge checked against the router's
+# own report. CONGESTION_STAGE can name another stage.
+CONGESTION_STAGE ?= 7_cts
+
+.PHONY: congestion-picture
+
+congestion-picture: $(REPORTS)/congestion.png
+
+$(REPORTS)/congestion.csv: $(RESULTS)/$(CONGESTION_STAGE).odb $(FLOW_SCRIPTS) flow/congestion.tcl
+	@mkdir -p $(REPORTS)
+	$(call layout_stage,flow/congestion.tcl,clocked,$(LOGS)/congestion.log,FLOW_STAGE=$(CONGESTION_STAGE))
+	@grep '^congestion' $(LOGS)/congestion.log
+
+$(REPORTS)/congestion.png: $(REPORTS)/congestion.csv $(RESULTS)/$(CONGESTION_STAGE).def flow/congestion_picture.py
+	PICTURE_MAP=$(abspath $<) PICTURE_IN=$(abspath $(RESULTS)/$(CONGESTION_STAGE).def) PICTURE_OUT=$(abspath $@) \
+	  klayout -zz -r flow/congestion_picture.py > $(LOGS)/congestion_picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/congestion_picture.log; exit 1; }
+	@grep 'wrote' $(LOGS)/congestion_picture.log
+
+# ------------------------------------------------------------------------------
 # Timing coverage over both modes
 # ------------------------------------------------------------------------------
 

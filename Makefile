@@ -427,7 +427,8 @@ early: $(RESULTS)/6_placed.def
 # sign-off run's parasitics. Beside it, on the remaining cores, the 1.1 GHz
 # grade is built to its GDS with spare cells, release 1.4's metal-only ECO is
 # made on it, and both are signed off alike, with the spare cells, the masks
-# and the abstracts checked. The abstracts and energies that compare the two
+# and the abstracts checked. The compact derivative follows release 1.2 on its
+# cores and is signed off alike. The abstracts and energies that compare the
 # sides are checked last. Each step runs even when one before it failed, and
 # the target fails if any did. Each side writes its own log.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
@@ -436,17 +437,18 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco1-source grade-source eco2-source
+	$(MAKE) eco1-source grade-source eco2-source compact-source
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "release 1.1 and 1.2: $(SIGNOFF_LOGS)/release.log"; \
-	$(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	echo "release 1.1 and 1.2, then the compact derivative: $(SIGNOFF_LOGS)/release.log, compact.log"; \
+	{ $(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1; first=$$?; \
+	  $(MAKE) signoff-compact > $(SIGNOFF_LOGS)/compact.log 2>&1 && exit $$first; } & release=$$!; \
 	echo "grade and release 1.4: $(SIGNOFF_LOGS)/grade.log"; \
 	$(MAKE) signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
 	$(MAKE) signoff-compare || status=1; \
-	grep -h -E '^(SIGNOFF|own checks|signoff side)' $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/grade.log; \
+	grep -h -E '^(SIGNOFF|own checks|signoff side)' $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/compact.log; \
 	exit $$status
 
 signoff-release:
@@ -485,11 +487,29 @@ signoff-grade:
 	echo "signoff side grade: exit $$status"; \
 	exit $$status
 
-# The grade's abstract against release 1.2's, and both layouts' energy per
-# beat against release 1.2's
+# The compact derivative to its GDS with spare cells, signed off with its own
+# checks, views, pictures and power points. It follows release 1.1 and 1.2 on
+# their cores, and its comparisons with release 1.2 run last.
+signoff-compact:
+	status=0; \
+	$(MAKE) compact-gds || status=1; \
+	$(MAKE) compact-spare-check compact-spare-check-bad compact-spare-picture || status=1; \
+	signoff run $(COMPACT_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) compact-own-checks CHECK_SPEF_SS=$(COMPACT_SIGNOFF_OUT)/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(COMPACT_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	for target in compact-views compact-pictures compact-congestion-picture compact-path-pictures \
+	    compact-power-points; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	echo "signoff side compact: exit $$status"; \
+	exit $$status
+
+# The grade's and the compact derivative's abstracts against release 1.2's,
+# and the layouts' energy per beat against release 1.2's
 signoff-compare:
 	status=0; \
-	for target in grade-check-views grade-lef-compare-bad grade-energy grade-energy-bad eco2-energy; do \
+	for target in grade-check-views grade-lef-compare-bad grade-energy grade-energy-bad eco2-energy \
+	    compact-check-views compact-lef-compare-bad compact-energy compact-energy-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -504,7 +524,7 @@ ci:
 clean:
 	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1 \
 	  $(GRADE) $(BUILD)/signoff-ci-grade $(BUILD)/signoff-ci-grade-bench $(ECO2) $(BUILD)/signoff-ci-eco2-bench \
-	  $(SIGNOFF_LOGS)
+	  $(COMPACT) $(BUILD)/signoff-ci-compact $(BUILD)/signoff-ci-compact-bench $(SIGNOFF_LOGS)
 
 FORCE:
 

@@ -76,7 +76,7 @@ compact_settings = RTL="$(call compact_list,["files"])" BENCH_FILES="$(call comp
   FLOW_GRADE=$(COMPACT_FLOW) SIGNOFF=$(COMPACT_SIGNOFF) SYNTH_KEEP_MODULES="$(GRADE_KEEP_MODULES)" \
   FLOW_GRADE_INPUTS="$(COMPACT_PINS) flow/spares.tcl" COMPACT_PIN_TABLE=$(abspath $(COMPACT_PINS)) \
   CHECK_TARGETS=compact/targets.tcl CHECK_SHIFT_SDC=$(SHIFT_SDC) \
-  TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) \
+  TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) LEF_OUTLINE=Compact \
   POWER_SPEF=$(wildcard $(COMPACT_SIGNOFF_OUT)/parasitics/TT.spef)
 
 # The derivative's layout runs on 7 threads, as the grade's does

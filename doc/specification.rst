@@ -2089,7 +2089,24 @@ listed below. The standard-cell area is that of the derivative's synthesis at 1.
 
 The floorplan derives this figure from the synthesized netlist and the spares' estimate, and
 the floorplan check holds it within one point of 63%. The outline stays fixed from the first
-layout on, as the frozen one does (section 6.2).
+layout on, as the frozen one does (section 6.2). It is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Compact die
+     - 183.600
+     - 129.600
+     - 23,794.6
+   * - Compact core
+     - 179.280
+     - 125.280
+     - 22,460.2
 
 11.3 Arrangement
 ----------------

@@ -10,10 +10,10 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# At most 85% of the frozen die, 1.4:1, on the macro grid: a die of 183.600 x
-# 129.600 um (23,794.6 um2), which the cells, spares, taps and macros fill to
-# 63.1% at the floorplan
-set frozen_core_width  179.280
+# At most 85% of the frozen die, 1.4:1, on the macro grid: a die of 182.736 x
+# 129.600 um (23,682.6 um2), which the cells, spares, taps and macros fill to
+# 63.4% at the floorplan
+set frozen_core_width  178.416
 set frozen_core_height 125.280
 set core_utilization   0.63
 
@@ -23,8 +23,8 @@ set spare_area_estimate 85.0
 
 # The floorplan check holds the derivative to these
 set floorplan_target_utilization 0.63
-set floorplan_target_die  {183.600 129.600}
-set floorplan_target_core {179.280 125.280}
+set floorplan_target_die  {182.736 129.600}
+set floorplan_target_core {178.416 125.280}
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -561,3 +561,128 @@ below with the fixes proposed for section 10 and the interface.
        than the buffer's 19.2 ps, with hold at FF repaired as before.
      - The base's ``link_credit`` setup at SS and hold at FF from ``make grade-own-checks``,
        against run r26's +50.0 and +19.1 ps.
+
+6 Review of release 1.5
+=======================
+
+The compact derivative of release 1.5 was reviewed on the *Glencoe-PDR Slice Specification*,
+section 11, as written at commit bb62e60, after trial layouts 1 to 3 of run r32 had been made,
+by a review that had no part in the plan. The review read that section with sections 3, 6, 7, 9
+and 10 of the specification and the *Glencoe-PDR Slice Interface*, section 6. Where the plan
+rests on the layout, the review read trial 3's placed, routed and final DEF, its global-route
+congestion map and the router's log, and release 1.4's base as run r29 built it (its routed DEF
+and its sign-off report). The targets check (``scripts/targets_check.tcl`` with the
+derivative's targets) was run on trial 3's final layout at SS and FF in the flow's timer, on
+two threads each, with the flow's own parasitics, and ``scripts/macro_crossings.py`` was run on
+both routed layouts. Reach of the spares, taps, rows, channel contents, pin places, power via
+stacks and M6 use by region were counted from the DEF files and the congestion map by short
+scripts that the review did not commit. The sign-off run on the trial was still running when
+the review ended, so none of its figures (static drop included) were read. No layout was made
+and no script or setting was changed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - Section 11.4 judges M6 over each macro by the nets that cross it from side to side,
+       spread over all 525 tracks (54 nets, 10%, over the west lower plane), and names the
+       bands south of the planes and pass frames as the place where routing binds. In trial 3
+       the router reports its tightest area at (69.5, 30.8) to (71.8, 33.1) um, over the
+       west lower plane, at 101% of what detailed routing can fill. In the macro's southern
+       12 um (y 28.08 to 40.08 um) 135 nets run on M6, and only 21 of them cross the whole
+       width. There M6 is 85% used, the reserve included, and 99 of 273 gcell edges are at
+       capacity. Over the northern half of the macro (y 46 to 61.7 um) use is 35 to 40% with
+       no edge at capacity, and in the band south of the planes 866 of 4,770 M6 edges (18%)
+       are at capacity.
+     - Medium
+     - The plan counts every M6 wire over each macro, including those that run only part of the
+       way across, in bands of a few um of the macro's height. It names the southern third of the
+       west lower plane, together with the two bands, as the places where routing binds, and
+       gives their use in trial 3.
+     - The congestion map and the router's tightest area from each trial. A count of M6 wires
+       per band over each macro is open.
+   * - R31
+     - Section 11.3 sizes the accumulator channel at 17.7 um of cells, but (700 + 300 x 0.0875)
+       um\ :sup:`2` at 60% over 72.48 um gives 16.7 um. The 700 um\ :sup:`2` is also short.
+       Trial 3 places 926.6 um\ :sup:`2` of cells (5,997 cells, 164 of them hold cells) between
+       the west planes and the east planes. Run r29 places 860.4 um\ :sup:`2` in the same
+       channel. Between the two keep-outs (18.02 um) trial 3 is at 71.0% density, against 70.2%
+       over all rows. So the channel is no less dense than the rest of the core. The 36% of run
+       r03 is taken over the whole 31.84 um between macro edges. Over its cell strip it is about
+       54%, so it cannot be compared with the 60%. ``accum_loop`` still meets its target, at
+       +217.2 ps at SS.
+     - Low
+     - The channel is sized from the measured contents (about 930 um\ :sup:`2`). The plan gives
+       the density that 28.08 um yields (about 71%) and the widest channel that the fault map
+       allows (28.944 um, which leaves 0.06 um between the keep-outs and about 68%). It accepts
+       that density because the loop has margin, and the floorplan report gives the channel's
+       density.
+     - ``accum_loop`` setup and hold from the targets check on every trial. The channel density
+       figure is open.
+   * - R32
+     - Section 11.8 divides the final cells (9,730.4 um\ :sup:`2`, taps included) by 13,751.6
+       um\ :sup:`2`, which is the rows less the taps (13,854.9 um\ :sup:`2` in 1,411 row pieces
+       less 103.3). This counts the taps twice. The rows of release 1.4's base hold 17,969.9
+       um\ :sup:`2` against 9,890.5 um\ :sup:`2` of final cells, or 55.0%, not 58.6%. The fill
+       rises from 55.0% to 70.2%, which is 15 points and not 12.
+     - Low
+     - Both figures are taken on one basis (cells with taps over rows, 70.2% against 55.0%).
+     - Open (no check computes the row fill).
+   * - R33
+     - The gap table of section 11.3 gives 7.56 um between the pass frames in both releases.
+       The frames stand 7.472 um apart (150.664 to 158.136 um in the derivative). Frame 0's
+       east keep-out ends at 151.744 um and frame 1's pin-side keep-out starts at 151.656 um,
+       so the two keep-outs overlap and the gap holds no row.
+     - Low
+     - The table gives 7.47 um and states that the gap holds no cells. Only M5 to M7 pass
+       through it, as section 6.4 says of frame 0's read data.
+     - Open.
+   * - R34
+     - Section 11.5 says that the derivative's pin table is given in the integration notes.
+       Neither the *Glencoe-PDR Slice Integration Notes* nor the *Glencoe-PDR Slice Interface*,
+       section 6, holds it at that commit, and the plan gives no pitch or span per edge. In trial
+       3 the west edge has 66 pins over 9.02 um, the east edge 130 over 39.92 um, the north edge
+       85 ``reg_`` pins over 49.87 um, and the south edge 22 pins.
+     - Low
+     - The integration notes carry the derivative's pin table, and section 11.5 gives each
+       edge's pin count, layers, pitch and span against its window.
+     - The abstract check against the pin table and the outline. The table itself is open.
+
+The east edge's ``link_`` pins were worked through and need no change. The 130 pins lie from
+44.816 to 84.732 um, which is 19.984 um below and 19.932 um above the middle of the edge at the
+kept pitch. The output registers stand 9.4 um from their pins on average and 28.4 um at most,
+against 9.8 and 24.2 um in run r29. With the flow's parasitics, ``link_valid`` has +127.7 ps of
+setup at SS and ``link_data[103]`` has +28.3 ps of hold at FF. The credit path holds as well.
+``credit_q`` stands at (179.93, 84.51) um, 3.6 um from its pin. It has +114.0 ps of setup at SS
+behind the input buffer and two hold buffers (162.7 ps in all), +26.7 ps of hold at FF, and
++13.1 ps of skew from the mean against the 45 ps limit.
+
+The coverage lanes' wires that cross the dose planes from side to side stay few in trial 3
+(48, 19, 88 and 60 nets on M6 over the four planes, against 54, 27, 89 and 66 in run r29). Where
+they come down beside the west lower plane, in its pin-side keep-out, no edge on M3 to M7 is at
+capacity and one M2 edge is. The derived grid connects the west planes as release 1.4's base
+does. Three VDD straps carry 52 via stacks each (71.685, 74.385 and 77.085 um), and three VSS
+straps carry 50 each. The strap at 68.985 um overlaps the pins by 17 nm and carries none. Run
+r29 also had three straps of each net with 52 and 50 stacks, and no M4 rail runs more than
+2.3 um to a strap. Scaling the drop by the core area gives 0.65% x 1.183 = 0.77%, and that is
+an upper figure, because 58.3 mW of release 1.2's 79.8 mW is macro power, whose density does
+not change.
+
+The spares also hold. The 57 clusters leave no row site further than 15.7 um along the axes from
+a cluster cell, and a path round the macros and keep-outs gives the same 15.7 um (at (17.4,
+60.9) um, beside figure buffer 0's keep-out). The 0.496 um strip between the fault map's and
+pass frames' keep-outs holds eight sites within that reach. The 0.064 um strip between the east
+planes' and fault map's keep-outs holds no site, and the east strip has clusters at x 178.16
+and 181.16 um. Clusters 16, 22, 28 and 34 were legalized clear of frame 0's keep-out.
+
+The outline, the taps and the trial figures were also checked. The outline arithmetic holds:
+415 x 58 steps give 179.280 x 125.280 um, the die is 23,794.6 um\ :sup:`2` (84.9%, 1.42:1), and
+the next candidate is 1.37:1. The taps number 721 plus 2 x 1,411 end caps, and their largest
+gap along a row is 49.9 um, as in run r29's checkerboard. The figures that section 11.9 gives
+for trial 3 match its reports: setup +59.9 ps and hold +12.1 ps, and no router marker.

@@ -88,10 +88,26 @@ def crossings(box, segments):
     return found
 
 
+def over_bands(box, segments, bands):
+    """Nets with any M6 wire over each band of the box's height, from the south"""
+    x1, y1, x2, y2 = box
+    pitch = LAYERS["M6"][0]
+    step = (y2 - y1) / bands
+    found = []
+    for band in range(bands):
+        low, high = y1 + band * step, y1 + (band + 1) * step
+        nets = {net for net, (ax, ay), (bx, by) in segments["M6"]
+                if ay == by and low <= ay < high and max(ax, bx) > x1 and min(ax, bx) < x2}
+        found.append((len(nets), int(step // pitch)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], required=True)
+    parser.add_argument("--bands", type=int, default=3,
+                        help="bands of each macro's height in which every M6 wire over it is counted")
     parser.add_argument("--channel", action="append", default=[], metavar="NAME=X1,Y1,X2,Y2",
                         help="a rectangle in um whose crossing wires are counted too")
     arguments = parser.parse_args()
@@ -122,6 +138,14 @@ def main():
         size = f"{(box[2] - box[0]) / 1000:.2f} x {(box[3] - box[1]) / 1000:.2f}"
         cells = "  ".join(f"{nets:5d}/{tracks:<4d}{100 * nets / tracks:3.0f}%" for nets, tracks in found.values())
         print(f"{name:44} {kind:20} {size:>15}  {cells}")
+    print()
+    print(f"{'macro':44} M6 nets with any wire over each of {arguments.bands} bands, south first / tracks in the band")
+    for name, (kind, box) in sorted(boxes.items(), key=lambda item: (item[1][1][0], item[1][1][1])):
+        if kind == "channel":
+            continue
+        cells = "  ".join(f"{nets:5d}/{tracks:<4d}{100 * nets / tracks:3.0f}%" for nets, tracks in
+                          over_bands(box, segments, arguments.bands))
+        print(f"{name:44} {cells}")
     print("macro crossings: nets that cross each object from side to side / tracks across it, by layer")
 
 

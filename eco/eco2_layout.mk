@@ -142,16 +142,28 @@ $(ECO2_RESULTS)/masks.txt: $(ECO2_STAMPS)/masks
 # Each case holds one fault and must fail its check with the text on its
 # 'expect:' line: eco2_edits_* edit the edit file for the patcher's check,
 # eco2_map_* the base DEF for the mapper, eco2_base_* the base DEF and
-# eco2_route_* the edit file for the routing stage, and eco2_masks_* add
-# shapes to the ECO's GDS. A truncated copy of the ECO's GDS must fail the
-# mask comparison as well.
-ECO2_BAD_EDITS := $(sort $(wildcard tests/cases/eco2_edits_*.sed))
-ECO2_BAD_MAP   := $(sort $(wildcard tests/cases/eco2_map_*.sed))
-ECO2_BAD_ROUTE := $(sort $(wildcard tests/cases/eco2_base_*.sed tests/cases/eco2_route_*.sed))
-ECO2_BAD_MASKS := $(sort $(wildcard tests/cases/eco2_masks_*.txt))
+# eco2_route_* the edit file for the routing stage, eco2_routed_* the routed
+# DEF for the routing stage's own checks, eco2_splice_* the spliced DEF for
+# the save stage's marker check, and eco2_masks_* add shapes to the ECO's
+# GDS. A truncated copy of the ECO's GDS must fail the mask comparison as well,
+# and the routing stage's checks alone must pass on its own routes. The save
+# stage prints its marker count before it stops, and the router ends a run
+# with markers as failed by itself, so a splice case is judged on the line
+# of the stage's error alone.
+ECO2_BAD_EDITS  := $(sort $(wildcard tests/cases/eco2_edits_*.sed))
+ECO2_BAD_MAP    := $(sort $(wildcard tests/cases/eco2_map_*.sed))
+ECO2_BAD_ROUTE  := $(sort $(wildcard tests/cases/eco2_base_*.sed tests/cases/eco2_route_*.sed))
+ECO2_BAD_ROUTED := $(sort $(wildcard tests/cases/eco2_routed_*.sed))
+ECO2_BAD_SPLICE := $(sort $(wildcard tests/cases/eco2_splice_*.sed))
+ECO2_BAD_MASKS  := $(sort $(wildcard tests/cases/eco2_masks_*.txt))
+
+# $(call eco2_recheck,folder,log): the routing stage's checks alone on the
+# routed DEF and nets list in a folder
+eco2_recheck = $(call layout_stage,flow/eco2.tcl,,$(2),$(ECO2_ENVIRONMENT) ECO_RECHECK=1 \
+  FLOW_RESULTS=$(abspath $(1)) FLOW_REPORTS=$(abspath $(1)))
 
 eco2-bad: LAYOUT_THREADS := $(ECO2_THREADS)
-eco2-bad: $(ECO2_EDITS) $(ECO2_RESULTS)/pdr_slice.gds
+eco2-bad: $(ECO2_EDITS) $(ECO2_RESULTS)/12_eco2.def $(ECO2_RESULTS)/pdr_slice.gds
 	@rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)
 	@for fault in $(ECO2_BAD_EDITS); do \
 	  name=$$(basename $$fault .sed); \
@@ -190,6 +202,36 @@ eco2-bad: $(ECO2_EDITS) $(ECO2_RESULTS)/pdr_slice.gds
 	  grep -h 'eco2:' $(ECO2_CASES)/$$name/route.log | sed 's/^.*eco2:/FAIL: eco2:/' > $(ECO2_CASES)/$$name.log; \
 	  $(call judge_case,$$name,$(ECO2_CASES)/$$name.log); \
 	  rm -f $(ECO2_CASES)/$$name.def; \
+	done
+	@mkdir -p $(ECO2_CASES)/eco2_routed_as_built
+	@ln -sf $(abspath $(ECO2_RESULTS))/12_eco2_routes.def $(abspath $(ECO2_RESULTS))/12_eco2_nets.txt $(ECO2_CASES)/eco2_routed_as_built
+	@if ! ( $(call eco2_recheck,$(ECO2_CASES)/eco2_routed_as_built,$(ECO2_CASES)/eco2_routed_as_built/route.log) ) > /dev/null 2>&1; then \
+	  echo "eco2_routed_as_built: the routing stage's checks failed on its own routes"; \
+	  grep -h 'eco2:' $(ECO2_CASES)/eco2_routed_as_built/route.log; exit 1; fi
+	@echo "eco2_routed_as_built: the routing stage's checks pass on its own routes"
+	@for fault in $(ECO2_BAD_ROUTED); do \
+	  name=$$(basename $$fault .sed); \
+	  mkdir -p $(ECO2_CASES)/$$name; \
+	  sed -E -f $$fault $(ECO2_RESULTS)/12_eco2_routes.def > $(ECO2_CASES)/$$name/12_eco2_routes.def; \
+	  if cmp -s $(ECO2_RESULTS)/12_eco2_routes.def $(ECO2_CASES)/$$name/12_eco2_routes.def; then echo "$$name: changes nothing"; exit 1; fi; \
+	  cp $(ECO2_RESULTS)/12_eco2_nets.txt $(ECO2_CASES)/$$name; \
+	  if ( $(call eco2_recheck,$(ECO2_CASES)/$$name,$(ECO2_CASES)/$$name/route.log) ) > /dev/null 2>&1; then \
+	    echo "$$name: the routing stage's checks passed a bad layout"; exit 1; fi; \
+	  grep -h 'eco2:' $(ECO2_CASES)/$$name/route.log | sed -e 's/^.*eco2:/eco2:/' -e '/^eco2: every pin/!s/^/FAIL: /' > $(ECO2_CASES)/$$name.log; \
+	  $(call judge_case,$$name,$(ECO2_CASES)/$$name.log); \
+	  rm -f $(ECO2_CASES)/$$name/12_eco2_routes.def; \
+	done
+	@for fault in $(ECO2_BAD_SPLICE); do \
+	  name=$$(basename $$fault .sed); \
+	  mkdir -p $(ECO2_CASES)/$$name; \
+	  sed -E -f $$fault $(ECO2_RESULTS)/12_eco2.def > $(ECO2_CASES)/$$name/12_eco2.def; \
+	  if cmp -s $(ECO2_RESULTS)/12_eco2.def $(ECO2_CASES)/$$name/12_eco2.def; then echo "$$name: changes nothing"; exit 1; fi; \
+	  if ( $(call layout_stage,flow/eco2_save.tcl,,$(ECO2_CASES)/$$name/save.log,$(ECO2_ENVIRONMENT) \
+	         FLOW_RESULTS=$(abspath $(ECO2_CASES))/$$name FLOW_REPORTS=$(abspath $(ECO2_CASES))/$$name) ) > /dev/null 2>&1; then \
+	    echo "$$name: the save stage passed a bad layout"; exit 1; fi; \
+	  grep -hE '^.+eco2:' $(ECO2_CASES)/$$name/save.log | sed 's/^.*eco2:/FAIL: eco2:/' > $(ECO2_CASES)/$$name.log; \
+	  $(call judge_case,$$name,$(ECO2_CASES)/$$name.log); \
+	  rm -f $(ECO2_CASES)/$$name/12_eco2.def; \
 	done
 	@for fault in $(ECO2_BAD_MASKS); do \
 	  name=$$(basename $$fault .txt); \

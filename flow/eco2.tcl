@@ -16,16 +16,6 @@ set eco_layer_bottom M2
 set eco_layer_top    M5
 set frozen_level     6
 
-# A scratch session from the DEF: the base's database is not read, and
-# nothing of this session but the changed nets' routes is kept. Global
-# routing wants the libraries and constraints, though it routes no net here
-# by its timing.
-read_libraries
-read_physical
-read_def $base_def
-constrain
-set block [ord::get_db_block]
-
 # ------------------------------------------------------------------------------
 # Names
 # ------------------------------------------------------------------------------
@@ -57,6 +47,166 @@ proc find_iterm {inst pin} {
   if {$iterm eq "NULL"} { error "eco2: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin" }
   return $iterm
 }
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Any marker left in the router's report stops the stage
+proc check_markers {report} {
+  set file [open $report]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if {$markers} { error "eco2: $markers router markers on the changed nets" }
+}
+
+# Shapes of a changed net as {layer xMin yMin xMax yMax pin group}. The parts
+# of one via, and the shapes of one pin, share a group.
+proc net_shapes {net} {
+  set shapes {}
+  set vias 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      set box [$shape getBox]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] {} {}]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set own [$via getBBox]
+      set x [expr {[$box xMin] - [$own xMin]}]
+      set y [expr {[$box yMin] - [$own yMin]}]
+      incr vias
+      foreach part [$via getBoxes] {
+        lappend shapes [list [[$part getTechLayer] getName] [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] \
+                          [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}] {} via$vias]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set tag "[$inst getName]/[[$iterm getMTerm] getName]"
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach part [$mpin getGeometry] {
+        set rect [$part getBox]
+        $transform apply $rect
+        lappend shapes [list [[$part getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $tag pin:$tag]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc find_root {parents index} {
+  upvar $parents parent
+  while {$parent($index) != $index} { set index $parent($index) }
+  return $index
+}
+
+proc join_shapes {parents a b} {
+  upvar $parents parent
+  set a [find_root parent $a]
+  set b [find_root parent $b]
+  if {$a != $b} { set parent($a) $b }
+}
+
+# Pins of a net that its shapes leave apart from its first pin. Shapes join
+# where they touch on one layer, and shapes of one group count as joined.
+proc open_pins {net} {
+  set shapes [net_shapes $net]
+  set count [llength $shapes]
+  set first_shape [dict create]
+  set pin_shape [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+    lassign [lindex $shapes $i] layer x0 y0 x1 y1 pin group
+    if {$pin ne ""} { dict set pin_shape $pin $i }
+    if {$group eq ""} continue
+    if {[dict exists $first_shape $group]} {
+      join_shapes parent $i [dict get $first_shape $group]
+    } else {
+      dict set first_shape $group $i
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] layer x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $shapes $j] other u0 v0 u1 v1
+      if {$layer ne $other || $u0 > $x1 || $x0 > $u1 || $v0 > $y1 || $y0 > $v1} continue
+      join_shapes parent $i $j
+    }
+  }
+  set pins [dict keys $pin_shape]
+  set reference [find_root parent [dict get $pin_shape [lindex $pins 0]]]
+  set open {}
+  foreach pin $pins {
+    if {[find_root parent [dict get $pin_shape $pin]] != $reference} { lappend open $pin }
+  }
+  return $open
+}
+
+# Pins of the changed nets joined by their routes
+proc check_connected {names} {
+  set unconnected {}
+  foreach name [lsort $names] {
+    set net [find_net $name]
+    if {[llength [$net getBTerms]]} { error "eco2: changed net $name reaches a port" }
+    if {[llength [$net getITerms]] < 2} { error "eco2: changed net $name has fewer than two pins" }
+    foreach pin [open_pins $net] { lappend unconnected "$name at $pin" }
+  }
+  if {[llength $unconnected]} {
+    error "eco2: [llength $unconnected] pins left unconnected: [join [lrange $unconnected 0 9] {, }]"
+  }
+  puts "eco2: every pin of the [llength $names] changed nets is connected"
+}
+
+# ------------------------------------------------------------------------------
+# Checks alone
+# ------------------------------------------------------------------------------
+
+# With ECO_RECHECK set, nothing is routed. The routed DEF and nets list that
+# the results folder already holds are read again, and the router checks that
+# DEF for markers. Both checks then run and report, even after the first one
+# fails, because the router also marks an open and would otherwise hide the
+# connectivity check. The bad cases hand the checks a broken layout this way.
+if {[info exists ::env(ECO_RECHECK)]} {
+  read_physical
+  read_def $results/12_eco2_routes.def
+  set file [open $results/12_eco2_nets.txt]
+  set names [regexp -all -inline -line {^[^#\s]\S*} [read $file]]
+  close $file
+  detailed_route -check_only -output_drc $reports/12_eco2_drc.rpt
+
+  set failed 0
+  foreach check [list [list check_markers $reports/12_eco2_drc.rpt] [list check_connected $names]] {
+    if {[catch $check message]} {
+      puts $message
+      incr failed
+    }
+  }
+  if {$failed} { error "eco2: $failed of 2 checks failed" }
+  return
+}
+
+# ------------------------------------------------------------------------------
+# Base
+# ------------------------------------------------------------------------------
+
+# A scratch session from the DEF: the base's database is not read, and
+# nothing of this session but the changed nets' routes is kept. Global
+# routing wants the libraries and constraints, though it routes no net here
+# by its timing.
+read_libraries
+read_physical
+read_def $base_def
+constrain
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Edits
@@ -198,117 +348,8 @@ global_route -critical_nets_percentage 0 -congestion_report_file $reports/12_eco
 detailed_route -bottom_routing_layer $eco_layer_bottom -top_routing_layer $eco_layer_top \
   -output_drc $reports/12_eco2_drc.rpt
 
-set file [open $reports/12_eco2_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
-if {$markers} { error "eco2: $markers router markers on the changed nets" }
-
-# ------------------------------------------------------------------------------
-# Connectivity
-# ------------------------------------------------------------------------------
-
-# Shapes of a changed net as {layer xMin yMin xMax yMax pin group}. The parts
-# of one via, and the shapes of one pin, share a group.
-proc net_shapes {net} {
-  set shapes {}
-  set vias 0
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-      set box [$shape getBox]
-      if {![$shape isVia]} {
-        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] {} {}]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      set own [$via getBBox]
-      set x [expr {[$box xMin] - [$own xMin]}]
-      set y [expr {[$box yMin] - [$own yMin]}]
-      incr vias
-      foreach part [$via getBoxes] {
-        lappend shapes [list [[$part getTechLayer] getName] [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] \
-                          [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}] {} via$vias]
-      }
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set tag "[$inst getName]/[[$iterm getMTerm] getName]"
-    set transform [$inst getTransform]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach part [$mpin getGeometry] {
-        set rect [$part getBox]
-        $transform apply $rect
-        lappend shapes [list [[$part getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $tag pin:$tag]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc find_root {parents index} {
-  upvar $parents parent
-  while {$parent($index) != $index} { set index $parent($index) }
-  return $index
-}
-
-proc join_shapes {parents a b} {
-  upvar $parents parent
-  set a [find_root parent $a]
-  set b [find_root parent $b]
-  if {$a != $b} { set parent($a) $b }
-}
-
-# Pins of a net that its shapes leave apart from its first pin. Shapes join
-# where they touch on one layer, and shapes of one group count as joined.
-proc open_pins {net} {
-  set shapes [net_shapes $net]
-  set count [llength $shapes]
-  set first_shape [dict create]
-  set pin_shape [dict create]
-  for {set i 0} {$i < $count} {incr i} {
-    set parent($i) $i
-    lassign [lindex $shapes $i] layer x0 y0 x1 y1 pin group
-    if {$pin ne ""} { dict set pin_shape $pin $i }
-    if {$group eq ""} continue
-    if {[dict exists $first_shape $group]} {
-      join_shapes parent $i [dict get $first_shape $group]
-    } else {
-      dict set first_shape $group $i
-    }
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $shapes $i] layer x0 y0 x1 y1
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      lassign [lindex $shapes $j] other u0 v0 u1 v1
-      if {$layer ne $other || $u0 > $x1 || $x0 > $u1 || $v0 > $y1 || $y0 > $v1} continue
-      join_shapes parent $i $j
-    }
-  }
-  set pins [dict keys $pin_shape]
-  set reference [find_root parent [dict get $pin_shape [lindex $pins 0]]]
-  set open {}
-  foreach pin $pins {
-    if {[find_root parent [dict get $pin_shape $pin]] != $reference} { lappend open $pin }
-  }
-  return $open
-}
-
-set unconnected {}
-foreach name [lsort [dict keys $changed]] {
-  set net [find_net $name]
-  if {[llength [$net getBTerms]]} { error "eco2: changed net $name reaches a port" }
-  if {[llength [$net getITerms]] < 2} { error "eco2: changed net $name has fewer than two pins" }
-  foreach pin [open_pins $net] { lappend unconnected "$name at $pin" }
-}
-if {[llength $unconnected]} {
-  error "eco2: [llength $unconnected] pins left unconnected: [join [lrange $unconnected 0 9] {, }]"
-}
-puts "eco2: every pin of the [dict size $changed] changed nets is connected"
+check_markers $reports/12_eco2_drc.rpt
+check_connected [dict keys $changed]
 
 # ------------------------------------------------------------------------------
 # Results

@@ -174,7 +174,7 @@ proc scan_successor {net depth} {
   if {$depth == 0} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|HB|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set found [scan_successor $output [expr {$depth - 1}]]

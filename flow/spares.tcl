@@ -170,7 +170,7 @@ proc next_scan_input {net depth} {
   if {$depth == 0} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|HB|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set found [next_scan_input $output [expr {$depth - 1}]]

@@ -326,7 +326,7 @@ proc chain_successor {net number depth} {
   if {$depth == 0} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|CKINV|HB|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set found [chain_successor $output $number [expr {$depth - 1}]]

@@ -2026,8 +2026,9 @@ flags) out again at 1.0 GHz in a smaller outline, as ``pdr_slice_compact``, for 
 chip of at most 85% of the frozen die. The RTL is the patched copy that release 1.4's ECO uses,
 resynthesized at 1.0 GHz with the constraints of section 7. The pins keep their sides and their
 order along each edge. This section is the derivative's plan. It was written after the first
-three trial layouts of run r32 (section 11.9), not before any layout, and the design review
-(section 6 of the design review) worked cases through it afterwards.
+three trial layouts of run r32 (section 11.9), not before any layout. The design review
+(section 6 of the design review) worked cases through it afterwards, and its findings R30 to
+R34 are taken in here, as is the outline of trial 4.
 
 11.1 Targets
 ------------
@@ -2059,12 +2060,16 @@ Pins                                            305, each on release 1.2's side 
 
 The die may take at most 85% of the frozen 28,022 um\ :sup:`2`, or 23,818 um\ :sup:`2`. The
 core keeps the margin of 2.16 um on every side, and its sides are whole steps of the macro grid
-(0.432 x 2.16 um). The largest such die near 1.4:1 has a core of 415 x 58 steps, 179.280 x
-125.280 um, and a die of 183.600 x 129.600 um (23,794.6 um\ :sup:`2`, 84.9% of the frozen die,
-1.42:1). The next candidate, one row of steps taller and seven columns narrower (180.576 x
-131.760 um), lies further from 1.4:1 at 1.37:1. The derivation of the starting utilization is
-listed below. The standard-cell area is that of the derivative's synthesis at 1.0 GHz (run r32:
-56,808 cells, 13,876.8 um\ :sup:`2` with 5,572.6 um\ :sup:`2` of macros by their Liberty areas).
+(0.432 x 2.16 um). The floorplan check holds the core within 2% of 1.4:1, or 1.372 to 1.428.
+At 58 rows of steps (125.280 um), the widest core within the area is 415 steps (179.280 um),
+at 1.431:1, which trial 3 used and the floorplan check failed. The core is therefore 413 steps
+wide, 178.416 x 125.280 um (1.424:1), in a die of 182.736 x 129.600 um (23,682.6 um\ :sup:`2`,
+84.5% of the frozen die, 1.410:1). Of the two widths within 2%, 413 steps is chosen over 414
+because half its change of width (6.912 um) is a whole number of the pitches of both north pin
+layers, so the ``reg_`` pins move exactly (section 11.5). A core 59 steps tall would be at most
+176.256 um wide, at 1.38:1. The derivation of the starting utilization is listed below. The
+standard-cell area is that of the derivative's synthesis at 1.0 GHz (run r32: 56,808 cells,
+13,876.8 um\ :sup:`2` with 5,572.6 um\ :sup:`2` of macros by their Liberty areas).
 
 .. list-table::
    :header-rows: 1
@@ -2076,16 +2081,16 @@ listed below. The standard-cell area is that of the derivative's synthesis at 1.
      - 8,304.2
    * - Spare cells, about 66 clusters of 1.28 um\ :sup:`2` (estimate, section 10.3)
      - 85.0
-   * - Taps and end caps, 3,543 at 0.029 um\ :sup:`2`, as the floorplan places them
-     - 103.3
+   * - Taps and end caps, 714 and 2,114, as the floorplan places them
+     - 98.0
    * - Macros, by their outlines
      - 5,688.1
    * - Sum
-     - 14,180.6
-   * - Core, 179.280 x 125.280 um
-     - 22,460.2
+     - 14,175.3
+   * - Core, 178.416 x 125.280 um
+     - 22,352.0
    * - Starting utilization
-     - 63.1%
+     - 63.4%
 
 The floorplan derives this figure from the synthesized netlist and the spares' estimate, and
 the floorplan check holds it within one point of 63%. The outline stays fixed from the first
@@ -2100,29 +2105,31 @@ layout on, as the frozen one does (section 6.2). It is listed below.
      - Height (um)
      - Area (um\ :sup:`2`)
    * - Compact die
-     - 183.600
+     - 182.736
      - 129.600
-     - 23,794.6
+     - 23,682.6
    * - Compact core
-     - 179.280
+     - 178.416
      - 125.280
-     - 22,460.2
+     - 22,352.0
 
 11.3 Arrangement
 ----------------
 
 The data flow and the order of the macros from west to east are those of section 6.4, and the
-macros are placed by the same queries, relative to the new core. The core is 12.96 um narrower
+macros are placed by the same queries, relative to the new core. The core is 13.82 um narrower
 and 12.96 um lower. Half of the width is lost on each side of the centred plane channel, while
 the pass frames stand against the east edge, so the fault map, which stands between the east
 planes and the pass frames, loses all of it. With the channel of section 6.4 (31.536 um) its
-keep-out would reach 1.2 um into the pass frames'. The channel is therefore sized for what run
-r03 measured in it: the accumulator (about 700 um\ :sup:`2`) and 230 hold cells, for which 300
-are allowed, at 60% density over the 72.48 um of the plane column. That gives 17.7 um of cells
-and, with the two pin-side keep-outs, 28.080 um on the grid. Run r03 placed 36% in the wider
-channel, so 60% is still below the density of the rest of the core (section 11.8). The fault
-map's keep-out then ends 0.5 um short of the pass frames', against 5.2 um in release 1.2. The places are listed below, as lower
-left corners.
+keep-out would reach into the pass frames'. The channel is therefore sized for the accumulator
+(about 700 um\ :sup:`2`) and 300 hold cells, against the 230 that run r03 counted there, at 60%
+density over the 69.36 um of the plane column (two macros and the 2.16 um gap). That gives
+17.45 um of cells and, with the two pin-side keep-outs, 28.080 um on the grid, which leaves the
+fault map's keep-out 0.06 um short of the pass frames'. In trial 4 the channel holds 928.4
+um\ :sup:`2` of cells, 71.1% of the rows between its keep-outs, about the density of the whole
+core (section 11.8) and not the 60% of the sizing, because the placer fills it as it fills the
+rest. The accumulator loop keeps its margin at that density (section 11.9). The places are
+listed below, as lower left corners.
 
 .. list-table::
    :header-rows: 1
@@ -2137,24 +2144,26 @@ left corners.
      - 17.280 and 71.280
      - East
    * - West dose planes, lower and upper
-     - 69.120
+     - 68.688
      - 28.080 and 66.960
      - East
    * - East dose planes, lower and upper
-     - 105.864
+     - 105.432
      - 28.080 and 66.960
      - West
    * - Fault map
-     - 117.528
+     - 117.096
      - 84.240
      - West
    * - Pass frames 0 and 1
-     - 133.944 and 158.136
+     - 133.080 and 157.272
      - 21.600
      - West
 
 The gaps that signals pass through are listed below with their widths in the derivative and in
-release 1.2.
+release 1.2. The pass frames stand 7.47 um apart, and their keep-outs (6.48 um on the west
+side of the east frame, 1.08 um on the east side of the west frame) overlap, so the gap holds
+wires and no row, in release 1.2 as well.
 
 =====================================================  ===========  ===========
 Gap                                                    1.2 (um)     1.5 (um)
@@ -2165,7 +2174,7 @@ Accumulator channel between the plane pairs            31.54        28.08
 Band south of the plane column                         32.40        25.92
 Band south of the pass frames                          25.92        19.44
 Band north of the pass frames                          28.32        21.84
-Between the pass frames                                7.56         7.56
+Between the pass frames, wires only                    7.47         7.47
 East strip beside the pass frames                      6.58         6.58
 =====================================================  ===========  ===========
 
@@ -2174,34 +2183,37 @@ East strip beside the pass frames                      6.58         6.58
 
 The macros block M1 to M4, so only M5 and M7 (vertical) and M6 (horizontal) cross them, and M6
 holds back 10% of its tracks there for the via stacks of the macro grid (section 6.7). The nets
-that cross each macro from side to side on M6 in release 1.4's base layout (run r29, the same
-function and the same arrangement in the larger core), counted by ``scripts/macro_crossings.py``
-on its routed DEF, are listed below with the tracks that M6 has across each macro. M5 and M7
-carry at most 10 and 4 nets across any macro.
+are counted by ``scripts/macro_crossings.py`` on release 1.4's base layout (run r29, the same
+function and arrangement in the larger core). The count of nets that cross a macro from side
+to side, spread over all its tracks, shows no macro above 18% of M6. M5 and M7 carry at most 10
+and 4 nets across any macro. The binding count is that of every M6 net over a band of a macro's
+height, partial runs included, because the wires that come down beside the macro take their
+tracks there too. That count is listed below for the band of each macro that carries most, a
+third of the macro's height, with the tracks that M6 has in it.
 
-==============================  ==============  ====================  ==================
-Macro                           M6 tracks       Nets across, r29      Share
-==============================  ==============  ====================  ==================
-Figure buffers                  656 each        0                     0%
-West dose plane, lower          525             54                    10%
-West dose plane, upper          525             27                    5%
-East dose plane, lower          525             89                    17%
-East dose plane, upper          525             66                    13%
-Fault map                       656             114                   17%
-Pass frame 0                    1,312           234                   18%
-Pass frame 1                    1,312           228                   17%
-==============================  ==============  ====================  ==================
+==============================  ===============  ==============  =================  ==============
+Macro                           Band             M6 tracks       Nets, r29          Nets, trial 4
+==============================  ===============  ==============  =================  ==============
+West dose plane, lower          south third      175             121 (69%)          135 (77%)
+East dose plane, lower          south third      175             92 (53%)           111 (63%)
+East dose plane, upper          south third      175             81 (46%)           86 (49%)
+Fault map                       north third      218             89 (41%)           89 (41%)
+Pass frame 0                    south third      437             173 (40%)          189 (43%)
+Pass frame 1                    south third      437             194 (44%)          214 (49%)
+Figure buffers, dose plane      any third        175 to 218      at most 40 (23%)   at most 49 (28%)
+upper west
+==============================  ===============  ==============  =================  ==============
 
-The nets that cross a macro are fixed by the data flow, not by the outline, so the derivative
-carries about the same numbers, far below the 90% of M6 that is free over the macros. The M6
-wires over the west lower plane are the coverage lanes on their way to the accumulator, which
-run r14 found at the tightest point of release 1.1. Over the macro they have room. Where they
-leave M6, beside the macro, they need M2 to M4 tracks in the same gcells as the cells there.
-The derivative narrows the bands south of the plane column and of the pass frames by 6.48 um
-(section 11.3), and the rasterizer, the largest unit, spreads east through them under the
-macros, as in release 1.2. Those bands are therefore where the derivative's routing binds. The
-route stage leaves 85% of the horizontal tracks to global routing (section 6.7), while the
-placer's estimate of routing demand counts every track. Global placement is therefore
+The nets that cross a macro are fixed by the data flow, not by the outline. The southern third
+of the west lower plane carries the coverage lanes on their way to the accumulator, which run
+r14 found at the tightest point of release 1.1, and with the 10% reserve and the via stacks it
+is the first place where M6 fills: in trial 3 the router's tightest area lay over it, at 101%
+of what detailed routing can fill, and in trial 4 at its south-west corner. The derivative also
+narrows the bands south of the plane column and of the pass frames by 6.48 um (section 11.3),
+and the rasterizer, the largest unit, spreads east through them under the macros, as in release
+1.2. The plane's southern third and those bands are therefore where the derivative's routing
+binds. The route stage leaves 85% of the horizontal tracks to global routing (section 6.7),
+while the placer's estimate of routing demand counts every track. Global placement is therefore
 routability driven, with the cells swelled wherever the estimated demand passes 85% of the
 tracks. Section 11.9 gives the trials behind that choice.
 
@@ -2209,29 +2221,30 @@ tracks. Section 11.9 gives the trials behind that choice.
 ---------
 
 The 305 pins keep release 1.2's sides, layers and order (the *Glencoe-PDR Slice Interface*,
-section 6), and each edge keeps its pitch, because every group still fits its window on the
-shorter edges. The east edge's 130 ``link_`` pins take 39.98 um of the 129.60 um edge, within the
-window of 20 um about its middle, and the 85 ``reg_`` pins take 49.93 um of the 183.60 um north
-edge, within 25 um. ``scripts/pin_move.py`` moves release 1.1's pin table, which release 1.2
-keeps, to the new outline as listed below.
+section 6), and each edge keeps its pitch of two tracks on each layer (0.096 um on M4 and M5,
+0.128 um on M6 and M7), because every group still fits its window on the shorter edges.
+``scripts/pin_move.py`` moves release 1.1's pin table, which release 1.2 keeps, to the new
+outline as listed below. The derivative's pin table is given in the integration notes.
 
 ===========  ======  ============  ==================================================================
 Edge         Pins    Layers        Move
 ===========  ======  ============  ==================================================================
 West         66      M4, M6        down by 6.528 um, the multiple of both pitches (0.192 um) nearest
                                    half the change of height (6.48 um)
-East         130     M4, M6        the same, with the edge 12.96 um further west
-North        85      M5, M7        west by 6.528 um, with the edge 12.96 um lower
+East         130     M4, M6        the same, with the edge 13.824 um further west
+North        85      M5, M7        west by 6.912 um, exactly half the change of width, with the edge
+                                   12.96 um lower
 South        22      M5, M7        each pin keeps its fraction of the core's width, on its layer's
                                    tracks, so each chain's pins stay in their eighth
 ===========  ======  ============  ==================================================================
 
-The move as a block leaves the lowest ``link_`` pin 20.048 um below the middle of the east edge
-and two ``reg_addr`` pins 25.02 to 25.03 um west of the north edge's middle. These are pushed back
-into their windows by whole tracks, and the pins beyond them follow wherever their order or the
-spacing on their layer needs it: 84 ``link_data`` and 2 ``reg_addr`` pins move by 0.048 to 0.144
-um. The script stops if an order changes, two pins on a layer come closer than before, or a pin
-stays outside its window. The derivative's pin table is given in the integration notes.
+Half the change of height is not a whole number of both east layers' pitches, and the east
+edge's 130 ``link_`` pins fill 39.98 um of their 40 um window in release 1.2, so the move as a
+block leaves the lowest ``link_`` pin 20.048 um below the middle of the edge. It is pushed back
+into the window by whole tracks, and the pins beyond it follow wherever their order or the
+spacing on their layer needs it: 84 ``link_data`` pins move by 0.048 to 0.144 um, and the edge
+then spans 19.984 um below to 19.932 um above its middle. The script stops if an order changes,
+two pins on a layer come closer than before, or a pin stays outside its window.
 
 11.6 Power grid and static drop
 -------------------------------
@@ -2239,19 +2252,20 @@ stays outside its window. The derivative's pin table is given in the integration
 The grid is that of section 6.6, built again over the new core: rails on M1 and M2, straps of
 0.4 um on M9 every 2.7 um of each net (66 of each across the core, against 71), and M8 straps
 over the macros. The supply pins are the M9 straps, and signals stay on M2 to M7. The straps'
-places move with the core, so the first M9 strap over the west planes' M4 supply pins overlaps
-their west ends by 16 nm only, and the grid leaves those 52 vias out. The other straps over the
-same plane connect every supply pin. The streaming power of release 1.2 (79.8 mW) on 84.5% of
-the core raises the current per area by about 18%. Release 1.2's drop of 0.65% therefore
-becomes about 0.8%, within the 3% of section 6.6.
+places move with the core. In trial 3 the first M9 strap over the west planes overlapped the
+west ends of their M4 supply pins by 16 nm only, and the grid left those 52 vias out, while
+three straps of each net over each plane connected every supply pin. Release 1.2's streaming
+power (79.8 mW, of which 58.3 mW is the macros' planning figures and views) on 84% of the core
+raises the current per area by at most 19%, so release 1.2's drop of 0.65% becomes at most
+about 0.8%, within the 3% of section 6.6. Trial 3's sign-off read 0.66%.
 
 11.7 Taps and spares
 --------------------
 
-Taps stand every 25 um along the rows as in release 1.2, 721 taps and 2,822 end caps on the cut
+Taps stand every 25 um along the rows as in release 1.2: 714 taps and 2,114 end caps on the cut
 rows. The spare clusters are those of sections 10.2 to 10.4. The pattern of 16 um diamonds gives
 48 centres over the smaller core, of which 18 move off the macros and their keep-outs, and
-sampling adds 9, so 57 clusters (627 cells, 73.1 um\ :sup:`2`, 0.75% of the final cell area)
+sampling adds 7, so 55 clusters (605 cells, 70.6 um\ :sup:`2`, 0.73% of the final cell area)
 reach every point of the standard-cell area within 18 um at placement. The spare flops are
 stitched into the ``clk`` chains as in release 1.4's base.
 
@@ -2259,9 +2273,8 @@ stitched into the ``clk`` chains as in release 1.4's base.
 -------------------------------------
 
 The cells grow from synthesis as in section 6.3, by the scan flops, port buffers, repair,
-spares, clock trees and hold cells, about 1,420 um\ :sup:`2` in all. The figures of run r32's
-routed trial are listed below. The utilization counts the cells, the taps and the macros over
-the core.
+spares, clock trees and hold cells, about 1,310 um\ :sup:`2` in all. The figures of trial 4 are
+listed below. The utilization counts the cells, the taps and the macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -2272,38 +2285,42 @@ the core.
      - Cell area (um\ :sup:`2`)
      - Utilization
    * - Synthesis, with taps and the spares' estimate
-     - 60,351
-     - 8,492.5
-     - 63.1%
-   * - Clock trees and hold repair
-     - 65,080
-     - 9,724.2
-     - 68.6%
+     - 59,636
+     - 8,487.2
+     - 63.4%
    * - Routing and ECO
-     - 65,519
-     - 9,730.4
-     - 68.6%
+     - 65,247
+     - 9,716.5
+     - 68.9%
 
-The rows outside the macros and their keep-outs hold 13,751.6 um\ :sup:`2`, so the final cells
-fill 70.8% of them, against 58.6% in release 1.4's base.
+The rows outside the macros and their keep-outs hold 13,746.6 um\ :sup:`2`, and the final
+cells, taps included, fill 70.7% of them, against 55.0% in release 1.4's base (9,890.5 of
+17,969.9 um\ :sup:`2`, run r29).
 
 11.9 Trial layouts
 ------------------
 
-Each trial ran from the derivative's synthesis through global routing, and was judged there by
-its congestion map and worst paths (run r32). The trials are listed below.
+Each trial ran from the derivative's synthesis through global routing and was judged there by
+its congestion map and worst paths, and the trials that routed were taken to the GDS (run r32).
+The trials are listed below.
 
 =====  ==================================================  ==================================
-Trial  Change                                              Global route
+Trial  Change                                              Result
 =====  ==================================================  ==================================
-1      Outline and arrangement of sections 11.2 and 11.3,  12 horizontal edges a track over
-       placement density 0.72 as in section 6.7            the reserve, south of the west
+1      Core of 179.280 x 125.280 um, arrangement of        12 horizontal edges a track over
+       section 11.3, placement density 0.72                the reserve, south of the west
                                                            planes and of the pass frames;
                                                            setup +55.2 ps after the trees
 2      Routability-driven placement at its default         unchanged: the placer's estimate
        target                                              put the busiest 1% at 99.1% of
                                                            all tracks and swelled nothing
-3      Routability-driven placement aiming at 85% of the   no edge over the reserve; setup
-       tracks, and the pins pushed into their windows      +59.9 ps and hold +12.1 ps after
-                                                           the ECO stage; no router marker
+3      Routability-driven placement aiming at 85% of the   no edge over the reserve, no router
+       tracks, and the pins pushed into their windows      marker; sign-off passed every check
+                                                           but the record, setup +66.1 ps,
+                                                           hold +11.1 ps; the floorplan check
+                                                           failed the core's 1.431:1
+4      Core narrowed to 178.416 um; the scan walks also    one edge over the reserve, within
+       follow clock inverters (a ``CKINVDCx20`` from       the four that the route stage
+       placement repair had cut chain 7 for the tree       allows; no router marker; setup
+       stage's walk)                                       +67.7 ps, hold +12.1 ps (flow)
 =====  ==================================================  ==================================

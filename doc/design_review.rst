@@ -654,6 +654,15 @@ and no script or setting was changed. The findings are listed below.
        edge's pin count, layers, pitch and span against its window.
      - The abstract check against the pin table and the outline. The table itself is open.
 
+The plan was amended for every finding at commit fd47f15, together with trial 4's narrower
+core: section 11.4 counts M6 over each third of each macro (``scripts/macro_crossings.py``
+gained that count) and names the west lower plane's southern third with the two bands (R30),
+section 11.3 gives the channel's sizing from the column's 69.36 um and its measured 71.1% (R31),
+section 11.8 puts both row fills on one basis (R32), section 11.3 gives the pass frames' gap as
+7.47 um of wires only (R33), and the integration notes, section 12.2, give the pin table with
+each edge's pitch and span (R34). The closing run of release 1.5 covers R30 with its
+congestion map and R31 with the ``accum_loop`` figure of the targets check.
+
 The east edge's ``link_`` pins were worked through and need no change. The 130 pins lie from
 44.816 to 84.732 um, which is 19.984 um below and 19.932 um above the middle of the edge at the
 kept pitch. The output registers stand 9.4 um from their pins on average and 28.4 um at most,

@@ -24,7 +24,7 @@ COMPACT_RESULTS := $(COMPACT)/flow/results
 COMPACT_PINS := $(COMPACT)/pins.txt
 
 .PHONY: compact-source compact-own-checks compact-own-checks-bad compact-check-views \
-        compact-lef-compare-bad compact-spare-check compact-spare-check-bad compact-spare-picture \
+        compact-pins-bad compact-lef-compare-bad compact-spare-check compact-spare-check-bad compact-spare-picture \
         compact-energy compact-energy-bad compact-bench
 
 compact-source: $(COMPACT_DESIGN) $(COMPACT_PINS)
@@ -45,11 +45,40 @@ COMPACT_PIN_WINDOWS := --window west=5.4 --window east=20 --window north=25
 # The outline comes from the derivative's settings
 compact_setting = $$(sed -n 's/^set $(1)  *\([0-9.]*\).*/\1/p' $(COMPACT_FLOW))
 
+# $(call compact_pin_move,table,windows)
+compact_pin_move = python3 scripts/pin_move.py $(1) --from-core 192.240 138.240 \
+  --to-core $(call compact_setting,frozen_core_width) $(call compact_setting,frozen_core_height) \
+  --margin 2.160 $(2)
+
 $(COMPACT_PINS): grade/pins_r17.txt scripts/pin_move.py $(COMPACT_FLOW) flow/settings.tcl
 	@mkdir -p $(@D)
-	python3 scripts/pin_move.py grade/pins_r17.txt --from-core 192.240 138.240 \
-	  --to-core $(call compact_setting,frozen_core_width) $(call compact_setting,frozen_core_height) \
-	  --margin 2.160 $(COMPACT_PIN_WINDOWS) > $@.new && mv $@.new $@
+	$(call compact_pin_move,grade/pins_r17.txt,$(COMPACT_PIN_WINDOWS)) > $@.new && mv $@.new $@
+
+# Each case breaks the table, or gives the windows on a 'windows:' line, and
+# the move must stop with the case's expected text
+COMPACT_PIN_CASES   = $(sort $(wildcard tests/cases/compact_pins_*.sed))
+COMPACT_PIN_CHECKS := $(COMPACT)/pin_cases
+
+compact-pins-bad: grade/pins_r17.txt scripts/pin_move.py $(COMPACT_FLOW)
+	@mkdir -p $(COMPACT_PIN_CHECKS)
+	@if [ -z "$(COMPACT_PIN_CASES)" ]; then echo "pin move: no case in tests/cases"; exit 1; fi
+	@for fault in $(COMPACT_PIN_CASES); do \
+	  name=$$(basename $$fault .sed); \
+	  broken=$(COMPACT_PIN_CHECKS)/$$name.txt; \
+	  windows=$$(sed -n 's/^\# windows: //p' $$fault); \
+	  expect="$(call expected_failure,$$fault)"; \
+	  if [ -z "$$expect" ]; then echo "$$name: no expect line"; exit 1; fi; \
+	  sed -E -f $$fault grade/pins_r17.txt > $$broken || exit 1; \
+	  if [ -z "$$windows" ] && cmp -s grade/pins_r17.txt $$broken; then echo "$$name: changes nothing"; exit 1; fi; \
+	  [ -n "$$windows" ] || windows="$(COMPACT_PIN_WINDOWS)"; \
+	  if $(call compact_pin_move,$$broken,$$windows) > $${broken%.txt}.moved 2> $${broken%.txt}.log; then \
+	    echo "$$name: the move passed a bad table"; exit 1; \
+	  fi; \
+	  if ! grep '^pin_move.py: ' $${broken%.txt}.log | grep -qF "$$expect"; then \
+	    echo "$$name: failed, but without '$$expect'"; tail -5 $${broken%.txt}.log; exit 1; \
+	  fi; \
+	  echo "$$name: failed as it should"; sed 's/^/    /' $${broken%.txt}.log; \
+	done
 
 compact_list = $$(python3 -c 'import json; d = json.load(open("$(COMPACT_DESIGN)")); print(" ".join(d$(1)))')
 

@@ -493,7 +493,7 @@ signoff-grade:
 signoff-compact:
 	status=0; \
 	$(MAKE) compact-gds || status=1; \
-	$(MAKE) compact-spare-check compact-spare-check-bad compact-spare-picture || status=1; \
+	$(MAKE) compact-pins-bad compact-spare-check compact-spare-check-bad compact-spare-picture || status=1; \
 	signoff run $(COMPACT_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact-own-checks CHECK_SPEF_SS=$(COMPACT_SIGNOFF_OUT)/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(COMPACT_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \

@@ -614,7 +614,15 @@ def picture(scene, output, zoomed):
             lines[-1] = joined
         else:
             lines.append(field)
-    legend_height = (len(lines) + 1) * line_pitch + 14
+    # Scale bar of a round length near 100 pixels, after the keys or on a row
+    # of its own where they leave no room
+    length = min((1, 2, 5, 10, 20, 50, 100), key=lambda value: abs(value * 1000 * scale - 100))
+    bar = round(length * 1000 * scale)
+    keys = 10 + sum(22 + text_width(title) + 24 for title, _, _ in entries)
+    bar_row = 0 if keys + bar + 60 <= width else 1
+    if keys > width or 10 + bar + 60 > width:
+        fail(f"the legend is wider than {output}")
+    legend_height = (len(lines) + 1 + bar_row) * line_pitch + 14
     canvas += [[white] * width for _ in range(legend_height)]
 
     x = 10
@@ -625,12 +633,9 @@ def picture(scene, output, zoomed):
             fill(x + 3, y - 3, x + 13, y + 3, white)
         write_text(title, x + 22, y)
         x += 22 + text_width(title) + 24
-
-    # Scale bar of a round length near 100 pixels
-    length = min((1, 2, 5, 10, 20, 50, 100), key=lambda value: abs(value * 1000 * scale - 100))
-    bar = round(length * 1000 * scale)
-    if x + bar + 60 > width:
-        fail(f"the legend is wider than {output}")
+    if bar_row:
+        x = 10
+        y += line_pitch
     fill(x, y - 1, x + bar, y + 1, text_colour)
     fill(x, y - 5, x + 2, y + 5, text_colour)
     fill(x + bar - 2, y - 5, x + bar, y + 5, text_colour)

@@ -2254,7 +2254,8 @@ The grid is that of section 6.6, built again over the new core: rails on M1 and 
 over the macros. The supply pins are the M9 straps, and signals stay on M2 to M7. The straps'
 places move with the core. In trial 3 the first M9 strap over the west planes overlapped the
 west ends of their M4 supply pins by 16 nm only, and the grid left those 52 vias out, while
-three straps of each net over each plane connected every supply pin. Release 1.2's streaming
+three straps of each net over each plane connected every supply pin. In the final outline no
+strap ends on a pin's edge, and the grid leaves no via out. Release 1.2's streaming
 power (79.8 mW, of which 58.3 mW is the macros' planning figures and views) on 84% of the core
 raises the current per area by at most 19%, so release 1.2's drop of 0.65% becomes at most
 about 0.8%, within the 3% of section 6.6. Trial 3's sign-off read 0.66%.

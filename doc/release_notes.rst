@@ -2,7 +2,184 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is ``pdr_slice_compact``, an area-reduced derivative of the slice: release 1.4's
+function (release 1.2's ``RASTER_PEAK`` and release 1.4's stall flags) laid out again at the
+requirements' 1.0 GHz in a die of 182.736 x 129.600 um, 84.5% of the frozen 28,022
+um\ :sup:`2`, with release 1.2's 305 pins on the same sides and in the same order
+(*Glencoe-PDR Slice Specification*, section 11). The frozen RTL is unchanged; the derivative is
+built from the patched copy that release 1.4's ECO uses, resynthesized at 1.0 GHz. Releases 1.0
+to 1.4 stay buildable from their commits and from ``make signoff``.
+Its closing run r33 at commit 791aba0 gave SIGNOFF PASS for release 1.1, release 1.2's ECO,
+release 1.4's base and ECO, and the derivative in one ``make signoff`` from a fresh clone.
+
+1.1 Contents
+------------
+
+The release adds the items listed below. The sources, constraints and layout settings of
+releases 1.1 to 1.4 keep their content, and release 1.1 still rebuilds byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Where
+   * - The derivative's copy of the sources and its design description at 1.0 GHz, its make
+       include, targets and sign-off configuration
+     - ``compact/``, ``signoff/pdr_slice_compact.toml``
+   * - The outline, arrangement, routability-driven placement, spares and hold settings
+     - ``flow/compact.tcl``; the spares' estimate in ``flow/floorplan.tcl``, the placement
+       modes in ``flow/global_place.tcl``
+   * - The pins moved to the new edges, order and spacing kept and windows held, with bad cases
+     - ``scripts/pin_move.py``, ``tests/cases/compact_pins_*.sed``
+   * - The abstract compared with release 1.2's by side and order, and the abstract check
+       against a named outline, with bad cases
+     - ``scripts/lef_compare.py``, ``scripts/lef_check.py``, ``tests/cases/compact_lef_*.sed``
+   * - A congestion map at global routing, checked against the router's own report
+     - ``flow/congestion.tcl``, ``flow/congestion_picture.py``
+   * - A count of the signal wires over each macro by layer and band
+     - ``scripts/macro_crossings.py``
+   * - Scan walks through clock inverters and delay cells
+     - ``flow/cts.tcl``, ``flow/spares.tcl``, ``scripts/check_floorplan.tcl``
+   * - Bad cases for the ECO stage's connectivity and router-marker checks of release 1.4
+     - ``flow/eco2.tcl``, ``eco/eco2_layout.mk``, ``tests/cases/eco2_routed_*.sed``,
+       ``tests/cases/eco2_splice_*.sed``
+
+1.2 Build
+---------
+
+``make compact-source`` makes the derivative's copy and its pin table, ``make compact-STAGE``
+runs a stage of the flow on it (``compact-place``, ``compact-gds``), ``make compact-views`` and
+``make compact-check-views`` write and check its views, and ``make compact-congestion-picture``
+draws its congestion map. ``make signoff`` builds and signs off the derivative after releases
+1.1 and 1.2, beside release 1.4.
+
+1.3 Targets
+-----------
+
+The targets are listed below with release 1.2's figures (run r19) and the derivative's from the
+closing run r33 at commit 791aba0. Setup, hold, power, drop and wire length are sign-off's, and
+the port, loop and SLVT figures the project's targets check on the sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Figure
+     - Target of 1.5
+     - Release 1.2, r19
+     - Compact derivative, r33
+   * - Sign-off verdict
+     - SIGNOFF PASS, die area at most 23,818 um\ :sup:`2`
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Die and core
+     - 1.4:1 on the macro grid
+     - 196.560 x 142.560 um (28,021.6 um\ :sup:`2`), core 192.240 x 138.240 um
+     - 182.736 x 129.600 um (23,682.6 um\ :sup:`2`, 84.5%), core 178.416 x 125.280 um (1.424:1)
+   * - Setup slack at SS, 5% OCV, both modes
+     - at least +20 ps
+     - +62.1 ps
+     - +75.1 ps (``shift`` +402.2 ps)
+   * - Hold slack at FF, both modes
+     - at least 0, repaired to 12 ps
+     - +9.8 ps
+     - +10.8 ps
+   * - ``accum_loop`` setup slack at SS
+     - at least +100 ps
+     - +253.5 ps
+     - +273.0 ps
+   * - ``link_`` outputs and ``link_credit``
+     - setup at least +20 ps, hold at least 0
+     - setup +126.0 and +135.7 ps, hold +26.0 and +25.6 ps
+     - setup +126.0 and +144.8 ps, hold +23.5 and +22.9 ps
+   * - ``fig_``, ``fig_ready`` and ``reg_`` ports
+     - setup and hold at least 0
+     - setup +336.2 ps, hold +10.7 ps at worst
+     - setup +308.3 ps, hold +10.6 ps at worst
+   * - SLVT share, IR drop, throughput
+     - at most 35%, at most 3%, 1.000
+     - 10.9%, 0.65%, 1.000
+     - 13.1%, 0.63%, 1.000
+   * - Logic's energy per beat, streaming point, TT
+     - at most 1.05 times release 1.2's
+     - 21.549 pJ
+     - 21.599 pJ, 1.002 times
+   * - Switching power of nets, streaming point, TT
+     - reported
+     - 7.61 mW of 79.84 mW
+     - 7.56 mW of 79.88 mW
+   * - Clock skew and port registers from the mean, SS
+     - at most 45 ps
+     - 28.0 ps, 12.2 ps
+     - 36.2 ps, 17.0 ps
+   * - Scan
+     - 8 ``clk`` chains within 5% and the ``reg_clk`` chain, shift at 100 MHz, gate check
+     - 1,295 to 1,323 flops, 61 gates
+     - 1,303 to 1,310 flops (0.5%) and 86, every chain shifts, 61 gates pass
+   * - Coverage and mutants, all and control
+     - 90% and 90%, 85% and 70%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+   * - Equivalence
+     - the netlist proved equal to its RTL
+     - proved
+     - proved (sign-off ``equiv`` and ``rtl``; the project's proof in CI)
+   * - Routing
+     - no overflow beyond the listed edges, no marker, DRC and antennas as sign-off requires
+     - no overflow, no marker
+     - one edge a track over the reserve at global routing, listed; no marker; DRC passes
+   * - Utilization
+     - starting figure within one point of the plan's
+     - 53.07% at the floorplan (release 1.1), 57.76% final
+     - 63.42% at the floorplan (plan 63.4%), 68.92% final
+   * - Spares
+     - 0.5% to 2% of cell area, every point within 20 um
+     - -
+     - 55 clusters, 605 cells, 70.6 um\ :sup:`2` (0.73%), worst point 15.4 um
+   * - Abstract
+     - 305 pins on release 1.2's sides in its order
+     - 305 pins
+     - 305 pins, same sides, layers and order
+   * - Wire length, cells
+     - none set
+     - 423,158 um; 57,065 synthesized, 61,652 placed, 9,546.6 um\ :sup:`2`
+     - 399,675 um; 56,799 synthesized, 61,887 placed, 9,618.6 um\ :sup:`2`
+
+The derivative meets setup with more margin than release 1.2, because synthesis at 1.0 GHz of
+the same RTL that the 1.1 GHz grade uses leaves short paths, and its wires are 5.5% shorter.
+The hold figure at FF stays under the 12 ps that the flow repairs to, as in every release.
+
+1.4 Known limitations
+---------------------
+
+- The derivative's worst hold is +10.8 ps at sign-off against the flow's 12 ps repair margin,
+  which the timers part by 1 to 2 ps, as in releases 1.2 to 1.4.
+- The derivative's placement fills 70.7% of its free rows, against 55.0% in release 1.4's base,
+  and the southern third of the west lower plane carries 135 nets on 175 M6 tracks. It routes
+  with one gcell edge a track over the reserve and no marker, with little room for growth.
+- The east edge's pins move with their edge by 6.528 um, and 84 ``link_data`` pins a further
+  48 to 144 nm to stay within 20 um of the middle, since half the change of height is not a
+  whole number of both layers' pitches. The order is kept.
+- The floorplan check's bad cases are judged by failing, not by the reason of the failure, as in
+  every release. On the derivative each case fails for its own item.
+- The targets check with parasitics estimated from placement read the derivative's ``clk`` skew
+  at 46.7 ps in trial 4 of run r32, over the 45 ps limit. With extracted parasitics it reads
+  36.2 ps, and ``make signoff`` judges it so.
+- The targets check's port figures count from the register that the constraints pick nearest
+  the mean clock arrival, with that register's share of the clock path as credit, so two
+  layouts' figures compare only where the same register is picked. The 16.2 ps more ``link_``
+  setup that release 1.4's ECO read against its base comes from that choice alone (run r31).
+- The SRAMs' timing views are typical-only and their power planning figures, DRC samples part of
+  the die and treats the SRAMs as black boxes, and the locked bench's ``RASTER_PEAK`` sweep
+  assumes a fixed clock phase (review finding R17). Release 1.4's other limitations stand
+  (section 2.4), apart from the ECO stage's connectivity and marker checks, which now fail on
+  their bad cases.
+
+2 Release 1.4
 =============
 
 Release 1.4 prepares the 1.1 GHz grade for metal-only changes and makes one. Its base,
@@ -18,7 +195,7 @@ base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0.
 commit c446561, tagged ``v1.4``, at which ``signoff run ... --release`` passed for all four
 configurations on run r29's build (run r30).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release adds the items listed below. Release 1.1's and 1.2's sources, constraints and
@@ -51,7 +228,7 @@ layout scripts keep their content, and release 1.1 still rebuilds byte for byte.
    * - The ECO's sign-off configuration, with ``[frozen]`` and its goals
      - ``signoff/pdr_slice_1100_eco2.toml``
 
-1.2 Build
+2.2 Build
 ---------
 
 ``make grade-gds`` lays out the base. ``make eco2-source`` applies the three patches of
@@ -63,7 +240,7 @@ list. ``make eco2-views`` and ``make eco2-check-views`` write and check the ECO'
 mask list among them. ``make signoff`` builds and signs off releases 1.1 and 1.2 beside the base
 and the ECO.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets are listed below with the figures of the closing run r29 at commit 1e5b5f8. Release
@@ -155,7 +332,7 @@ The credit register now stands 3.1 um from ``link_credit`` (47.5 um in run r26),
 rose from +50.0 to +60.6 ps. The ``accum_loop`` group fell from run r26's +236.1 ps, because
 repair after the tree resized fewer cells on the loop than there (run r28).
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 - The ECO's mapping picks the nets that it taps by simulation and by an exhaustive check of each
@@ -174,10 +351,10 @@ repair after the tree resized fewer cells on the loop than there (run r28).
   router markers, have no bad case yet, so neither has been seen to fail on a bad input. The
   edit check, the refusal of nets routed above M5 or of new cells, and the mask comparison
   each fail on their bad cases.
-- Release 1.3's limitations stand (section 2.4), apart from the ``RASTER_PEAK`` sweep, which the
+- Release 1.3's limitations stand (section 3.4), apart from the ``RASTER_PEAK`` sweep, which the
   ECO's copy of the bench makes independent of the clocks' phase. The locked bench is unchanged.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It is laid out
@@ -191,7 +368,7 @@ a fresh clone. The release is commit b112041, tagged ``v1.3``, at which ``signof
 the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
 the grade's hold margin at macro inputs (run r26's record).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The grade adds the items listed below to release 1.2. Release 1.2's sources, constraints and
@@ -229,7 +406,7 @@ as they are, so the east link leaves the block 259 ps in place of 350 ps and the
 analysis with the clock, to 4.4 mW per 256x128, 2.75 mW per 256x64, 2.2 mW per 128x64 and
 1.1 mW for the 256x32.
 
-2.2 Build
+3.2 Build
 ---------
 
 ``make grade-source`` copies the patched sources that ``make eco1-source`` writes into
@@ -240,7 +417,7 @@ a make of its own on ``build/grade1100``, with the grade's constraints, settings
 configuration. The grade is synthesized and laid out whole, not made by ECO, so it shares no
 database with release 1.2.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets of the grade are listed below beside those of release 1.2, with the grade's
@@ -336,18 +513,18 @@ commit 44344ee, and ``make eco1-power-points`` measured the same 21.549 mW on re
 layout in run r26, where ``make grade-power-points`` measured the grade's 24.000 mW at
 1.1 GHz. Both read their own layout's sign-off parasitics at TT.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
 so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
-planning figures scaled with the clock, also an estimate (section 4.3). Sign-off reads the
+planning figures scaled with the clock, also an estimate (section 5.3). Sign-off reads the
 grade's worst hold at +10.1 ps at a register end, under the 12 ps margin that the flow repairs
 to, because the two timers part by 1.5 to 2.4 ps at such ends (runs r23 to r25). The
 testbench's ``RASTER_PEAK`` CLEAR-edge sweep assumes a fixed phase between the two clocks,
 which holds at 1.0 GHz but not in general at 909 ps (run r21).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
@@ -371,7 +548,7 @@ checks and ``pdr_slice_eco1`` with 30, the record check included. ``runs/eco1_ce
 shows the ECO's new cells in red over the routed block, and ``runs/eco1_routed.png`` is the
 ECO'd layout (run r19).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -398,12 +575,12 @@ The changes from release 1.1 are listed below.
   configuration's lock, design and bench on the patched copy, and runs the netlist patcher's
   small case and its faults.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19 at
 commit 44344ee, which rebuilt release 1.1 with run r17's netlist and layout and made the ECO
-on it. The port figures come from the project's targets check (section 4.2).
+on it. The port figures come from the project's targets check (section 5.2).
 
 .. list-table::
    :header-rows: 1
@@ -529,10 +706,10 @@ registers' distance from the mean arrival and release 1.2's logic power are give
 *Glencoe-PDR Slice Specification*, sections 9.6 and 9.8. The logic power of release 1.2 is the
 sign-off power check's split, and release 1.1's is measured by ``make power-points``.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
-Release 1.1's limitations (section 4.3) all stand. Those of the ECO are listed below. None of
+Release 1.1's limitations (section 5.3) all stand. Those of the ECO are listed below. None of
 them is a failed check.
 
 - The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
@@ -547,7 +724,7 @@ them is a failed check.
   review's cover statement for finding R11 is a printed outcome.
 - One scan chain holds 1,323 flops, 2.2% more than the others.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
@@ -561,7 +738,7 @@ sign-off run r17 at commit bdc28f0, SIGNOFF PASS with 28 checks. The release com
 the gated stage planes packed for the sign-off command's RTL check (runs r13 and r16).
 ``runs/floorplan.png``, ``runs/placed.png`` and ``runs/routed.png`` show run r17's layout.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -586,7 +763,7 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.1 beside those of release 1.0 are listed below, release 1.1's from run
@@ -746,7 +923,7 @@ from run r17 at commit bdc28f0.
      - none set
      - 58.28 mW of 79.76 mW, the views and the planning figures
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -784,7 +961,7 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -797,7 +974,7 @@ netlist, GDS or parasitics file is kept in it. The release commit is 4160e1b, ta
 ``v1.0``, and its release run r12 rebuilt the block from synthesis and passed the release bars
 with 29 checks, the record check included.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -834,7 +1011,7 @@ checks on the newest stage, and ``make pictures`` draws the placed and routed la
 floorplan picture. How the chip level uses the views
 is given in the *Glencoe-PDR Slice Integration Notes*.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures below come from the closing run of the release, the whole sign-off run r11 at
@@ -897,7 +1074,7 @@ again unchanged at the release commit.
      - 85%, 70%
      - 96.7%, 85.0%
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

@@ -20,7 +20,12 @@ whole and zoomed to its region. Since run r29 these four are release 1.4's base 
 cells (run r26 drew the grade without them). ``grade_spares.png``, drawn by
 ``flow/spare_picture.py``, shows the base's spare clusters in blue on a tint that covers every
 point within 20 um of one, and ``eco2_spares.png`` the stall-flag ECO's changed nets by layer
-with the spares that it uses in red, both from run r29.
+with the spares that it uses in red, both from run r29. The ``compact_`` pictures are the compact
+derivative's final layout from run r33, drawn by the same scripts: ``compact_floorplan.png`` by
+unit, ``compact_routed.png`` the GDS, ``compact_worst_path.png`` its worst ``clk`` path,
+``compact_spares.png`` its spare clusters, and ``compact_congestion.png`` its congestion map at
+global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.tcl``'s map.
+``compact_trial1_congestion.png`` is the same map of trial 1 of run r32, which overflowed.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +341,36 @@ with the spares that it uses in red, both from run r29.
      - 0
      - 15,462.4 (placed cells and macros, base and ECO)
      - ``r30_release.rst``
+   * - r31
+     - 1e5b5f8 (read)
+     - reading of run r29's layouts: the ECO's 16.2 ps more ``link_`` setup comes from the
+       reference register of the port budgets
+     - +63.8 and +80.0 (``link_`` outputs, base and ECO)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``r31_link_setup.rst``
+   * - r32
+     - 2925669 to 55cc81f
+     - compact derivative, trials 1 to 4 to global routing and the GDS; trial 3 signed off but
+       for the record
+     - +55.2 (trial 1, flow), +66.1 (trial 3), +67.7 (trial 4, flow)
+     - 0
+     - +11.1 (trial 3)
+     - 12 edges (trial 1), 0 (trial 3), 1 listed (trial 4)
+     - 0
+     - 15,404.6 (trial 4, placed cells and macros)
+     - ``r32_compact_trials.rst``
+   * - r33
+     - 791aba0
+     - closing run of release 1.5: all five configurations built and signed off in one make
+       signoff, SIGNOFF PASS, exit 0
+     - +75.1 (compact)
+     - 0
+     - +10.8 (compact)
+     - 1 listed edge (compact)
+     - 0
+     - 15,306.7 (compact, placed cells and macros)
+     - ``r33_closing.rst``

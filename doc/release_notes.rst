@@ -13,7 +13,9 @@ um\ :sup:`2`, with release 1.2's 305 pins on the same sides and in the same orde
 built from the patched copy that release 1.4's ECO uses, resynthesized at 1.0 GHz. Releases 1.0
 to 1.4 stay buildable from their commits and from ``make signoff``.
 Its closing run r33 at commit 791aba0 gave SIGNOFF PASS for release 1.1, release 1.2's ECO,
-release 1.4's base and ECO, and the derivative in one ``make signoff`` from a fresh clone.
+release 1.4's base and ECO, and the derivative in one ``make signoff`` from a fresh clone, with
+exit status 0. The release is commit 2aa3a5f, tagged ``v1.5``, at which ``signoff run ...
+--release`` passed for all five configurations on run r33's build (run r34).
 
 1.1 Contents
 ------------

@@ -374,3 +374,13 @@ global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.t
      - 0
      - 15,306.7 (compact, placed cells and macros)
      - ``r33_closing.rst``
+   * - r34
+     - 2aa3a5f (v1.5)
+     - release bars of all five configurations on run r33's build, SIGNOFF PASS
+     - +75.1 (compact)
+     - 0
+     - +10.8 (compact)
+     - 1 listed edge (compact)
+     - 0
+     - 15,306.7 (compact, placed cells and macros)
+     - ``r34_release.rst``

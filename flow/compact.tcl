@@ -40,12 +40,18 @@ if {[info exists ::env(COMPACT_PIN_TABLE)]} {
 # Arrangement
 # ------------------------------------------------------------------------------
 
-# The accumulator channel is sized for the cells that it was measured to hold:
-# run r03 placed 230 hold cells there, not the 1,152 of the first estimate, at
-# 36% density. At 60% the channel leaves room east of the planes for the fault
-# map's keep-out before the pass frames'.
-set plane_hold_cells 300
-set channel_density  0.60
+# The accumulator channel is sized from what it was measured to hold, as the
+# plan gives it (finding R31 of the design review): trials 3 and 4 of run r32
+# placed 926.6 and 928.4 um2 of cells between the plane pairs, hold cells
+# included, so the contents are taken as 930 um2 with no hold cells added. At
+# 76% density over the 69.36 um of the plane column they take 17.64 um, which
+# with the two pin-side keep-outs comes to 28.080 um on the grid and leaves
+# room east of the planes for the fault map's keep-out before the pass frames'.
+# The plan's 71.1% is trial 4's fill of the rows between the keep-outs,
+# counted over their whole length.
+set accumulator_area 930.0
+set plane_hold_cells 0
+set channel_density  0.76
 
 # ------------------------------------------------------------------------------
 # Placement

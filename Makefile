@@ -538,3 +538,4 @@ include eco/eco2.mk
 include eco/eco2_layout.mk
 include eco/eco2_checks.mk
 include compact/compact.mk
+include frame_pairs/frame_pairs.mk

@@ -99,10 +99,54 @@ foreach name $macro_masters {
   dict set pin_halo $name [snap [expr {max($escape, $macro_side_halo)}] $grid_x]
 }
 
-set figure_buffers [macros_of fakeram_256x64]
 set plane_macros   [macros_of fakeregfile_128x64]
 set fault_map      [macros_of fakeram7_256x32]
 set pass_frames    [macros_of fakeram_256x128]
+
+# A layout whose pass frames are pairs of 256 x 64 SRAMs finds the pairs by
+# their data flow: the two halves of a frame share one address net, while each
+# figure buffer has an address of its own. A frame's halves are named by the
+# bits that they hold, low and high, after its wrapper.
+proc frame_pairs_of {master_name} {
+  set by_address [dict create]
+  foreach inst [macros_of $master_name] {
+    set address [[$inst findITerm {addr_in[0]}] getNet]
+    if {$address eq "NULL"} {
+      error "[$inst getName] has no net on addr_in\[0\]"
+    }
+    dict lappend by_address [$address getName] $inst
+  }
+  set pairs {}
+  dict for {net halves} $by_address {
+    if {[llength $halves] == 1} continue
+    if {[llength $halves] != 2} {
+      error "address net $net reaches [llength $halves] SRAMs, not 2"
+    }
+    set lo [lsearch -all -inline -glob [lmap half $halves {$half getName}] *_lo]
+    set hi [lsearch -all -inline -glob [lmap half $halves {$half getName}] *_hi]
+    if {[llength $lo] != 1 || [llength $hi] != 1} {
+      error "the pair on address net $net is not one low and one high half"
+    }
+    set by_name [dict create]
+    foreach half $halves { dict set by_name [$half getName] $half }
+    lappend pairs [list [dict get $by_name [lindex $lo 0]] [dict get $by_name [lindex $hi 0]]]
+  }
+  return [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $pairs]
+}
+
+if {[info exists frame_pair_gap]} {
+  set frame_pairs [frame_pairs_of fakeram_256x64]
+  if {[llength $frame_pairs] != 2 || [llength $pass_frames] != 0} {
+    error "[llength $frame_pairs] pass frames of two 256 x 64 halves and [llength $pass_frames] of one 256 x 128, not 2 and 0"
+  }
+  set frame_halves [concat {*}$frame_pairs]
+  set figure_buffers {}
+  foreach inst [macros_of fakeram_256x64] {
+    if {$inst ni $frame_halves} { lappend figure_buffers $inst }
+  }
+} else {
+  set figure_buffers [macros_of fakeram_256x64]
+}
 
 # ------------------------------------------------------------------------------
 # Macro placement
@@ -156,13 +200,34 @@ put_macro [lindex $plane_macros 3] $channel_right $column_upper  west
 
 # Pass frames side by side near the east edge, pins toward the splitter and
 # transposer, with a strip at the edge for the output register
-lassign [macro_size [lindex $pass_frames 0]] frame_width frame_height
-set frame_halo [dict get $pin_halo fakeram_256x128]
+if {[info exists frame_pair_gap]} {
+  # Each frame is a column of its two halves, the low one south, nearer the
+  # link_ pins' low bits, and the high one north of it, frame_pair_gap apart
+  # at least, on the grid
+  set low_half [lindex $frame_pairs 0 0]
+  lassign [macro_size $low_half] frame_width half_height
+  set frame_halo [dict get $pin_halo [[$low_half getMaster] getName]]
+  set frame_height [expr {2 * $half_height + $frame_pair_gap}]
+} else {
+  lassign [macro_size [lindex $pass_frames 0]] frame_width frame_height
+  set frame_halo [dict get $pin_halo fakeram_256x128]
+}
 set frame_east [expr {$core_right - $link_strip - $frame_width}]
 set frame_west [expr {$frame_east - $frame_halo - $macro_side_halo - $frame_width}]
 set frame_bottom [expr {$middle_y - $frame_height / 2.0}]
-put_macro [lindex $pass_frames 0] $frame_west $frame_bottom west
-put_macro [lindex $pass_frames 1] $frame_east $frame_bottom west
+if {[info exists frame_pair_gap]} {
+  set frame_bottom [snap_down $frame_bottom $grid_y]
+  set frame_upper  [snap [expr {$frame_bottom + $half_height + $frame_pair_gap}] $grid_y]
+  foreach pair $frame_pairs x [list $frame_west $frame_east] {
+    put_macro [lindex $pair 0] $x $frame_bottom west
+    put_macro [lindex $pair 1] $x $frame_upper  west
+  }
+  puts [format "pass frames: halves at y %.3f and %.3f, x %.3f and %.3f" \
+    $frame_bottom $frame_upper [snap_down $frame_west $grid_x] [snap_down $frame_east $grid_x]]
+} else {
+  put_macro [lindex $pass_frames 0] $frame_west $frame_bottom west
+  put_macro [lindex $pass_frames 1] $frame_east $frame_bottom west
+}
 
 # Fault map upright against the north edge, between the east planes and the
 # pass frames, pins west toward the splitter. Turned on its side, its M4 pins

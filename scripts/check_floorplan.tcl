@@ -155,7 +155,7 @@ foreach inst [dict get $macros fakeregfile_128x64] {
 
 proc wanted_side {inst} {
   switch [[$inst getMaster] getName] {
-    fakeram_256x64     { return east }
+    fakeram_256x64     { return [expr {[[$inst getBBox] xCenter] < $::plane_x ? "east" : "west"}] }
     fakeram_256x128    { return west }
     fakeram7_256x32    { return west }
     fakeregfile_128x64 { return [expr {[[$inst getBBox] xCenter] < $::plane_x ? "east" : "west"}] }

@@ -2121,15 +2121,17 @@ macros are placed by the same queries, relative to the new core. The core is 13.
 and 12.96 um lower. Half of the width is lost on each side of the centred plane channel, while
 the pass frames stand against the east edge, so the fault map, which stands between the east
 planes and the pass frames, loses all of it. With the channel of section 6.4 (31.536 um) its
-keep-out would reach into the pass frames'. The channel is therefore sized for the accumulator
-(about 700 um\ :sup:`2`) and 300 hold cells, against the 230 that run r03 counted there, at 60%
-density over the 69.36 um of the plane column (two macros and the 2.16 um gap). That gives
-17.45 um of cells and, with the two pin-side keep-outs, 28.080 um on the grid, which leaves the
-fault map's keep-out 0.06 um short of the pass frames'. In trial 4 the channel holds 928.4
-um\ :sup:`2` of cells, 71.1% of the rows between its keep-outs, about the density of the whole
-core (section 11.8) and not the 60% of the sizing, because the placer fills it as it fills the
-rest. The accumulator loop keeps its margin at that density (section 11.9). The places are
-listed below, as lower left corners.
+keep-out would reach into the pass frames'. The channel is therefore sized from what it was
+measured to hold. Trials 3 and 4 placed 926.6 and 928.4 um\ :sup:`2` of cells between the plane
+pairs, hold cells included, so the channel's contents are taken as 930 um\ :sup:`2`. At 76%
+density over the 69.36 um of the plane column (two macros and the 2.16 um gap) they take 17.64
+um, which with the two pin-side keep-outs gives 28.080 um on the grid and leaves the fault map's
+keep-out 0.06 um short of the pass frames'. Release 1.5's first layouts sized the same width
+from the accumulator (about 700 um\ :sup:`2`) and 300 hold cells at 60%, and the floorplan of
+the new basis is identical to that of run r33. In trial 4 the channel holds 928.4 um\ :sup:`2`
+of cells, 71.1% of the rows between its keep-outs, about the density of the whole core (section
+11.8), because the placer fills it as it fills the rest. The accumulator loop keeps its margin
+at that density (section 11.9). The places are listed below, as lower left corners.
 
 .. list-table::
    :header-rows: 1
@@ -2325,3 +2327,237 @@ Trial  Change                                              Result
        placement repair had cut chain 7 for the tree       allows; no router marker; setup
        stage's walk)                                       +67.7 ps, hold +12.1 ps (flow)
 =====  ==================================================  ==================================
+
+12 Frame-pair derivative (release 1.6)
+======================================
+
+Release 1.6 builds release 1.5's compact slice for a chip whose memory list carries no 256 x 128
+SRAM, as ``pdr_slice_frame_pairs``. Each pass frame is built from two of the figure buffers'
+256 x 64 SRAMs, so the slice holds eleven macros of three types. The function, the 1.0 GHz
+clock, the constraints, the outline (182.736 x 129.600 um) and the 305 pins, with their layers,
+positions and sizes, are release 1.5's, so the slice drops into release 1.5's slot unchanged and
+its abstract differs from release 1.5's only inside the outline. This section is the plan. It
+was written from release 1.5's final layout (run r33) and from one floorplan-only run of the
+derivative, before the derivative's first placement.
+
+12.1 Targets
+------------
+
+The derivative keeps every target of release 1.5 (section 11.1), with the changes listed below.
+
+==============================================  ================================================
+Target                                          Limit
+==============================================  ================================================
+Outline and pins                                release 1.5's outline, and its 305 pins with the
+                                                same layer, position and size
+Logic energy per beat, streaming point, TT      at most 1.05 times release 1.5's 21.599 pJ
+Total power                                     reported beside release 1.5's, with the planning
+                                                figures of the locked limits
+Starting utilization                            within one point of this plan's 63.5%
+==============================================  ================================================
+
+12.2 Memory change and wrapper
+------------------------------
+
+The pass-frame wrapper keeps its ports (clock, chip enable, write enable, an 8-bit address and
+128 bits of write and read data) and holds two ``fakeram_256x64`` macros, ``u_macro_lo`` with
+bits 63:0 and ``u_macro_hi`` with bits 127:64. Both take the same clock, chip enable, write
+enable and address, so every access writes or reads one whole beat in one cycle, with the
+256 x 128 macro's read latency of one cycle. The 256 x 64 macro has the same clock-to-output
+(218 ps), setup, hold and input capacitance as the 256 x 128 one, and the same typical-only
+view, which carries the doubled derate of section 7.1. No other line of the RTL changes. Each
+address, chip-enable and write-enable net now drives two macro pins, and each write-data and
+read-data bit still has one.
+
+A lockstep test drives the new wrapper and release 1.5's, each with its macro models, with the
+same accesses (every address written and read back, a write followed by a read of one address,
+cycles with the chip enable low, back-to-back reads and a random stretch) and compares every
+read. It must fail on a wrapper with its halves swapped and on one whose write enable is tied
+off in one half. The derivative's bench runs, coverage and mutants are release 1.5's, on the
+derivative's copy.
+
+12.3 Macro places
+-----------------
+
+The figure buffers, dose planes and fault map stand where release 1.5 puts them, by the same
+queries. The floorplan finds the frame halves among the six 256 x 64 macros by the data flow:
+the two halves of a frame share one address net, and each figure buffer has an address of its
+own. Each frame becomes a column of its two halves in the place of release 1.5's frame, with
+the pins west toward the transposer. The low half stands south, nearer the ``link_data`` pins,
+which run from bit 0 at 44.82 um to bit 127 at 58.58 um on the east edge, and the high half
+stands above it. A half has 139 signal pins against the 256 x 128 macro's 267, so its pin-side
+keep-out is 3.456 um instead of 6.480 um. The east frame keeps release 1.5's place against the
+east strip, and the west frame stands the smaller keep-out closer to it, 3.024 um further east
+than in release 1.5. The halves of a frame stand on the 2.16 um grid, 1.2 um apart, so that
+their keep-outs meet and no row piece is left between them. The places of the frame halves are
+listed below, as lower left corners. The floorplan-only run gave them and a plane channel of
+28.080 um, as in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Pins face
+   * - Pass frame 0, low and high half
+     - 136.104
+     - 21.600 and 64.800
+     - West
+   * - Pass frame 1, low and high half
+     - 157.272
+     - 21.600 and 64.800
+     - West
+   * - Release 1.5's pass frames 0 and 1
+     - 133.080 and 157.272
+     - 21.600
+     - West
+
+The pins of each half lie on its west edge as listed below, against release 1.5's frame.
+
+======================  ===================  ===================  ===================
+Pins                    Low half, y (um)     High half, y (um)    Release 1.5, y (um)
+======================  ===================  ===================  ===================
+Read data               21.65 to 39.79       64.85 to 82.99       21.65 to 58.22
+Write data              40.70 to 58.85       83.90 to 102.05      60.82 to 97.39
+Address                 59.76 to 61.78       102.96 to 104.98     99.98 to 102.00
+Write and chip enable,  62.69 to 63.26       105.89 to 106.46     104.59 to 105.17
+clock
+======================  ===================  ===================  ===================
+
+The write bus from the transposer now fans out over 61 um of the frames' west edges instead
+of 37 um, and each control net reaches two pin groups 43 um apart. Read data of bits 0 to 63
+leave the frames where they did, and bits 64 to 127 leave 43 um higher, 6 to 24 um north of
+the ``link_data`` pins' band instead of within it. At SS the read path is the macro's 218 ps
+with its 10% derate, the route to the frame-select multiplexer and the ``link_data``
+register, well inside the period: release 1.5 closed ``link_`` outputs at +126.0 ps and its
+worst setup path does not touch a frame. The write bus and the control nets get hold cells at
+the macro inputs for the 17 ps margin at FF as in release 1.5. Each control net now has two
+macro ends, so up to 20 more delay cells are expected, against release 1.5's 1,169 and the
+ceiling of 1,249.
+
+12.4 Routing over and between the macros
+----------------------------------------
+
+The macros block M1 to M4, and M5 to M7 cross them. Release 1.5's routed layout (run r33), in
+which the frames stand on the halves' ground, carries the M6 nets over the frames' southern
+and northern halves listed below, counted by ``scripts/macro_crossings.py`` as every net with a
+wire over the band. The halves keep those bands, so the counts are the expected load on each
+half before the data flow's changes.
+
+==============================  ===============  ==============  ================
+Band, release 1.5               M6 tracks        Nets, r33       Becomes
+==============================  ===============  ==============  ================
+Pass frame 0, southern half     656              236 (36%)       frame 0, low
+Pass frame 0, northern half     656              129 (20%)       frame 0, high
+Pass frame 1, southern half     656              288 (44%)       frame 1, low
+Pass frame 1, northern half     656              177 (27%)       frame 1, high
+West dose plane, lower, south   175              135 (77%)       unchanged
+third
+==============================  ===============  ==============  ================
+
+M5 and M7 carry at most 13 and 6 nets across any macro in run r33, none over the frames. The
+frames' own nets stay west of them, except the read data, which reach the ``link_data``
+registers east of frame 1. Those of frame 1 cross it on M5 to M7 or pass round it. The 1.2 um
+between the halves adds about 25 M4 and 33 M2 tracks west to east past each frame, which the
+keep-outs leave free of cells. The band south of the frames keeps its 19.44 um, because the low
+halves stand where release 1.5's frames begin. Release 1.5's one listed edge (M4 at 153.33,
+17.10 um, south of frame 0) lies in it. The west frame's keep-out moves 3.024 um east, which
+widens the rows west of frame 0 by the same amount, from the south band up to the fault map.
+The west lower plane's southern third keeps its 135 nets on 175 tracks, since the
+coverage lanes' route to the accumulator does not change. The route stage, its reserve of
+15% of the horizontal tracks and the routability-driven placement at 85% of the tracks are
+release 1.5's.
+
+12.5 Keep-outs and row fill
+---------------------------
+
+The floorplan-only run cuts the rows round the eleven macros and their keep-outs as listed
+below, against release 1.5's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Release 1.5
+     - Derivative
+   * - Row pieces
+     - 1,323
+     - 1,415
+   * - Row area outside macros and keep-outs (um\ :sup:`2`)
+     - 13,746.6
+     - 14,223.3
+   * - Tap and end-cap cells
+     - 3,360 (98.0 um\ :sup:`2`)
+     - 3,547 (103.4 um\ :sup:`2`)
+   * - Final cells with taps, filling those rows
+     - 9,719 um\ :sup:`2`, 70.7% (run r33)
+     - about 9,745 um\ :sup:`2`, about 68.5% (estimate)
+
+The smaller pin-side keep-outs give back 476.7 um\ :sup:`2` of rows. The 92 added row pieces
+lie in the 3.0 um strip between the fault map's keep-out and the west frame's, which the frame's
+move east opens. They hold cells like any other row and carry their own end caps.
+
+12.6 Power grid and static drop
+-------------------------------
+
+The grid is release 1.5's (section 11.6): rails on M1 and M2, M9 straps of 0.4 um every 2.7 um
+of each net, and M8 straps over the macros, which the macro grid lays over each half as it did
+over each frame, at the same pitch and offset. Only the M8 straps and the M4-to-M9 stacks over
+the frames follow the new places. The locked planning figures give two 256 x 64 SRAMs 2.5 mW
+each in place of one 256 x 128 SRAM at 4 mW, so the frames' planning power rises from 8 to
+10 mW and the slice's from 22 to 24 mW. The views charge each macro's clock pin 2 x 1.345 pJ
+per cycle, so the two added macros add 5.4 mW at 1.0 GHz. The streaming power becomes about
+87.3 mW against release 1.5's 79.9 mW, 9% more. The frames draw about 20.8 mW of it instead of
+13.4 mW, through the same straps. Release 1.5's drop of 0.63% becomes about 0.7% over the core,
+and at most about 1% where the frames stand, within the 3% limit.
+
+12.7 Taps and spares
+--------------------
+
+Taps stand every 25 um along the rows as in release 1.5. The spare clusters are those of
+section 10 with release 1.5's pattern of 16 um diamonds, so the derivative expects about 55
+clusters (0.5% to 2% of the cell area). The smaller keep-outs let a few centres that moved off
+the frames' keep-outs in release 1.5 stay nearer their place. The spare check holds every
+point of the row area within 20 um of a cluster along the axes, the rows beside the frame
+halves and the 3.0 um strip west of frame 0 among them.
+
+12.8 Growth to the final utilization
+-------------------------------------
+
+The derivative's synthesis gives 56,956 cells and 8,316.2 um\ :sup:`2`, 12 um\ :sup:`2` more than
+release 1.5's. The starting utilization is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Standard cells after synthesis
+     - 8,316.2
+   * - Spare cells (estimate, as release 1.5)
+     - 85.0
+   * - Taps and end caps, as the floorplan places them
+     - 103.4
+   * - Macros, by their outlines
+     - 5,688.1
+   * - Sum
+     - 14,192.7
+   * - Core, 178.416 x 125.280 um
+     - 22,352.0
+   * - Starting utilization
+     - 63.5%
+
+The floorplan check holds the derivative to 63.5% within one point, and to release 1.5's
+outline. The cells grow as in release 1.5, by about 1,230 um\ :sup:`2`, and by up to 2
+um\ :sup:`2` of added hold cells, to about 69.0% at the end.
+
+12.9 Trial layouts
+------------------
+
+Each arrangement is judged at placement and global route, as a recorded trial with its
+congestion map and worst paths. Detailed routing starts only with no overflow beyond the
+edges that the route stage allows, each named, and with timing nearly met.

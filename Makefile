@@ -388,7 +388,7 @@ check-floorplan: $(PLACED_DEF)
 	$(call layout_script,scripts/check_floorplan.tcl,$(call CHECK_INPUTS,$(PLACED_DEF)))
 
 # Each case holds one fault, and the check must fail on every one
-FAULT_CASES := $(sort $(wildcard tests/cases/floorplan_*.sed))
+FAULT_CASES ?= $(sort $(wildcard tests/cases/floorplan_*.sed))
 
 check-floorplan-bad: $(PLACED_DEF)
 	@mkdir -p $(FLOW)/cases
@@ -428,27 +428,30 @@ early: $(RESULTS)/6_placed.def
 # grade is built to its GDS with spare cells, release 1.4's metal-only ECO is
 # made on it, and both are signed off alike, with the spare cells, the masks
 # and the abstracts checked. The compact derivative follows release 1.2 on its
-# cores and is signed off alike. The abstracts and energies that compare the
-# sides are checked last. Each step runs even when one before it failed, and
+# cores, and the frame-pair derivative follows release 1.4 on its cores, each
+# signed off alike. The abstracts and energies that compare the sides are
+# checked last. Each step runs even when one before it failed, and
 # the target fails if any did. Each side writes its own log.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-.PHONY: signoff-release signoff-grade signoff-compare
+.PHONY: signoff-release signoff-grade signoff-compact signoff-frame-pairs signoff-compare
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco1-source grade-source eco2-source compact-source
+	$(MAKE) eco1-source grade-source eco2-source compact-source frame-pairs-source
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	echo "release 1.1 and 1.2, then the compact derivative: $(SIGNOFF_LOGS)/release.log, compact.log"; \
 	{ $(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1; first=$$?; \
 	  $(MAKE) signoff-compact > $(SIGNOFF_LOGS)/compact.log 2>&1 && exit $$first; } & release=$$!; \
-	echo "grade and release 1.4: $(SIGNOFF_LOGS)/grade.log"; \
-	$(MAKE) signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	echo "grade and release 1.4, then the frame-pair derivative: $(SIGNOFF_LOGS)/grade.log, frame_pairs.log"; \
+	{ $(MAKE) signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1; first=$$?; \
+	  $(MAKE) signoff-frame-pairs > $(SIGNOFF_LOGS)/frame_pairs.log 2>&1 && exit $$first; } & grade=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
 	$(MAKE) signoff-compare || status=1; \
-	grep -h -E '^(SIGNOFF|own checks|signoff side)' $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/compact.log; \
+	grep -h -E '^(SIGNOFF|own checks|signoff side)' $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/grade.log \
+	  $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/frame_pairs.log; \
 	exit $$status
 
 signoff-release:
@@ -504,12 +507,32 @@ signoff-compact:
 	echo "signoff side compact: exit $$status"; \
 	exit $$status
 
+# The frame-pair derivative to its GDS with spare cells, signed off with its
+# own checks, views, pictures and power points. It follows release 1.4 on its
+# cores, and its comparisons with release 1.5 run last.
+signoff-frame-pairs:
+	status=0; \
+	$(MAKE) frame-pairs-gds || status=1; \
+	$(MAKE) frame-pairs-wrapper-test frame-pairs-wrapper-test-bad || status=1; \
+	$(MAKE) frame-pairs-spare-check frame-pairs-spare-check-bad frame-pairs-spare-picture || status=1; \
+	signoff run $(PAIRS_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) frame-pairs-own-checks CHECK_SPEF_SS=$(PAIRS_SIGNOFF_OUT)/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(PAIRS_SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	for target in frame-pairs-views frame-pairs-pictures frame-pairs-congestion-picture frame-pairs-path-pictures \
+	    frame-pairs-power-points; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	echo "signoff side frame pairs: exit $$status"; \
+	exit $$status
+
 # The grade's and the compact derivative's abstracts against release 1.2's,
-# and the layouts' energy per beat against release 1.2's
+# the frame-pair derivative's against release 1.5's, and the layouts' energy
+# per beat against release 1.2's and 1.5's
 signoff-compare:
 	status=0; \
 	for target in grade-check-views grade-lef-compare-bad grade-energy grade-energy-bad eco2-energy \
-	    compact-check-views compact-lef-compare-bad compact-energy compact-energy-bad; do \
+	    compact-check-views compact-lef-compare-bad compact-energy compact-energy-bad \
+	    frame-pairs-check-views frame-pairs-lef-compare-bad frame-pairs-energy frame-pairs-energy-bad; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -524,7 +547,8 @@ ci:
 clean:
 	rm -rf $(FLOW) $(BUILD)/eco1 $(BUILD)/signoff-early $(BUILD)/signoff-ci $(BUILD)/signoff-ci-eco1 \
 	  $(GRADE) $(BUILD)/signoff-ci-grade $(BUILD)/signoff-ci-grade-bench $(ECO2) $(BUILD)/signoff-ci-eco2-bench \
-	  $(COMPACT) $(BUILD)/signoff-ci-compact $(BUILD)/signoff-ci-compact-bench $(SIGNOFF_LOGS)
+	  $(COMPACT) $(BUILD)/signoff-ci-compact $(BUILD)/signoff-ci-compact-bench \
+	  $(PAIRS) $(BUILD)/signoff-ci-frame-pairs $(BUILD)/signoff-ci-frame-pairs-bench $(SIGNOFF_LOGS)
 
 FORCE:
 
@@ -539,3 +563,4 @@ include eco/eco2_layout.mk
 include eco/eco2_checks.mk
 include compact/compact.mk
 include frame_pairs/frame_pairs.mk
+include frame_pairs/wrapper_test.mk

@@ -57,7 +57,12 @@ pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_li
   FLOW_GRADE_INPUTS="$(COMPACT_FLOW) $(COMPACT_PINS) flow/spares.tcl" COMPACT_PIN_TABLE=$(abspath $(COMPACT_PINS)) \
   CHECK_TARGETS=compact/targets.tcl CHECK_SHIFT_SDC=$(SHIFT_SDC) \
   TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) LEF_OUTLINE=Compact \
-  POWER_SPEF=$(wildcard $(PAIRS_SIGNOFF_OUT)/parasitics/TT.spef)
+  FAULT_CASES="$(PAIRS_FLOORPLAN_CASES)" POWER_SPEF=$(wildcard $(PAIRS_SIGNOFF_OUT)/parasitics/TT.spef)
+
+# The floorplan check's cases, with a frame half turned in place of the 256 x
+# 128 frame that the derivative no longer has
+PAIRS_FLOORPLAN_CASES = $(filter-out %/floorplan_frame_turned.sed,$(sort $(wildcard tests/cases/floorplan_*.sed))) \
+  tests/cases/frame_pairs_floorplan_half_turned.sed
 
 PAIRS_THREADS := 7
 

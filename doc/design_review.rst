@@ -695,3 +695,142 @@ The outline, the taps and the trial figures were also checked. The outline arith
 the next candidate is 1.37:1. The taps number 721 plus 2 x 1,411 end caps, and their largest
 gap along a row is 49.9 um, as in run r29's checkerboard. The figures that section 11.9 gives
 for trial 3 match its reports: setup +59.9 ps and hold +12.1 ps, and no router marker.
+
+7 Review of release 1.6
+=======================
+
+The frame-pair derivative of release 1.6 was reviewed on the *Glencoe-PDR Slice Specification*,
+section 12, as written at commit e732d8f, before the derivative's first placement, by a review
+that had no part in the plan. The review read that section with sections 6, 7, 10 and 11 of the
+specification. Where the plan rests on data, the review read release 1.5's final layout from
+run r33 (its floorplan, routed and final DEF, its congestion report and map, its flow reports and
+its sign-off report with the power and static-drop results), the derivative's floorplan-only run
+(its DEF and log), the macros' LEF and Liberty views and the derivative's locked limits. The
+flow's timer was run on run r33's final layout at SS and FF with sign-off's parasitics, on two
+threads each, once through ``scripts/targets_check.tcl`` with release 1.5's targets and once to
+report the paths out of and into the pass frames. ``scripts/macro_crossings.py`` was run on run
+r33's routed DEF with two and three bands. Rows, tap cells, M6 wires by net, hold cells, spare
+reach, congestion and drop by region were counted by short scripts that the review did not
+commit. The spare reach was taken along the axes in a straight line, not round the macros. The
+derivative was neither placed nor routed, its sign-off and its wrapper's lockstep test were not
+run, and its drop was scaled from run r33's and not analysed. No project file but this one was
+changed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - Sections 12.4 and 12.5 say that frame 0's keep-out moves 3.024 um east and that the 92
+       added row pieces lie in a 3.0 um strip. The frame moves 3.024 um and its pin-side
+       keep-out shrinks by 3.024 um, so the keep-out's west edge moves 6.048 um. In the
+       floorplan-only run the rows west of frame 0 end at 132.624 um, against 126.576 um in run
+       r33, and the 92 pieces (y 83.16 to 107.88 um) are 6.048 um long. The stated 476.7
+       um\ :sup:`2` holds only with that width: 378.9 from 232 widened rows and 150.2 from the
+       new pieces, less 52.4 for four rows cut north of the frames. Those four rows show two
+       changes that the plan does not state. The column of halves is 85.2 um tall and ends at
+       106.80 um, 1.2 um above release 1.5's frame, so the band north of the frames narrows
+       from 21.84 to 20.64 um. The frames stand 4.448 um apart (152.824 to 157.272 um) instead
+       of 7.47 um, and frame 1's 278 signal pins escape into that gap.
+     - Low
+     - Sections 12.4 and 12.5 give the strip and the widening west of frame 0 as 6.048 um. A gap
+       table as in section 11.3 gives the band north of the frames (20.64 um) and the gap
+       between them (4.45 um, wires only, because frame 1's keep-out from 153.816 um and frame
+       0's to 153.904 um still overlap).
+     - The floorplan check and row count on the first trial, and the router's pin access to
+       frame 1 at the first detailed route. The gap table is open.
+   * - R36
+     - Section 12.3 says that bits 64 to 127 leave the frames 43 um higher, that each
+       write-data bit still has one macro pin, and that the write bus and the control nets get
+       hold cells at the macro inputs as in release 1.5. In run r33 bits 64 to 127 leave at
+       40.09 to 58.24 um, and in the derivative at 64.86 to 83.00 um, which is 24.8 um higher.
+       The 43.2 um is the offset between the halves. Every write-data bit already reaches both
+       frames (112 of the 128 nets drive both pins directly), and in the derivative it reaches
+       the matching half of each frame, so it keeps two macro ends. In run r33 no hold cell
+       serves a frame input. The 30 hold cells that serve macro inputs all stand on the fault
+       map's write data, and the worst frame input has +22.3 ps of hold at FF
+       (``read_addr[6]`` into frame 1's ``addr_in[6]``), above the 17 ps margin.
+     - Low
+     - Section 12.3 gives 24.8 um, counts two macro ends on every write-data net in both
+       releases, and bases the delay-cell estimate on the +22.3 ps of run r33, which gives 0 to
+       20 cells on the 20 control nets.
+     - The hold-cell count and the targets check of ``make frame-pairs-own-checks`` on the
+       first trial.
+   * - R37
+     - Section 12.4 takes run r33's M6 count over each half of a frame as the expected load of
+       the half that replaces it. The nets that the change moves are the frames' own. Of the 288
+       nets over frame 1's southern half, 125 are read data of bits 64 to 127 (62 of frame 0,
+       63 of frame 1), and 63 of the 236 over frame 0's southern half are frame 0's. These now
+       leave the high halves. The write data of bits 0 to 63, which reach the pins at 60.8 to
+       79.0 um in run r33 and run over the northern halves (47 nets over frame 0, 56 over frame
+       1), move to the low halves' 40.7 to 58.9 um. With these moved, frame 0's low and high
+       halves carry about 220 (34%) and 145 (22%) nets and frame 1's about 219 (33%) and 246
+       (37.5%), so frame 1's high half carries 69 nets more than the table gives. No half reaches
+       the 44% of frame 1's southern half in run r33, so no band over the frames binds.
+     - Low
+     - The table's last column gives the moved counts, and section 12.4 states that frame 1's
+       high half takes the read data of bits 64 to 127 of both frames on their way to the
+       ``link_data`` registers.
+     - The trial's global-route congestion map over the halves, and
+       ``scripts/macro_crossings.py`` with two bands on the first routed layout.
+   * - R38
+     - Section 12.6 charges each added macro 2 x 1.345 pJ per cycle (2.69 mW) and puts
+       release 1.5's frames at 13.4 mW. Sign-off also charges each view's leakage (128.9 uW in
+       both the 256 x 64 and the 256 x 128 view), and in run r33 the two frame views drew 2.84
+       and 2.83 mW. The frames drew 13.7 mW in release 1.5 and will draw about 21.3 mW
+       (10 + 4 x 2.83), and the streaming power becomes about 87.5 mW (79.88 + 2.0 + 5.66), not
+       87.3 mW.
+     - Low
+     - Section 12.6 counts the views' leakage in the frames' figures and in the total.
+     - The derivative's sign-off power report, set beside run r33's.
+
+The read path was worked through and needs no change. In run r33 the worst read path at SS has
++603.0 ps. It runs from frame 0's ``rd_out[43]``, which switches 239.8 ps (218 ps x 1.10) after
+the macro clock, through an ``AO32x1`` at (153.63, 20.25) um and another at (178.25, 41.04)
+um into ``link_data[43]`` at (177.77, 40.77) um. Frame 1's worst path has
++603.5 ps. The registers of bits 64 to 127 stand in the east strip at y 43.2 to 57.8 um. The
+high halves' pins add up to about 25 um of wire (about 5 fF), or 30 to 40 ps on the first
+``AO32x1``, and even 43 um would leave more than +530 ps. Hold from the frames is
++163.2 ps at FF. The ``link_`` outputs have +126.0 ps of setup at SS and +23.5 ps of hold at FF,
+with the registers at most 29.3 um from their pins, and the worst path into a frame has
++231.2 ps (frame 0's ``wd_in[1]``, which moves 20.1 um south). Adding the planned 20 delay cells
+to run r33's 1,169 gives 1,189 against the ceiling of 1,249.
+
+The band south of the frames needs no change. Run r33's one listed edge (capacity 17, usage 18,
+at 153.33 to 153.90 um and 17.10 um) lies south of the gap between the frames (149.80 to 157.27
+um in run r33, 152.82 to 157.27 um in the derivative), not of frame 0. Its 18 nets are the
+rasterizer lanes' adders and selects and one clock net, and none is a frame net. The low halves
+begin at 21.60 um as the frames did, so the band keeps its 19.44 um. In run r33 that band uses
+73% of M4 and M6 east of 126.6 um, while the band north of the frames uses 55% of M4 and 57%
+of M6, so the 1.2 um that the north band loses (R35) is not where routing binds. M6 over the west
+lower plane's southern third carries 135 nets on 175 tracks in run r33, and nothing in the
+derivative changes it.
+
+The static drop holds. Run r33's sign-off reads 0.633% (4.43 mV on VSS at (109.61, 44.64) um over
+the east lower plane, 4.27 mV on VDD over the west lower plane). Over the frames it reads 1.40 mV
+on VDD and 2.07 mV on VSS. Scaled by the frames' power (21.3 against 13.7 mW), the frames reach
+about 3.2 mV (0.46%), so the worst stays over the planes at about 0.63%. The plan's 0.7% and 1%
+are upper figures.
+
+The rows, taps and fill match the floorplan-only run: 1,415 pieces and 14,223.3 um\ :sup:`2`
+against 1,323 and 13,746.6 um\ :sup:`2`, and 717 taps with 2,830 end caps (3,547 cells, 103.4
+um\ :sup:`2`) against 714 with 2,646 (3,360, 98.0 um\ :sup:`2`). The halves' keep-outs overlap
+from 63.72 to 64.68 um, so no row lies between them. The final fill of 9,745 in 14,223.3
+um\ :sup:`2` is 68.5%, and the starting utilization of 14,192.7 in 22,352.0 um\ :sup:`2` is the
+63.50% that the floorplan reports. The places, the pin ranges of section 12.3, the 139 and 267
+signal pins, the 3.456 um keep-out, the ``link_data`` span of 44.82 to 58.58 um, the write bus's
+61 um against 37 um, and run r33's M6 counts (236, 129, 288, 177 and 135) and M5 and M7 counts
+(13 and 6) were all confirmed, and all 305 pins of the floorplan-only run stand where run r33's
+do.
+
+The spares also hold. Against the derivative's rows, run r33's 55 clusters leave no point
+further than 16.4 um along the axes, at (132.62, 23.49) um west of frame 0's low half. The worst
+point of the new strip is 15.3 um away, at (132.62, 91.53) um. Cluster 41 (159.89 to 164.54 um,
+106.92 to 107.73 um) falls inside the high half's keep-out and must move north. Moved by 1.08
+um it leaves every point near it within 14.4 um, and even without it the worst point is 18.7 um
+away, at (162.58, 108.00) um.

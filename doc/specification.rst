@@ -2338,7 +2338,9 @@ clock, the constraints, the outline (182.736 x 129.600 um) and the 305 pins, wit
 positions and sizes, are release 1.5's, so the slice drops into release 1.5's slot unchanged and
 its abstract differs from release 1.5's only inside the outline. This section is the plan. It
 was written from release 1.5's final layout (run r33) and from one floorplan-only run of the
-derivative, before the derivative's first placement.
+derivative, before the derivative's first placement. The design review (section 7 of the
+design review) worked cases through it before that placement, and its findings R35 to R38 are
+taken in here.
 
 12.1 Targets
 ------------
@@ -2366,8 +2368,9 @@ enable and address, so every access writes or reads one whole beat in one cycle,
 256 x 128 macro's read latency of one cycle. The 256 x 64 macro has the same clock-to-output
 (218 ps), setup, hold and input capacitance as the 256 x 128 one, and the same typical-only
 view, which carries the doubled derate of section 7.1. No other line of the RTL changes. Each
-address, chip-enable and write-enable net now drives two macro pins, and each write-data and
-read-data bit still has one.
+address, chip-enable and write-enable net now drives two macro pins instead of one. Each
+write-data bit reaches both frames in release 1.5 already, and now reaches the matching half of
+each, so it keeps two macro ends. Each read-data bit still comes from one pin of each frame.
 
 A lockstep test drives the new wrapper and release 1.5's, each with its macro models, with the
 same accesses (every address written and read back, a write followed by a read of one address,
@@ -2388,10 +2391,12 @@ which run from bit 0 at 44.82 um to bit 127 at 58.58 um on the east edge, and th
 stands above it. A half has 139 signal pins against the 256 x 128 macro's 267, so its pin-side
 keep-out is 3.456 um instead of 6.480 um. The east frame keeps release 1.5's place against the
 east strip, and the west frame stands the smaller keep-out closer to it, 3.024 um further east
-than in release 1.5. The halves of a frame stand on the 2.16 um grid, 1.2 um apart, so that
+than in release 1.5. Its keep-out, 3.024 um narrower as well, therefore begins 6.048 um further
+east (R35). The halves of a frame stand on the 2.16 um grid, 1.2 um apart, so that
 their keep-outs meet and no row piece is left between them. The places of the frame halves are
 listed below, as lower left corners. The floorplan-only run gave them and a plane channel of
-28.080 um, as in release 1.5.
+28.080 um, as in release 1.5. The column of halves is 85.2 um tall and ends at 106.80 um, 1.2 um
+above release 1.5's frame.
 
 .. list-table::
    :header-rows: 1
@@ -2426,16 +2431,32 @@ Write and chip enable,  62.69 to 63.26       105.89 to 106.46     104.59 to 105.
 clock
 ======================  ===================  ===================  ===================
 
+The gaps that change are listed below with their widths in release 1.5 and in the
+derivative. The frames' keep-outs still overlap (frame 1's from 153.816 um, frame 0's to
+153.904 um), so the gap between the frames holds wires and no row.
+
+=====================================================  ===========  ===========
+Gap                                                    1.5 (um)     1.6 (um)
+=====================================================  ===========  ===========
+Band north of the pass frames                          21.84        20.64
+Band south of the pass frames                          19.44        19.44
+Between the pass frames, wires only                    7.47         4.45
+Between the halves of a frame, wires only              none         1.20
+Rows west of pass frame 0, from the fault map's        0.06         6.11
+keep-out to frame 0's
+=====================================================  ===========  ===========
+
 The write bus from the transposer now fans out over 61 um of the frames' west edges instead
-of 37 um, and each control net reaches two pin groups 43 um apart. Read data of bits 0 to 63
-leave the frames where they did, and bits 64 to 127 leave 43 um higher, 6 to 24 um north of
-the ``link_data`` pins' band instead of within it. At SS the read path is the macro's 218 ps
+of 37 um, and each control net reaches two pin groups 43.2 um apart. Read data of bits 0 to 63
+leave the frames where they did, and bits 64 to 127 leave 24.8 um higher (64.86 to 83.00 um
+against 40.09 to 58.24 um), 6 to 24 um north of the ``link_data`` pins' band instead of within
+it (R36). At SS the read path is the macro's 218 ps
 with its 10% derate, the route to the frame-select multiplexer and the ``link_data``
-register, well inside the period: release 1.5 closed ``link_`` outputs at +126.0 ps and its
-worst setup path does not touch a frame. The write bus and the control nets get hold cells at
-the macro inputs for the 17 ps margin at FF as in release 1.5. Each control net now has two
-macro ends, so up to 20 more delay cells are expected, against release 1.5's 1,169 and the
-ceiling of 1,249.
+register. Release 1.5's worst read path has +603.0 ps, and the high halves' longer route costs
+about 30 to 40 ps. The flow repairs hold at the macro inputs to 17 ps at FF. In release 1.5 no
+frame input needed a delay cell (the worst had +22.3 ps), so the 20 control nets with their
+second macro end are expected to take 0 to 20 delay cells, against release 1.5's 1,169 hold
+cells and the ceiling of 1,249.
 
 12.4 Routing over and between the macros
 ----------------------------------------
@@ -2443,27 +2464,31 @@ ceiling of 1,249.
 The macros block M1 to M4, and M5 to M7 cross them. Release 1.5's routed layout (run r33), in
 which the frames stand on the halves' ground, carries the M6 nets over the frames' southern
 and northern halves listed below, counted by ``scripts/macro_crossings.py`` as every net with a
-wire over the band. The halves keep those bands, so the counts are the expected load on each
-half before the data flow's changes.
+wire over the band. The halves keep those bands, but the frames' own nets move with
+the halves' pins (R37). The read data of bits 64 to 127 of both frames (62 and 63 nets) leave
+the high halves, and the write data of bits 0 to 63 (47 and 56 nets over the northern halves
+in run r33) move to the low halves. The last column gives the counts with these nets moved.
 
-==============================  ===============  ==============  ================
-Band, release 1.5               M6 tracks        Nets, r33       Becomes
-==============================  ===============  ==============  ================
-Pass frame 0, southern half     656              236 (36%)       frame 0, low
-Pass frame 0, northern half     656              129 (20%)       frame 0, high
-Pass frame 1, southern half     656              288 (44%)       frame 1, low
-Pass frame 1, northern half     656              177 (27%)       frame 1, high
-West dose plane, lower, south   175              135 (77%)       unchanged
+==============================  ==========  ==========  ================  ===============
+Band, release 1.5               M6 tracks   Nets, r33   Becomes           Nets, moved
+==============================  ==========  ==========  ================  ===============
+Pass frame 0, southern half     656         236 (36%)   frame 0, low      about 220 (34%)
+Pass frame 0, northern half     656         129 (20%)   frame 0, high     about 145 (22%)
+Pass frame 1, southern half     656         288 (44%)   frame 1, low      about 219 (33%)
+Pass frame 1, northern half     656         177 (27%)   frame 1, high     about 246 (38%)
+West dose plane, lower, south   175         135 (77%)   unchanged         135 (77%)
 third
-==============================  ===============  ==============  ================
+==============================  ==========  ==========  ================  ===============
 
 M5 and M7 carry at most 13 and 6 nets across any macro in run r33, none over the frames. The
 frames' own nets stay west of them, except the read data, which reach the ``link_data``
-registers east of frame 1. Those of frame 1 cross it on M5 to M7 or pass round it. The 1.2 um
+registers east of frame 1, so frame 1's high half takes the read data of bits 64 to 127 of
+both frames on their way east. No half reaches the 44% of release 1.5's busiest frame band. The 1.2 um
 between the halves adds about 25 M4 and 33 M2 tracks west to east past each frame, which the
 keep-outs leave free of cells. The band south of the frames keeps its 19.44 um, because the low
 halves stand where release 1.5's frames begin. Release 1.5's one listed edge (M4 at 153.33,
-17.10 um, south of frame 0) lies in it. The west frame's keep-out moves 3.024 um east, which
+17.10 um) lies in it, south of the gap between the frames, and carries rasterizer and clock
+nets, none of the frames'. The west frame's keep-out moves 6.048 um east, which
 widens the rows west of frame 0 by the same amount, from the south band up to the fault map.
 The west lower plane's southern third keeps its 135 nets on 175 tracks, since the
 coverage lanes' route to the accumulator does not change. The route stage, its reserve of
@@ -2496,9 +2521,12 @@ below, against release 1.5's floorplan.
      - 9,719 um\ :sup:`2`, 70.7% (run r33)
      - about 9,745 um\ :sup:`2`, about 68.5% (estimate)
 
-The smaller pin-side keep-outs give back 476.7 um\ :sup:`2` of rows. The 92 added row pieces
-lie in the 3.0 um strip between the fault map's keep-out and the west frame's, which the frame's
-move east opens. They hold cells like any other row and carry their own end caps.
+The smaller pin-side keep-outs give back 476.7 um\ :sup:`2` of rows: 378.9 um\ :sup:`2` on 232
+rows widened by 6.048 um west of frame 0 and 150.2 um\ :sup:`2` in 92 new pieces, less 52.4
+um\ :sup:`2` for four rows cut by the taller column of halves. The 92 new pieces (y 83.16 to
+107.88 um) lie in the 6.0 um strip between the fault map's keep-out and the west frame's,
+which the frame's move east opens. They hold cells like any other row and carry their own end
+caps.
 
 12.6 Power grid and static drop
 -------------------------------
@@ -2509,10 +2537,12 @@ over each frame, at the same pitch and offset. Only the M8 straps and the M4-to-
 the frames follow the new places. The locked planning figures give two 256 x 64 SRAMs 2.5 mW
 each in place of one 256 x 128 SRAM at 4 mW, so the frames' planning power rises from 8 to
 10 mW and the slice's from 22 to 24 mW. The views charge each macro's clock pin 2 x 1.345 pJ
-per cycle, so the two added macros add 5.4 mW at 1.0 GHz. The streaming power becomes about
-87.3 mW against release 1.5's 79.9 mW, 9% more. The frames draw about 20.8 mW of it instead of
-13.4 mW, through the same straps. Release 1.5's drop of 0.63% becomes about 0.7% over the core,
-and at most about 1% where the frames stand, within the 3% limit.
+per cycle and 128.9 uW of leakage, and in run r33 each frame view drew 2.83 mW, so the two
+added macros add about 5.7 mW at 1.0 GHz (R38). The streaming power becomes about 87.5 mW
+against release 1.5's 79.9 mW, 10% more. The frames draw about 21.3 mW of it instead of 13.7
+mW, through the same straps. In run r33 the worst drop, 0.633%, stands over the dose planes,
+and the frames' region reads 2.07 mV on VSS. Scaled by the frames' power that becomes about
+3.2 mV (0.46%), so the worst drop stays over the planes at about 0.63%, within the 3% limit.
 
 12.7 Taps and spares
 --------------------
@@ -2520,7 +2550,9 @@ and at most about 1% where the frames stand, within the 3% limit.
 Taps stand every 25 um along the rows as in release 1.5. The spare clusters are those of
 section 10 with release 1.5's pattern of 16 um diamonds, so the derivative expects about 55
 clusters (0.5% to 2% of the cell area). The smaller keep-outs let a few centres that moved off
-the frames' keep-outs in release 1.5 stay nearer their place. The spare check holds every
+the frames' keep-outs in release 1.5 stay nearer their place, and one of release 1.5's
+clusters, which stood north of frame 1, falls inside the taller column's keep-out and moves
+north by the spare script's rule. The spare check holds every
 point of the row area within 20 um of a cluster along the axes, the rows beside the frame
 halves and the 3.0 um strip west of frame 0 among them.
 

@@ -36,6 +36,27 @@ if {[info exists macro_hold_margin]} {
 }
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_misses [regexp -all -line {VIOLATED} $limits]
+
+# The test enables are constant in both modes, so the timer judges no limit on
+# their nets, while sign-off does. A layout that names them has their limits
+# counted and repaired with the case analysis lifted.
+proc lift_case_analysis {ports} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $ports]
+  }
+  set_mode func
+}
+
+set lifted_misses 0
+if {[info exists constant_limit_ports]} {
+  lift_case_analysis $constant_limit_ports
+  with_output_to_variable lifted { report_check_types -max_slew -max_capacitance -violators }
+  set lifted_misses [regexp -all -line {VIOLATED} $lifted]
+  constrain_modes
+  puts "eco: $lifted_misses limit misses on the nets of $constant_limit_ports"
+}
+
 detailed_route -check_only -output_drc $reports/9_eco_drc_before.rpt
 set file [open $reports/9_eco_drc_before.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]
@@ -48,10 +69,15 @@ puts "eco: $setup_misses setup, $hold_misses hold, $limit_misses limit misses, $
 
 # Fillers leave, the edits go through an incremental global route, and only
 # their own nets are routed again
-if {$setup_misses || $hold_misses || $limit_misses || $markers} {
+if {$setup_misses || $hold_misses || $limit_misses || $lifted_misses || $markers} {
   remove_fillers
   global_route -start_incremental
   repair_design
+  if {$lifted_misses} {
+    lift_case_analysis $constant_limit_ports
+    repair_design
+    constrain_modes
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold -hold_missed_only
   detailed_placement

@@ -743,7 +743,8 @@ changed. The findings are listed below.
        between them (4.45 um, wires only, because frame 1's keep-out from 153.816 um and frame
        0's to 153.904 um still overlap).
      - The floorplan check and row count on the first trial, and the router's pin access to
-       frame 1 at the first detailed route. The gap table is open.
+       frame 1 at the first detailed route. The gap table is in section 12.4. In closing run r36
+       the floorplan check passed at 63.50%, and detailed routing ended with no marker.
    * - R36
      - Section 12.3 says that bits 64 to 127 leave the frames 43 um higher, that each
        write-data bit still has one macro pin, and that the write bus and the control nets get
@@ -760,7 +761,8 @@ changed. The findings are listed below.
        releases, and bases the delay-cell estimate on the +22.3 ps of run r33, which gives 0 to
        20 cells on the 20 control nets.
      - The hold-cell count and the targets check of ``make frame-pairs-own-checks`` on the
-       first trial.
+       first trial. In closing run r36 the layout holds 921 hold cells, 32 of them at macro
+       inputs, against the ceiling of 1,249, and sign-off's hold is +10.9 ps at FF.
    * - R37
      - Section 12.4 takes run r33's M6 count over each half of a frame as the expected load of
        the half that replaces it. The nets that the change moves are the frames' own. Of the 288
@@ -777,7 +779,9 @@ changed. The findings are listed below.
        high half takes the read data of bits 64 to 127 of both frames on their way to the
        ``link_data`` registers.
      - The trial's global-route congestion map over the halves, and
-       ``scripts/macro_crossings.py`` with two bands on the first routed layout.
+       ``scripts/macro_crossings.py`` with two bands on the first routed layout. On run r36's
+       routed layout the busiest band is frame 1's high half's southern one, with 141 M6 nets
+       on 328 tracks (43%), and global routing left no edge over the reserve.
    * - R38
      - Section 12.6 charges each added macro 2 x 1.345 pJ per cycle (2.69 mW) and puts
        release 1.5's frames at 13.4 mW. Sign-off also charges each view's leakage (128.9 uW in
@@ -787,7 +791,11 @@ changed. The findings are listed below.
        87.3 mW.
      - Low
      - Section 12.6 counts the views' leakage in the frames' figures and in the total.
-     - The derivative's sign-off power report, set beside run r33's.
+     - The derivative's sign-off power report, set beside run r33's. Sign-off's power check
+       did not run on the derivative, which stops on the locked planning figure of the absent
+       256 x 128 SRAM (``signoff/pending``). The project's power points on the sign-off
+       parasitics of run r36 read 87.649 mW at the streaming point, against 79.874 mW for
+       release 1.5 in the same run.
 
 The read path was worked through and needs no change. In run r33 the worst read path at SS has
 +603.0 ps. It runs from frame 0's ``rd_out[43]``, which switches 239.8 ps (218 ps x 1.10) after

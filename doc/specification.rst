@@ -2593,3 +2593,40 @@ um\ :sup:`2` of added hold cells, to about 69.0% at the end.
 Each arrangement is judged at placement and global route, as a recorded trial with its
 congestion map and worst paths. Detailed routing starts only with no overflow beyond the
 edges that the route stage allows, each named, and with timing nearly met.
+
+The trials are recorded in runs r35 and r36 and listed below. The floorplan-only run that
+informed the plan placed no cell. Trial 1 had no gcell edge over the reserve at global routing
+and +10.5 ps of setup after the clock tree, so detailed routing went ahead on it. Its sign-off
+run found the test-enable net of the clock gates over the slew limit, which the flow's repair
+had not seen under the case analysis, and trial 2 repaired it in the ECO round. Trial 2, rebuilt
+from a clean tree, is the layout of the closing run r36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 18 20
+
+   * - Trial
+     - Change
+     - Global route
+     - Flow's slack, setup and hold
+     - Sign-off
+   * - Floorplan only (r35)
+     - the places of section 12.3
+     - not run
+     - not run
+     - not run; 63.50% at the floorplan
+   * - 1 (r35)
+     - the plan with findings R35 to R38
+     - no edge over the reserve
+     - +10.5 ps after the tree; +60.9 and +12.1 ps after the ECO stage
+     - setup +70.2 ps, hold +10.9 ps; ``electrical`` failed on the test-enable net (355.8
+       ps against 320 ps)
+   * - 2 (r35, r36)
+     - test-enable nets repaired in the ECO round; settings at the plan's 63.5%
+     - no edge over the reserve (map ``runs/frame_pairs_congestion.png``)
+     - +10.5 ps after the tree; +60.9 and +12.1 ps after the ECO stage
+     - setup +70.2 ps, hold +10.9 ps, 26 checks passed; ``power`` and ``ir`` open on the
+       locked planning figure of the absent 256 x 128 SRAM
+
+Trial 2 ended at 68.88% of the core (sign-off's figure), and its cells with taps fill 68.3% of
+the free rows (9,708.9 of 14,223.3 um\ :sup:`2`), against the plan's 69.0% and 68.5%.

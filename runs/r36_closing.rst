@@ -27,7 +27,8 @@ frame-pair derivative's final DEF is 7b59d8af... The verdicts were::
 The folder of locked files was not beside the clone when the run began, so the lock check had
 nothing to compare for the first four configurations and reported itself not applicable. It was
 made reachable while they ran, and the lock check passed for both derivatives. The release runs
-r37 ran the lock check on all six configurations.
+r37 were cut off by a machine replacement; run r38 rebuilt everything with the locked files
+beside its clone, and the lock check passed on all six configurations there.
 
 Five configurations were signed off. The frame-pair derivative is not: its ``power`` and ``ir``
 checks stop on the locked planning figure for ``fakeram_256x128``, a macro that the derivative

@@ -2,7 +2,202 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 is ``pdr_slice_frame_pairs``, a derivative of release 1.5's compact slice for a chip
+whose memory list carries no 256 x 128 SRAM: each pass frame is built from two 256 x 64 SRAMs
+(``fakeram_256x64``), bits 63:0 in one and 127:64 in the other, so that the slice holds eleven
+macros of three types (*Glencoe-PDR Slice Specification*, section 12). Its function, clocks,
+constraints, outline (182.736 x 129.600 um) and 305 pins, each with its layer, position and
+size, are release 1.5's, so it drops into release 1.5's slot at the chip. The frozen RTL is
+unchanged; the derivative is built from release 1.5's patched copy, in which only the
+pass-frame wrapper changes. Releases 1.0 to 1.5 stay buildable from their commits and from
+``make signoff``.
+
+Its closing run r36 at commit 963c79f gave SIGNOFF PASS for release 1.1, release 1.2's ECO,
+release 1.4's base and ECO and release 1.5, and SIGNOFF OPEN for the frame-pair derivative, in
+one ``make signoff`` from a fresh clone with exit status 0. Run r38 at commit 895dd76 did the
+same on a replaced machine with the same results, the lock check passing on all six
+configurations. The derivative passed 26 checks;
+its ``power`` and ``ir`` checks stop on the locked planning figure for ``fakeram_256x128``, a
+macro that the derivative does not hold, and stand in ``signoff/pending``. The derivative is
+therefore not signed off, ``signoff run ... --release`` failed on it on those two items alone
+(run r39, in which the release bar passed for the other five configurations), and no ``v1.6``
+tag is made. Every other target of the release is met.
+
+1.1 Contents
+------------
+
+The release adds the items listed below. The sources, constraints and layout settings of
+releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild byte for byte
+(run r36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Where
+   * - The pass-frame wrapper over two 256 x 64 SRAMs, the derivative's copy (checked to differ
+       from release 1.5's only in that wrapper), its make include, targets and sign-off
+       configuration with the locked limits
+     - ``frame_pairs/``, ``signoff/pdr_slice_frame_pairs.toml``
+   * - The wrapper's lockstep test against release 1.5's wrapper, with four bad wrappers
+     - ``scripts/frame_pair_tb.sv``, ``frame_pairs/wrapper_test.mk``,
+       ``tests/cases/frame_pair_wrapper_*.sed``
+   * - Frame halves found by their shared address net and stacked in each frame's place
+     - ``flow/floorplan.tcl``, ``flow/frame_pairs.tcl``, ``scripts/check_floorplan.tcl``
+   * - Repair of nets held by case analysis (the clock gates' test enable) in the ECO round
+     - ``flow/eco.tcl``
+   * - The abstract compared with release 1.5's pin for pin, with bad cases, and a floorplan case
+       with a frame half turned
+     - ``tests/cases/frame_pairs_lef_*.sed``, ``tests/cases/frame_pairs_floorplan_half_turned.sed``
+   * - The compact derivative's plane channel stated from its measured contents; its layout is
+       unchanged
+     - ``flow/compact.tcl``
+
+1.2 Build
+---------
+
+``make frame-pairs-source`` makes the derivative's copy, ``make frame-pairs-STAGE`` runs a stage
+of the flow on it (``frame-pairs-place``, ``frame-pairs-gds``), ``make frame-pairs-views`` and
+``make frame-pairs-check-views`` write and check its views, and ``make
+frame-pairs-wrapper-test`` and ``make frame-pairs-wrapper-test-bad`` run the wrapper's lockstep
+test and its bad cases. ``make signoff`` builds and signs off the derivative after release
+1.4's base and ECO, beside releases 1.1, 1.2 and 1.5.
+
+1.3 Targets
+-----------
+
+The targets are listed below with release 1.5's figures and the derivative's, both from the
+closing run r36 at commit 963c79f. Setup, hold, skews, wire length and cells are sign-off's, the
+port, loop and SLVT figures the project's targets check on the sign-off parasitics, and power
+and energy the project's power points on those parasitics at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Figure
+     - Target of 1.6
+     - Release 1.5, r36
+     - Frame-pair derivative, r36
+   * - Sign-off verdict
+     - SIGNOFF PASS, die area at most 23,818 um\ :sup:`2`
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 26 checks passed, ``power`` and ``ir`` open (locked limit)
+   * - Outline and pins
+     - release 1.5's outline and 305 pins, same layer, position and size
+     - 182.736 x 129.600 um (23,682.6 um\ :sup:`2`)
+     - the same; abstract equal pin for pin
+   * - SRAM macros
+     - eleven of three types
+     - nine of four types
+     - eleven of three types
+   * - Setup at SS, 5% OCV, both modes
+     - at least +20 ps
+     - +75.1 ps (``shift`` +402.2 ps)
+     - +70.2 ps (``shift`` +388.9 ps)
+   * - Hold at FF, both modes
+     - at least 0, repaired to 12 ps
+     - +10.8 ps
+     - +10.9 ps
+   * - ``accum_loop`` setup at SS
+     - at least +100 ps
+     - +273.0 ps
+     - +274.5 ps
+   * - ``link_`` outputs and ``link_credit``
+     - setup at least +20 ps, hold at least 0
+     - setup +126.0 and +144.8 ps, hold +23.5 and +22.9 ps
+     - setup +126.3 and +144.2 ps, hold +35.2 and +23.7 ps
+   * - ``fig_``, ``fig_ready`` and ``reg_`` ports
+     - setup and hold at least 0
+     - setup +308.3 ps, hold +10.6 ps at worst
+     - setup +203.4 ps, hold +12.6 ps at worst
+   * - SLVT share, IR drop, throughput
+     - at most 35%, at most 3%, 1.000
+     - 13.1%, 0.63%, 1.000
+     - 13.3%, not run (open), 1.000
+   * - Logic energy per beat, streaming point, TT
+     - at most 1.05 times release 1.5's 21.599 pJ
+     - 21.599 pJ
+     - 21.734 pJ, 1.006 times
+   * - Total power, streaming point, TT, with the planning figures
+     - reported
+     - 79.874 mW
+     - 87.649 mW
+   * - Clock skew and port registers, SS
+     - at most 45 ps
+     - 36.2 ps, 17.0 ps
+     - 41.6 ps, 25.9 ps
+   * - Scan
+     - 8 ``clk`` chains within 5% and the ``reg_clk`` chain, shift at 100 MHz, gate check
+     - 1,303 to 1,310 flops (0.5%) and 86, 61 gates
+     - 1,302 to 1,310 flops (0.6%) and 86, every chain shifts, 61 gates pass
+   * - Coverage and mutants, all and control
+     - 90% and 90%, 85% and 70%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+   * - Equivalence
+     - the netlist proved equal to its RTL
+     - proved
+     - proved (sign-off ``equiv`` and ``rtl``; the project's proof in CI)
+   * - Routing
+     - no overflow beyond the listed edges, no marker, DRC and antennas as sign-off requires
+     - one listed edge a track over the reserve, no marker, DRC passes
+     - no edge over the reserve, no marker, DRC passes
+   * - Utilization, at the floorplan and final
+     - floorplan within one point of the plan's 63.5%; final reported
+     - 63.42%, 68.92%
+     - 63.50%, 68.88%
+   * - Row fill, final cells with taps in the free rows
+     - none set
+     - 70.7% (9,716.5 of 13,746.6 um\ :sup:`2`)
+     - 68.3% (9,708.9 of 14,223.3 um\ :sup:`2`)
+   * - Spares
+     - 0.5% to 2% of cell area, every point within 20 um
+     - 55 clusters, 605 cells, 0.73%, worst 15.4 um
+     - 55 clusters, 605 cells, 0.73%, worst 15.5 um
+   * - Wire length; cells synthesized, placed; cell area
+     - none set
+     - 399,675 um; 56,799, 61,887; 9,618.6 um\ :sup:`2`
+     - 400,158 um; 56,945, 61,922; 9,605.5 um\ :sup:`2`
+   * - Hold cells
+     - ceiling 1,249
+     - 1,169 (run r33)
+     - 921
+
+The derivative's total power counts the SRAMs' views and the locked planning figures, 24.0 mW
+for its eleven macros against 22.0 mW for release 1.5's nine, and the two added clock pins of
+each frame. Sign-off's own power and drop checks did not run on it. Those two checks alone,
+run on run r38's build with a scratch copy of the limits from which only the absent macro's
+figure was removed, read 87.65 mW and a worst drop of 0.633% (4.43 mV on VSS over the east
+lower plane, as in release 1.5), against the plan's estimate of about 0.63% (run r39). That
+run is a diagnostic and signs nothing off.
+
+1.4 Known limitations
+---------------------
+
+- The derivative is not signed off. Its locked limits carry release 1.5's planning figure for
+  ``fakeram_256x128`` (4.0 mW), which sign-off's power check requires to be a macro of the
+  layout, and the project cannot mend a locked file. The static-drop check, which reads the
+  same power map, stops as well. Both stand in ``signoff/pending``; the project's power points
+  stand in for the power, and the plan's scaled estimate of about 0.63% (specification, section
+  12.6) for the drop, which the diagnostic run of run r39 read at 0.633%. Once the limits no
+  longer name the absent macro, the closing and release runs go again.
+- The derivative's worst hold is +10.9 ps at sign-off against the flow's 12 ps repair margin, as
+  in releases 1.2 to 1.5.
+- The flow's repair timed no net held by case analysis, so the clock gates' test-enable net
+  reached 355.8 ps of slew in trial 1 (run r35). The ECO round now lifts the case analysis on
+  the ports that a layout's settings name; only the derivative names them, so the older
+  releases rebuild unchanged, and sign-off's electrical check passes on each of them.
+- The targets check with the flow's parasitics read the derivative's ``clk`` skew at 53.5 ps in
+  trial 1, over the 45 ps limit; with extracted parasitics it reads 41.6 ps, 3.4 ps under the
+  limit, and ``make signoff`` judges it so.
+- Release 1.5's limitations stand (section 2.4).
+
+2 Release 1.5
 =============
 
 Release 1.5 is ``pdr_slice_compact``, an area-reduced derivative of the slice: release 1.4's
@@ -17,7 +212,7 @@ release 1.4's base and ECO, and the derivative in one ``make signoff`` from a fr
 exit status 0. The release is commit 2aa3a5f, tagged ``v1.5``, at which ``signoff run ...
 --release`` passed for all five configurations on run r33's build (run r34).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release adds the items listed below. The sources, constraints and layout settings of
@@ -50,7 +245,7 @@ releases 1.1 to 1.4 keep their content, and release 1.1 still rebuilds byte for 
      - ``flow/eco2.tcl``, ``eco/eco2_layout.mk``, ``tests/cases/eco2_routed_*.sed``,
        ``tests/cases/eco2_splice_*.sed``
 
-1.2 Build
+2.2 Build
 ---------
 
 ``make compact-source`` makes the derivative's copy and its pin table, ``make compact-STAGE``
@@ -59,7 +254,7 @@ runs a stage of the flow on it (``compact-place``, ``compact-gds``), ``make comp
 draws its congestion map. ``make signoff`` builds and signs off the derivative after releases
 1.1 and 1.2, beside release 1.4.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets are listed below with release 1.2's figures (run r19) and the derivative's from the
@@ -155,7 +350,7 @@ The derivative meets setup with more margin than release 1.2, because synthesis 
 the same RTL that the 1.1 GHz grade uses leaves short paths, and its wires are 5.5% shorter.
 The hold figure at FF stays under the 12 ps that the flow repairs to, as in every release.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 - The derivative's worst hold is +10.8 ps at sign-off against the flow's 12 ps repair margin,
@@ -178,10 +373,10 @@ The hold figure at FF stays under the 12 ps that the flow repairs to, as in ever
 - The SRAMs' timing views are typical-only and their power planning figures, DRC samples part of
   the die and treats the SRAMs as black boxes, and the locked bench's ``RASTER_PEAK`` sweep
   assumes a fixed clock phase (review finding R17). Release 1.4's other limitations stand
-  (section 2.4), apart from the ECO stage's connectivity and marker checks, which now fail on
+  (section 3.4), apart from the ECO stage's connectivity and marker checks, which now fail on
   their bad cases.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 prepares the 1.1 GHz grade for metal-only changes and makes one. Its base,
@@ -197,7 +392,7 @@ base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0.
 commit c446561, tagged ``v1.4``, at which ``signoff run ... --release`` passed for all four
 configurations on run r29's build (run r30).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release adds the items listed below. Release 1.1's and 1.2's sources, constraints and
@@ -230,7 +425,7 @@ layout scripts keep their content, and release 1.1 still rebuilds byte for byte.
    * - The ECO's sign-off configuration, with ``[frozen]`` and its goals
      - ``signoff/pdr_slice_1100_eco2.toml``
 
-2.2 Build
+3.2 Build
 ---------
 
 ``make grade-gds`` lays out the base. ``make eco2-source`` applies the three patches of
@@ -242,7 +437,7 @@ list. ``make eco2-views`` and ``make eco2-check-views`` write and check the ECO'
 mask list among them. ``make signoff`` builds and signs off releases 1.1 and 1.2 beside the base
 and the ECO.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets are listed below with the figures of the closing run r29 at commit 1e5b5f8. Release
@@ -334,7 +529,7 @@ The credit register now stands 3.1 um from ``link_credit`` (47.5 um in run r26),
 rose from +50.0 to +60.6 ps. The ``accum_loop`` group fell from run r26's +236.1 ps, because
 repair after the tree resized fewer cells on the loop than there (run r28).
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 - The ECO's mapping picks the nets that it taps by simulation and by an exhaustive check of each
@@ -353,10 +548,10 @@ repair after the tree resized fewer cells on the loop than there (run r28).
   router markers, have no bad case yet, so neither has been seen to fail on a bad input. The
   edit check, the refusal of nets routed above M5 or of new cells, and the mask comparison
   each fail on their bad cases.
-- Release 1.3's limitations stand (section 3.4), apart from the ``RASTER_PEAK`` sweep, which the
+- Release 1.3's limitations stand (section 4.4), apart from the ``RASTER_PEAK`` sweep, which the
   ECO's copy of the bench makes independent of the clocks' phase. The locked bench is unchanged.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It is laid out
@@ -370,7 +565,7 @@ a fresh clone. The release is commit b112041, tagged ``v1.3``, at which ``signof
 the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
 the grade's hold margin at macro inputs (run r26's record).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The grade adds the items listed below to release 1.2. Release 1.2's sources, constraints and
@@ -408,7 +603,7 @@ as they are, so the east link leaves the block 259 ps in place of 350 ps and the
 analysis with the clock, to 4.4 mW per 256x128, 2.75 mW per 256x64, 2.2 mW per 128x64 and
 1.1 mW for the 256x32.
 
-3.2 Build
+4.2 Build
 ---------
 
 ``make grade-source`` copies the patched sources that ``make eco1-source`` writes into
@@ -419,7 +614,7 @@ a make of its own on ``build/grade1100``, with the grade's constraints, settings
 configuration. The grade is synthesized and laid out whole, not made by ECO, so it shares no
 database with release 1.2.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The targets of the grade are listed below beside those of release 1.2, with the grade's
@@ -515,18 +710,18 @@ commit 44344ee, and ``make eco1-power-points`` measured the same 21.549 mW on re
 layout in run r26, where ``make grade-power-points`` measured the grade's 24.000 mW at
 1.1 GHz. Both read their own layout's sign-off parasitics at TT.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
 so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
-planning figures scaled with the clock, also an estimate (section 5.3). Sign-off reads the
+planning figures scaled with the clock, also an estimate (section 6.3). Sign-off reads the
 grade's worst hold at +10.1 ps at a register end, under the 12 ps margin that the flow repairs
 to, because the two timers part by 1.5 to 2.4 ps at such ends (runs r23 to r25). The
 testbench's ``RASTER_PEAK`` CLEAR-edge sweep assumes a fixed phase between the two clocks,
 which holds at 1.0 GHz but not in general at 909 ps (run r21).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
@@ -550,7 +745,7 @@ checks and ``pdr_slice_eco1`` with 30, the record check included. ``runs/eco1_ce
 shows the ECO's new cells in red over the routed block, and ``runs/eco1_routed.png`` is the
 ECO'd layout (run r19).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -577,12 +772,12 @@ The changes from release 1.1 are listed below.
   configuration's lock, design and bench on the patched copy, and runs the netlist patcher's
   small case and its faults.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19 at
 commit 44344ee, which rebuilt release 1.1 with run r17's netlist and layout and made the ECO
-on it. The port figures come from the project's targets check (section 5.2).
+on it. The port figures come from the project's targets check (section 6.2).
 
 .. list-table::
    :header-rows: 1
@@ -708,10 +903,10 @@ registers' distance from the mean arrival and release 1.2's logic power are give
 *Glencoe-PDR Slice Specification*, sections 9.6 and 9.8. The logic power of release 1.2 is the
 sign-off power check's split, and release 1.1's is measured by ``make power-points``.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
-Release 1.1's limitations (section 5.3) all stand. Those of the ECO are listed below. None of
+Release 1.1's limitations (section 6.3) all stand. Those of the ECO are listed below. None of
 them is a failed check.
 
 - The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
@@ -726,7 +921,7 @@ them is a failed check.
   review's cover statement for finding R11 is a printed outcome.
 - One scan chain holds 1,323 flops, 2.2% more than the others.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
@@ -740,7 +935,7 @@ sign-off run r17 at commit bdc28f0, SIGNOFF PASS with 28 checks. The release com
 the gated stage planes packed for the sign-off command's RTL check (runs r13 and r16).
 ``runs/floorplan.png``, ``runs/placed.png`` and ``runs/routed.png`` show run r17's layout.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -765,7 +960,7 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.1 beside those of release 1.0 are listed below, release 1.1's from run
@@ -925,7 +1120,7 @@ from run r17 at commit bdc28f0.
      - none set
      - 58.28 mW of 79.76 mW, the views and the planning figures
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -963,7 +1158,7 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -976,7 +1171,7 @@ netlist, GDS or parasitics file is kept in it. The release commit is 4160e1b, ta
 ``v1.0``, and its release run r12 rebuilt the block from synthesis and passed the release bars
 with 29 checks, the record check included.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -1013,7 +1208,7 @@ checks on the newest stage, and ``make pictures`` draws the placed and routed la
 floorplan picture. How the chip level uses the views
 is given in the *Glencoe-PDR Slice Integration Notes*.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The figures below come from the closing run of the release, the whole sign-off run r11 at
@@ -1076,7 +1271,7 @@ again unchanged at the release commit.
      - 85%, 70%
      - 96.7%, 85.0%
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

@@ -25,7 +25,9 @@ derivative's final layout from run r33, drawn by the same scripts: ``compact_flo
 unit, ``compact_routed.png`` the GDS, ``compact_worst_path.png`` its worst ``clk`` path,
 ``compact_spares.png`` its spare clusters, and ``compact_congestion.png`` its congestion map at
 global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.tcl``'s map.
-``compact_trial1_congestion.png`` is the same map of trial 1 of run r32, which overflowed.
+``compact_trial1_congestion.png`` is the same map of trial 1 of run r32, which overflowed. The
+``frame_pairs_`` pictures are the frame-pair derivative's final layout from run r36, drawn by
+the same scripts (floorplan by unit, GDS, worst path, spare clusters and congestion map).
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +386,53 @@ global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.t
      - 0
      - 15,306.7 (compact, placed cells and macros)
      - ``r34_release.rst``
+   * - r35
+     - working trees from 8e6dc20 to 4316609
+     - frame-pair derivative: floorplan-only run, trial 1 and trial 2 (working builds, lost; figures read at the time)
+     - +70.2 (trial 1, sign-off)
+     - 0
+     - +10.9 (trial 1, sign-off)
+     - 0
+     - 0
+     - 15,293.5 (trial 1)
+     - ``r35_frame_pairs_trials.rst``
+   * - r36
+     - 963c79f
+     - closing run of release 1.6: six configurations in one make signoff, exit 0; five SIGNOFF PASS, frame pairs SIGNOFF OPEN (power, ir)
+     - +70.2 (frame pairs)
+     - 0
+     - +10.9 (frame pairs)
+     - 0
+     - 0
+     - 15,293.6 (frame pairs, placed cells and macros)
+     - ``r36_closing.rst``
+   * - r37
+     - 49be3df
+     - release runs on run r36's build: compact SIGNOFF PASS, the rest cut off by a machine replacement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r39_release.rst``
+   * - r38
+     - 895dd76
+     - closing run again from a fresh clone on the replaced machine, exit 0, every build as in r36, lock check on all six
+     - +70.2 (frame pairs)
+     - 0
+     - +10.9 (frame pairs)
+     - 0
+     - 0
+     - 15,293.6 (frame pairs, placed cells and macros)
+     - ``r38_closing.rst``
+   * - r39
+     - 895dd76
+     - release runs on run r38's build: five SIGNOFF PASS, frame pairs SIGNOFF FAIL (power, ir); diagnostic power and drop
+     - +70.2 (frame pairs)
+     - 0
+     - +10.9 (frame pairs)
+     - 0
+     - 0
+     - 15,293.6 (frame pairs, placed cells and macros)
+     - ``r39_release.rst``

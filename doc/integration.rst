@@ -56,10 +56,11 @@ same checks on them and also compares the abstract with release 1.1's: the outli
 pin's shapes are equal, so a chip that placed and routed to release 1.1 takes release 1.2 in
 the same place without change. The netlist, parasitics, timing models and GDS differ, and the
 chip level must use release 1.2's. The register is read-only and has no effect on the data
-path, so software that does not read it sees release 1.1's behaviour. A value above 256 shows
-that at least one tile since the last ``CLEAR`` needed more rasterizer cycles than the block's
-budget, so the link carried fewer than one beat a cycle around that tile (*Glencoe-PDR Slice
-Specification*, section 3.4).
+path, so software that does not read it sees release 1.1's behaviour. A value above 256, or
+above 128 with 6 or 7 lanes, where an update takes two rasterizer cycles, shows that at least
+one tile since the last ``CLEAR`` needed more rasterizer cycles than the block's budget, so the
+link carried fewer than one beat a cycle around that tile (*Glencoe-PDR Slice Specification*,
+section 3.4).
 
 3 Clocks
 ========

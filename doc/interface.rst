@@ -378,6 +378,8 @@ that first samples it low. When ``reg_req`` is high as a reset of either domain 
 cycles count from the first ``reg_clk`` edge after edge F + 2 of that reset (section 5).
 ``reg_rdata`` holds the value of the last read until the next read is acknowledged, and a write
 leaves it unchanged. It is 0 after the register-port reset. ``reg_addr[1:0]`` are ignored.
+``reg_clk`` may stop between accesses, from when the requester has seen ``reg_ack`` low until it
+raises ``reg_req``, since the block needs no ``reg_clk`` edge once ``reg_ack`` has fallen.
 
 4.2 Register map
 ----------------
@@ -452,7 +454,7 @@ is ignored, and every access is acknowledged.
      - ``RASTER_PEAK``
      - RO
      - 0
-     - Bits 15:0 the most rasterizer cycles of one tile (below), other bits read 0. From
+     - Bits 15:0 the largest figure (updates) of one tile (below), other bits read 0. From
        release 1.2.
    * - 0x1000 to 0x13FC
      - ``FAULT_MAP``
@@ -504,8 +506,10 @@ core reset, since the register port waits for the reset to end (section 4.1).
 
 ``RASTER_PEAK`` shows how close the tiles come to the block's budget of 256 rasterizer cycles
 per tile, beyond which the link no longer carries one beat per cycle (*Glencoe-PDR Slice
-Specification*, section 3.4). A tile's figure is its number of rasterizer cycles, the updates
-of section 2.3 of the specification, and 0 for a tile without a valid figure. The figure is
+Specification*, section 3.4). A tile's figure is its number of updates (section 2.3 of the
+specification), and 0 for a tile without a valid figure. An update takes one rasterizer cycle
+with ``LANES`` of 8 or more and two with 6 or 7 lanes, so with 6 or 7 lanes the budget is 128
+updates. The figure is
 taken at one ``clk`` edge after the tile's last record is accepted and before its first beat is
 sent, and the figures are taken in tile order. ``RASTER_PEAK`` then becomes the larger of its
 value and the figure, so it holds the largest figure of the tiles taken since the last core
@@ -596,7 +600,11 @@ case is listed below. Where the order is free, any of the outcomes given is corr
        returns the value from before or after the reset (order free).
    * - Register-port reset during an access
      - ``reg_ack`` goes low and ``reg_rdata`` to 0 (section 5). The access may or may not take
-       effect (order free), and it returns no data. An access that the core side finishes after
+       effect (order free), and it returns no data. If a write takes effect, a ``GAIN`` write
+       does so no later than the third ``clk`` edge after edge E + 2 of the register-port reset
+       and a ``FAULT_MAP`` write no later than the fifth, because the request level leaves the
+       synchronizer by the third edge and the write then waits at most one cycle for the
+       splitter's port. An access that the core side finishes after
        the reset withdrew its request is not acknowledged, so no late acknowledge meets the next
        request. The core keeps working, and a read changes no register.
    * - ``reg_req`` held high across the end of a register-port reset

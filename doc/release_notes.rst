@@ -725,7 +725,7 @@ which holds at 1.0 GHz but not in general at 909 ps (run r21).
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
-number of rasterizer cycles of any tile since the last core reset or ``CLEAR``
+number of updates of any tile since the last core reset or ``CLEAR``
 (*Glencoe-PDR Slice Interface*, section 4.2, and *Glencoe-PDR Slice Specification*, section
 3.7). It is made as a functional ECO on release 1.1's final routed database, and release 1.1
 stays as it was: its RTL, model, testbench, constraints and layout scripts are unchanged,

@@ -140,9 +140,11 @@ The row visits the words floor(px0 / 8) up to floor(px1 / 8), left to right. Eac
 is one update, which carries the coverage of all eight pixels of the word. Pixels of zero
 area and the nonexistent pixels 34 to 39 of word 4 carry 0.
 
-The rasterizer cycles of a tile are its number of updates, which is the sum of the words
-visited by its valid figures. A figure that covers the whole plane costs 34 rows of 5 words,
-or 170 cycles, and a figure that stays within one word of one row costs one cycle.
+A tile's figure is its number of updates, the sum of the words visited by its valid figures.
+An update takes one rasterizer cycle with ``LANES`` of 8 or more and two with 6 or 7 lanes, so
+with 6 or 7 lanes the budget of 256 cycles per tile (section 3.4) is 128 updates. A figure that
+covers the whole plane costs 34 rows of 5 words, or 170 updates, and a figure that stays within
+one word of one row costs one update.
 
 2.4 Accumulation
 ----------------
@@ -483,10 +485,10 @@ no logic before it, to keep the 350 ps input budget free.
 
 From release 1.2 the register block measures the rasterizer's load, so that software can see
 how close the tiles come to the 256 cycles of section 3.4. The measure is the read-only
-register ``RASTER_PEAK`` (*Glencoe-PDR Slice Interface*, section 4.2), the largest number of
-rasterizer cycles (section 2.3) of any tile whose rasterization ended since the last core reset
-or ``CLEAR``. The largest possible tile, 256 figures of 170 cycles, takes 43,520 cycles, so the
-tile's count and the peak are 16 bits wide and never overflow.
+register ``RASTER_PEAK`` (*Glencoe-PDR Slice Interface*, section 4.2), the largest figure
+(section 2.3) of any tile whose rasterization ended since the last core reset or ``CLEAR``. The
+largest possible tile, 256 figures of 170 updates, has 43,520 updates, so the tile's count and
+the peak are 16 bits wide and never overflow.
 
 The count is taken from the rasterizer's last update-control registers, ``stage_update[10]``
 and ``stage_last[10]``, whose outputs are ``upd_valid`` and ``upd_last``. Each of the two nets
@@ -1448,7 +1450,7 @@ checks are listed below.
 enable-duty`` prints every register bank's enable duty at both points. Both are measurements,
 and each fails when it cannot read its inputs or its run fails.
 
-From release 1.2 the model also keeps each tile's rasterizer cycles and the peak since the
+From release 1.2 the model also keeps each tile's figure (section 2.3) and the peak since the
 last core reset or ``CLEAR``, with the earliest and latest edge at which each figure can be
 taken, and the testbench checks every read of ``RASTER_PEAK`` against the values that this
 window allows. The patched testbench keeps the twelve runs, and the new cases are listed

@@ -3,11 +3,12 @@
 #                 each pass frame built from two 256 x 64 SRAMs
 # ==============================================================================
 
-# The derivative is release 1.5's copy with one file changed, the pass-frame
-# wrapper (frame_pairs/pdr_sram_256x128.sv), resynthesized at 1.0 GHz and laid
-# out anew in release 1.5's outline with release 1.5's pin shapes. Like the
-# compact derivative, it runs this Makefile's own stages in a make of its own,
-# with its own build folder, settings and sign-off configuration.
+# The derivative is release 1.5's copy with a new pass-frame wrapper
+# (frame_pairs/pdr_sram_256x128.sv) and the core reset mend of its patches,
+# resynthesized at 1.0 GHz and laid out anew in release 1.5's outline with
+# release 1.5's pin shapes. Like the compact derivative, it runs this
+# Makefile's own stages in a make of its own, with its own build folder,
+# settings and sign-off configuration.
 
 PAIRS         := $(BUILD)/frame_pairs
 PAIRS_SRC     := $(PAIRS)/src
@@ -16,6 +17,8 @@ PAIRS_WRAPPER := frame_pairs/pdr_sram_256x128.sv
 PAIRS_FLOW    := flow/frame_pairs.tcl
 PAIRS_SIGNOFF := signoff/pdr_slice_frame_pairs.toml
 PAIRS_SIGNOFF_OUT := $(BUILD)/signoff/pdr_slice_frame_pairs
+PAIRS_PATCHES := $(wildcard $(addprefix frame_pairs/,rtl.patch tb.patch))
+PAIRS_RUNS    := frame_pairs/runs.txt
 PAIRS_VIEWS   := $(PAIRS)/flow/views
 PAIRS_RESULTS := $(PAIRS)/flow/results
 
@@ -29,13 +32,21 @@ frame-pairs-source: $(PAIRS_DESIGN)
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# Release 1.5's copy with the new wrapper in place of its own; design.py stops
-# if any other file differs
-$(PAIRS_DESIGN): $(COMPACT_DESIGN) $(PAIRS_WRAPPER) frame_pairs/design.py
+# Release 1.5's copy with the new wrapper in place of its own and the patches
+# on top, each applied exactly, with no offset or fuzz. design.py stops if any
+# other file differs.
+$(PAIRS_DESIGN): $(COMPACT_DESIGN) $(PAIRS_WRAPPER) $(PAIRS_PATCHES) $(PAIRS_RUNS) frame_pairs/design.py
 	rm -rf $(PAIRS_SRC) && mkdir -p $(PAIRS_SRC)
 	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/model $(COMPACT_SRC)/tb $(PAIRS_SRC)
 	cp $(PAIRS_WRAPPER) $(PAIRS_SRC)/rtl/$(notdir $(PAIRS_WRAPPER))
-	python3 frame_pairs/design.py $(COMPACT_DESIGN) $(COMPACT_SRC) $(PAIRS_SRC) $(PAIRS_WRAPPER) > $@.new && mv $@.new $@
+	@for patch in $(PAIRS_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(PAIRS_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(PAIRS)/patch.log 2>&1 \
+	    || { cat $(PAIRS)/patch.log; exit 1; }; \
+	  if grep -qiE 'offset|fuzz' $(PAIRS)/patch.log; then cat $(PAIRS)/patch.log; exit 1; fi; \
+	done
+	python3 frame_pairs/design.py $(COMPACT_DESIGN) $(COMPACT_SRC) $(PAIRS_SRC) $(PAIRS_WRAPPER) $(PAIRS_RUNS) \
+	  $(PAIRS_PATCHES) > $@.new && mv $@.new $@
 
 pairs_list = $$(python3 -c 'import json; d = json.load(open("$(PAIRS_DESIGN)")); print(" ".join(d$(1)))')
 
@@ -53,7 +64,7 @@ pairs_runs = $$(python3 -c 'import json; d = json.load(open("$(PAIRS_DESIGN)"));
 pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_list,["bench"]["files"])" \
   BENCH_RUNS="$(pairs_runs)" GATE_TABLE_RUN=+test=workload,+seed=1 \
   GATE_COUNT=$$((4 + $(LANES) + 25 + 23 + 1)) GATE_CASES="$(sort $(wildcard tests/cases/eco1_gates_*.sed))" \
-  FLOW_GRADE=$(PAIRS_FLOW) SIGNOFF=$(PAIRS_SIGNOFF) SYNTH_KEEP_MODULES="$(GRADE_KEEP_MODULES)" \
+  FLOW_GRADE=$(PAIRS_FLOW) SIGNOFF=$(PAIRS_SIGNOFF) SYNTH_KEEP_MODULES="$(PAIRS_KEEP_MODULES)" \
   FLOW_GRADE_INPUTS="$(COMPACT_FLOW) $(COMPACT_PINS) flow/spares.tcl" COMPACT_PIN_TABLE=$(abspath $(COMPACT_PINS)) \
   CHECK_TARGETS=compact/targets.tcl CHECK_SHIFT_SDC=$(SHIFT_SDC) \
   TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) LEF_OUTLINE=Compact \
@@ -63,6 +74,9 @@ pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_li
 # 128 frame that the derivative no longer has
 PAIRS_FLOORPLAN_CASES = $(filter-out %/floorplan_frame_turned.sed,$(sort $(wildcard tests/cases/floorplan_*.sed))) \
   tests/cases/frame_pairs_floorplan_half_turned.sed
+
+# Synthesis keeps both reset synchronizers whole, as for the grade
+PAIRS_KEEP_MODULES := $(GRADE_KEEP_MODULES) pdr_core_reset_sync
 
 PAIRS_THREADS := 7
 

@@ -69,7 +69,6 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power.macro_mw]
-fakeram_256x128 = 4.0
 fakeram_256x64 = 2.5
 fakeregfile_128x64 = 2.0
 fakeram7_256x32 = 1.0

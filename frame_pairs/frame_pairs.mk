@@ -17,7 +17,7 @@ PAIRS_WRAPPER := frame_pairs/pdr_sram_256x128.sv
 PAIRS_FLOW    := flow/frame_pairs.tcl
 PAIRS_SIGNOFF := signoff/pdr_slice_frame_pairs.toml
 PAIRS_SIGNOFF_OUT := $(BUILD)/signoff/pdr_slice_frame_pairs
-PAIRS_PATCHES := $(wildcard $(addprefix frame_pairs/,rtl.patch tb.patch))
+PAIRS_PATCHES := $(wildcard $(addprefix frame_pairs/,rtl.patch model.patch tb.patch))
 PAIRS_RUNS    := frame_pairs/runs.txt
 PAIRS_VIEWS   := $(PAIRS)/flow/views
 PAIRS_RESULTS := $(PAIRS)/flow/results
@@ -57,8 +57,9 @@ pairs_runs = $$(python3 -c 'import json; d = json.load(open("$(PAIRS_DESIGN)"));
 # Settings of the derivative's make
 # ------------------------------------------------------------------------------
 
-# Everything is release 1.5's but the layout settings, which read release
-# 1.5's and change the macros. The pins are release 1.5's table, built shape
+# Everything is release 1.5's but the sources, which carry the core reset
+# mend, and the layout settings, which read release 1.5's and change the
+# macros. The pins are release 1.5's table, built shape
 # for shape, and the outline is checked against the compact outline's rows of
 # the specification.
 pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_list,["bench"]["files"])" \

@@ -4,4 +4,4 @@
 
 # expect: accepted at E + 3 while the figure input is in reset
 
-s/^(    \.ready_rst +)\(ready_rst\)/\1(rst)/
+s/^(    \.port_rst +)\(port_rst\)/\1(rst)/

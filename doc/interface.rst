@@ -375,7 +375,8 @@ follows.
 With ``clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz, ``reg_ack`` must rise within 8 ``reg_clk``
 cycles of the edge that first samples ``reg_req`` high, and fall within 8 cycles of the edge
 that first samples it low. When ``reg_req`` is high as a reset of either domain ends, the 8
-cycles count from the first ``reg_clk`` edge after edge F + 2 of that reset (section 5).
+cycles count from the first ``reg_clk`` edge after the edge from which that domain runs normally
+again, F + 3 of a core reset or F + 2 of a register-port reset (section 5).
 ``reg_rdata`` holds the value of the last read until the next read is acknowledged, and a write
 leaves it unchanged. It is 0 after the register-port reset. ``reg_addr[1:0]`` are ignored.
 ``reg_clk`` may stop between accesses, from when the requester has seen ``reg_ack`` low until it
@@ -499,7 +500,7 @@ credit within 8 cycles (section 3.3), and it stays 0 when the counter reaches 0 
 last beat of the last full frame was sent. Between two frames, with the counter at 0 while the
 next frame is completed, the flag may or may not be set, since the ports do not show when a
 frame is complete. ``FIG_STALL`` is set in the first cycle in which the source offers a record
-that the block does not take, including the edge F + 2 after a core reset if ``fig_valid`` is
+that the block does not take, including the edge F + 3 after a core reset if ``fig_valid`` is
 high then (section 5). A read of ``STATUS`` returns all its bits as they stood at one ``clk``
 edge, the flags with the credit counter and the parity. A ``CLEAR`` never acts at an edge of a
 core reset, since the register port waits for the reset to end (section 4.1).
@@ -588,9 +589,9 @@ case is listed below. Where the order is free, any of the outcomes given is corr
        counted (order free), in tile order. A counted tile counts with all its cycles, those
        rasterized before the clear included.
    * - Core reset while tiles are in flight
-     - Every tile in flight is lost and not counted. ``RASTER_PEAK`` reads 0 from edge E + 2 of
+     - Every tile in flight is lost and not counted. ``RASTER_PEAK`` reads 0 from edge E + 3 of
        the reset until the figure of a tile whose record 0 is accepted after the reset is taken.
-       The stall flags read 0 from edge E + 2 until a stall at edge F + 2 or later.
+       The stall flags read 0 from edge E + 3 until a stall at edge F + 3 or later.
    * - Request during a core reset
      - Not acknowledged until the core reset ends, then served (section 4.1).
    * - Core reset during an access
@@ -611,25 +612,30 @@ case is listed below. Where the order is free, any of the outcomes given is corr
      - A new access starts once the core side has dropped its old acknowledge level, and it is
        performed and acknowledged as any other.
    * - Records offered during a core reset
-     - Not accepted. Records accepted before the reset took effect are lost with their tile,
-       and the first record accepted after the reset is record 0 of a new tile (section 6).
+     - Not accepted at edges E + 3 to F + 3 (section 5). Records accepted up to edge E + 2 are
+       lost with their tile, and the first record accepted after the reset is record 0 of a new
+       tile (section 6).
 
 5 Resets at the ports
 =====================
 
-Each reset pin is sampled by its own clock, and the pin must stay low for at least three
-cycles of that clock while the clock runs. Let E be the first rising edge that samples the pin
-low and F the first that samples it high again. The domain's registers are reset at the edges
-from E + 2 to F + 1, and the domain runs normally from edge F + 2. An output that is low from
-edge E + 2 shows its reset value just after that edge. Edges E and E + 1 still belong to normal
-operation, so a record can be accepted and a beat sent there. At edge E + 2 the outputs still
-show their values from edge E + 1, and a record accepted at that edge is lost with its tile.
-The three cycles place edge E + 2 before F, while the pin is still low, so a fracture engine,
-serializer or requester that is reset by the same pin never starts a transfer at an edge where
-the block is already in reset. With a pin low for only two cycles, F would be edge E + 2, and a
-record offered or an acknowledge awaited in the first cycle after the reset would meet the
-outputs from before it. In ``shift`` mode (``test_mode`` high) the
-pins drive the resets directly. The outputs behave as listed below.
+Each reset pin is sampled by its own clock, and the pin must stay low for at least three cycles
+of that clock while the clock runs. Let E be the first rising edge that samples the pin low and
+F the first that samples it high again. The register-port domain's registers are reset at the
+edges from E + 2 to F + 1, and the domain runs normally from edge F + 2. The core's registers
+are reset one edge later, at the edges from E + 3 to F + 2, and the core runs normally from edge
+F + 3. The two port registers ``fig_ready`` and ``link_valid`` are cleared one edge ahead of the
+core, from edge E + 2 to F + 2. An output that is low from an edge shows its reset value just
+after that edge, so at the first reset edge of a domain the outputs still show their values from
+the edge before.
+
+At a core reset the figure input runs normally at edges E, E + 1 and E + 2, and a record
+accepted there is lost with its tile. ``fig_ready`` is low from edge E + 2, so no record is
+accepted at an edge at which the figure input is in reset, and no beat is sent after edge E + 1.
+In ``shift`` mode (``test_mode`` high) the pins drive the resets directly. Releases 1.0 to 1.5
+reset the core at the edges from E + 2 to F + 1 together with ``fig_ready``, so they accept a
+record offered at edge E + 2 while the figure input is in reset (*Glencoe-PDR Slice Release
+Notes*, section 1). The outputs behave as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +646,7 @@ pins drive the resets directly. The outputs behave as listed below.
      - Register-port reset
      - After power-up
    * - ``fig_ready``
-     - Low from edge E + 2, high from edge F + 2
+     - Low from edge E + 2, high from edge F + 3
      - Unaffected
      - Unknown until the core reset
    * - ``link_valid``
@@ -661,7 +667,7 @@ pins drive the resets directly. The outputs behave as listed below.
      - Unknown until the register-port reset
 
 No port accepts a transfer while the logic behind it is in reset. The credit counter is held
-at 12 from edge E + 2 to F + 1 of the core reset, so ``link_credit`` is ignored there. No control
+at 12 from edge E + 3 to F + 2 of the core reset, so ``link_credit`` is ignored there. No control
 output (``fig_ready``, ``link_valid``, ``reg_ack``) may be unknown once both resets have been
 applied, even when every register starts unknown. What a core reset clears inside the block is
 given in the *Glencoe-PDR Slice Specification*, section 4.2.

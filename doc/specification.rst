@@ -94,7 +94,8 @@ estimate of 48,000 in the outline (section 6.1).
 
 SRAMs, clock gates and synchronizers are instantiated only through the project's wrappers
 (``pdr_sram_256x64``, ``pdr_sram_256x32``, ``pdr_sram_256x128``, ``pdr_rf_1r1w``,
-``pdr_clock_gate``, ``pdr_sync`` and ``pdr_reset_sync``). The ports, the figure record, the
+``pdr_clock_gate``, ``pdr_sync``, ``pdr_reset_sync`` and, from release 1.6,
+``pdr_core_reset_sync``). The ports, the figure record, the
 link format, the register map and the timing at the pins are specified in the *Glencoe-PDR
 Slice Interface*.
 
@@ -578,11 +579,18 @@ register when the synchronized acknowledge is first seen.
 ----------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` resets the register-port domain. Each is
-asserted asynchronously outside the block and passes through its own ``pdr_reset_sync``, whose
-two flops sample the pin on every edge of their clock, so the reset is asserted and released
-in step with the clock. Its timing at the ports is given in the *Glencoe-PDR Slice
-Interface*, section 5. With ``test_mode`` high the pin drives the reset directly, so that scan
-capture controls it.
+asserted asynchronously outside the block and passes through a synchronizer of its own, whose
+flops sample the pin on every edge of their clock, so the reset is asserted and released in
+step with the clock. The register-port reset passes through ``pdr_reset_sync``, whose second
+flop drives it. The core reset passes through ``pdr_core_reset_sync``, whose third flop drives
+the core's reset, while its second, one edge ahead, clears the port registers ``fig_ready`` and
+``link_valid``. ``fig_ready`` therefore falls one edge before the figure input is reset, and the figure input still runs
+normally at the last edge at which ``fig_ready`` is high, so no record is accepted at an edge at
+which the figure input is in reset. Releases 1.0 to 1.5 reset the core through a second
+``pdr_reset_sync`` and clear ``fig_ready`` with the rest of the core, and accept a record
+offered at the first reset edge while the figure input is in reset. The timing at the ports is
+given in the *Glencoe-PDR Slice Interface*, section 5. With ``test_mode`` high the pins drive
+both resets directly, so that scan capture controls them.
 
 Registers use synchronous reset, because the kit's scan flops have none. Only control state
 is reset (valid bits, counters, state machines, pointers, the credit counter, the tile
@@ -2335,10 +2343,11 @@ Trial  Change                                              Result
 
 Release 1.6 builds release 1.5's compact slice for a chip whose memory list carries no 256 x 128
 SRAM, as ``pdr_slice_frame_pairs``. Each pass frame is built from two of the figure buffers'
-256 x 64 SRAMs, so the slice holds eleven macros of three types. The function, the 1.0 GHz
-clock, the constraints, the outline (182.736 x 129.600 um) and the 305 pins, with their layers,
-positions and sizes, are release 1.5's, so the slice drops into release 1.5's slot unchanged and
-its abstract differs from release 1.5's only inside the outline. This section is the plan. It
+256 x 64 SRAMs, so the slice holds eleven macros of three types. It also carries the core
+reset mend of section 12.10. The rest of the function, the 1.0 GHz clock, the constraints, the
+outline (182.736 x 129.600 um) and the 305 pins, with their layers, positions and sizes, are
+release 1.5's, so the slice drops into release 1.5's slot unchanged and its abstract differs
+from release 1.5's only inside the outline. This section is the plan. It
 was written from release 1.5's final layout (run r33) and from one floorplan-only run of the
 derivative, before the derivative's first placement. The design review (section 7 of the
 design review) worked cases through it before that placement, and its findings R35 to R38 are
@@ -2632,3 +2641,62 @@ from a clean tree, is the layout of the closing run r36.
 
 Trial 2 ended at 68.88% of the core (sign-off's figure), and its cells with taps fill 68.3% of
 the free rows (9,708.9 of 14,223.3 um\ :sup:`2`), against the plan's 69.0% and 68.5%.
+
+12.10 Core reset mend
+---------------------
+
+Releases 1.0 to 1.5 let a record be accepted at the first edge of a core reset, E + 2, while the
+figure input was already in reset, and lose it. ``fig_ready`` is a register cleared by the same
+reset as the figure input, so it shows its last normal value through that edge, and a fracture
+engine that takes ``rst_n`` through a two-flop synchronizer of its own still offers a record in
+cycle E + 1. Release 1.6 mends this with the changes listed below, which the derivative's copy
+takes as a patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Change
+   * - ``pdr_core_reset_sync``
+     - New. Three flops after ``rst_n``. The third drives the core's reset and the second, one
+       edge ahead, the port reset of ``fig_ready`` and ``link_valid``. Both are bypassed in test
+       mode, and synthesis keeps the module whole, as it keeps ``pdr_reset_sync``.
+   * - ``pdr_slice``
+     - The core's synchronizer is ``pdr_core_reset_sync``. The register port keeps
+       ``pdr_reset_sync``.
+   * - ``pdr_fig_in``
+     - ``ready_q`` is cleared by either reset, so ``fig_ready`` is low from edge E + 2 to F + 2.
+       Every other register keeps the core's reset, at edges E + 3 to F + 2.
+   * - ``pdr_reorder``
+     - ``link_valid`` is cleared by either reset, and ``link_data`` loads only outside both, so
+       no beat leaves at edge E + 2.
+
+The rest of the core's reset moves one edge later (*Glencoe-PDR Slice Interface*, section 5).
+``link_valid`` keeps the timing of releases 1.0 to 1.5, so that a serializer reset by the same
+pin, even without a synchronizer, takes no beat from before the reset at edge F of a
+three-cycle reset. The register port needs no such change. Its reset clears the captured request
+level and ``reg_ack`` at every reset edge, so no access is started or acknowledged at an edge of
+the register-port reset, and the core side starts no access while the core's reset is
+asserted. The scan chains keep each synchronizer's first stage directly ahead of its second,
+and the third stage is an ordinary chain flop.
+
+The copy's testbench and model take patches of their own. Every check of the core reset's
+edges follows the new timing, a monitor at the ports fails on a record taken at edges E + 3 to
+F + 2, and the model's stall flags are reset at E + 3 to F + 2. A new phase, ``fig_reset``, runs
+after the first test of ``+test=figures +seed=2``, ``+test=bypass +seed=1`` and ``+test=faults
++seed=1``. Its figure source takes ``rst_n`` through a two-flop synchronizer of its own, offers
+records up to its own edge E + 2 and restarts at record 0, and 16 resets of 3 to 6 cycles meet
+record 0, record 1, the middle and the last record of a tile, an idle source and a full figure
+input. After each reset the phase checks the records taken at E to E + 2, that the first record
+taken is record 0, and the tiles, counters, ``STATUS`` and ``RASTER_PEAK`` against the model. On
+a copy without the mend every run of the bench fails, on ``fig_ready`` high at edge F + 3 and
+on the stall flags. A record lost at edge E + 2 is the same at the ports with or without the
+mend, so the property itself is checked inside the block.
+
+``make frame-pairs-reset-test`` checks the mend in simulation of the copy's RTL. A figure source
+reset through a two-flop synchronizer of its own offers records up to its own edge E + 2 and
+restarts at record 0, and 67 core resets are applied at record 0, early, in the middle and at
+the last record of a tile, between tiles and with the figure buffers full. A monitor inside the
+block fails on any record accepted while the figure input is in reset. With the patch reversed,
+the test fails at E + 2 (``make frame-pairs-reset-test-bad``).

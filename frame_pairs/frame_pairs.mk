@@ -69,7 +69,8 @@ pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_li
   FLOW_GRADE_INPUTS="$(COMPACT_FLOW) $(COMPACT_PINS) flow/spares.tcl" COMPACT_PIN_TABLE=$(abspath $(COMPACT_PINS)) \
   CHECK_TARGETS=compact/targets.tcl CHECK_SHIFT_SDC=$(SHIFT_SDC) \
   TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) LEF_OUTLINE=Compact \
-  FAULT_CASES="$(PAIRS_FLOORPLAN_CASES)" POWER_SPEF=$(wildcard $(PAIRS_SIGNOFF_OUT)/parasitics/TT.spef)
+  FAULT_CASES="$(PAIRS_FLOORPLAN_CASES)" RESET_SIM_ARGS=+core_reset_stages=3 \
+  RESET_CASES="$(PAIRS_RESET_CASES)" POWER_SPEF=$(wildcard $(PAIRS_SIGNOFF_OUT)/parasitics/TT.spef)
 
 # The floorplan check's cases, with a frame half turned in place of the 256 x
 # 128 frame that the derivative no longer has
@@ -78,6 +79,11 @@ PAIRS_FLOORPLAN_CASES = $(filter-out %/floorplan_frame_turned.sed,$(sort $(wildc
 
 # Synthesis keeps both reset synchronizers whole, as for the grade
 PAIRS_KEEP_MODULES := $(GRADE_KEEP_MODULES) pdr_core_reset_sync
+
+# The reset simulation's cases, with link_valid's early port reset lost in
+# place of its core reset, which the port reset now covers
+PAIRS_RESET_CASES = $(filter-out %/reset_link_valid_kept.sed,$(sort $(wildcard tests/cases/reset_*.sed))) \
+  tests/cases/frame_pairs_link_valid_port_lost.sed
 
 PAIRS_THREADS := 7
 

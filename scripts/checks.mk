@@ -22,6 +22,10 @@ KEEP_OLD ?=
 # reads, so that a check of a patched copy leaves the build alone
 CHECK_RTL ?= $(RTL)
 
+# Plusargs of the reset simulation; a design whose core reset synchronizer has
+# three flops passes +core_reset_stages=3
+RESET_SIM_ARGS ?=
+
 CHECK_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).v
 CHECK_LAYOUT  ?= $(RESULTS)/$(CHECK_STAGE).def
 CHECK_SDC     ?= constraints/func.sdc
@@ -114,8 +118,8 @@ RESET_CASES := $(sort $(wildcard tests/cases/reset_*.sed))
 
 reset-sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset $(CHECK_DIR)/reset
-	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) scripts/reset_sim_tb.sv) > $(CHECKS)/reset/rtl.f
-	@printf '%s\n' $(CELL_FILES) $(abspath $(CHECK_NETLIST) scripts/reset_sim_tb.sv) > $(CHECK_DIR)/reset/netlist.f
+	@printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS) $(CHECK_RTL) scripts/reset_sim_tb.sv) $(RESET_SIM_ARGS) > $(CHECKS)/reset/rtl.f
+	@printf '%s\n' $(CELL_FILES) $(abspath $(CHECK_NETLIST) scripts/reset_sim_tb.sv) $(RESET_SIM_ARGS) > $(CHECK_DIR)/reset/netlist.f
 	@status=0; \
 	echo "reset sim on the RTL"; \
 	$(call check_simulation,$(CHECKS)/reset/rtl.f,reset_sim_tb) > $(CHECKS)/reset/rtl.log 2>&1 || status=1; \
@@ -138,7 +142,7 @@ reset-sim-bad:
 	    else files="$$files $(CURDIR)/$$folder/$$(basename $$source)"; changed=1; fi; \
 	  done; \
 	  if [ $$changed -eq 0 ]; then echo "$$name: changes nothing in the RTL"; exit 1; fi; \
-	  printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS)) $$files $(abspath scripts/reset_sim_tb.sv) > $$folder.f; \
+	  printf '%s\n' $(abspath scripts/check_cells.sv $(MACRO_MODELS)) $$files $(abspath scripts/reset_sim_tb.sv) $(RESET_SIM_ARGS) > $$folder.f; \
 	  if $(call check_simulation,$$folder.f,reset_sim_tb) > $$folder.log 2>&1; then \
 	    echo "$$name: the check passed a bad design"; exit 1; \
 	  fi; \

@@ -95,11 +95,17 @@ module reset_sim_tb;
 
   // Both pins are low from time 0, so the first edge of each clock is E. The
   // synchronized reset of each clock reaches its gate enables after that
-  // clock's edge E + 1, so every gated clock must be known from the low phase
-  // that follows. Each gate model counts its own clock's edges.
+  // clock's edge E + 1, or E + 2 behind a three-flop core synchronizer
+  // (+core_reset_stages=3), so every gated clock must be known from the low
+  // phase that follows. Each gate model counts its own clock's edges.
+  int core_stages = 2;
+
   initial begin
-    @(negedge clk);
-    @(negedge clk);
+    void'($value$plusargs("core_reset_stages=%d", core_stages));
+    if (core_stages < 2 || core_stages > 3) begin
+      fail($sformatf("core_reset_stages is %0d, not 2 or 3", core_stages));
+    end
+    repeat (core_stages) @(negedge clk);
     #(SAMPLE);
     check_clock_pkg::gated_clocks_checked = 1'b1;
   end

@@ -76,15 +76,16 @@ pdr_slice_eco1,timed_endpoints,43787
 pdr_slice_eco1,wire_length_um,423158
 pdr_slice_frame_pairs,bench_cycles,2560
 pdr_slice_frame_pairs,bench_sustained_beats_per_cycle,1
-pdr_slice_frame_pairs,cell_area_um2,9605.51
+pdr_slice_frame_pairs,cell_area_um2,9590.72
 pdr_slice_frame_pairs,core_area_um2,22352
 pdr_slice_frame_pairs,die_area_um2,23682.6
 pdr_slice_frame_pairs,excepted_endpoints,1312
 pdr_slice_frame_pairs,exceptions,14
-pdr_slice_frame_pairs,hold_slack_ns,0.0109
+pdr_slice_frame_pairs,hold_slack_ns,0.011106
 pdr_slice_frame_pairs,max_delays_ns,1
 pdr_slice_frame_pairs,period_ns,1
-pdr_slice_frame_pairs,setup_slack_ns,0.070241
-pdr_slice_frame_pairs,synth_cells,56945
-pdr_slice_frame_pairs,timed_endpoints,43944
-pdr_slice_frame_pairs,wire_length_um,400158
+pdr_slice_frame_pairs,power_mw,87.3793
+pdr_slice_frame_pairs,setup_slack_ns,0.076501
+pdr_slice_frame_pairs,synth_cells,56746
+pdr_slice_frame_pairs,timed_endpoints,43948
+pdr_slice_frame_pairs,wire_length_um,401515

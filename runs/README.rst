@@ -26,8 +26,9 @@ unit, ``compact_routed.png`` the GDS, ``compact_worst_path.png`` its worst ``clk
 ``compact_spares.png`` its spare clusters, and ``compact_congestion.png`` its congestion map at
 global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.tcl``'s map.
 ``compact_trial1_congestion.png`` is the same map of trial 1 of run r32, which overflowed. The
-``frame_pairs_`` pictures are the frame-pair derivative's final layout from run r36, drawn by
-the same scripts (floorplan by unit, GDS, worst path, spare clusters and congestion map).
+``frame_pairs_`` pictures are the frame-pair derivative's final layout with the core reset
+mend from run r41, drawn by the same scripts (floorplan by unit, GDS, worst path, spare
+clusters and congestion map).
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +437,33 @@ the same scripts (floorplan by unit, GDS, worst path, spare clusters and congest
      - 0
      - 15,293.6 (frame pairs, placed cells and macros)
      - ``r39_release.rst``
+   * - r40
+     - 7f0f052, ff037cd
+     - frame pairs with the core reset mend, two trial layouts: trial 1 whole sign-off 28 passed, ``record`` failed on new figures; trial 2 own checks, reset simulation and hold cells failed
+     - +72.4 (trial 1); +67.2 flow (trial 2)
+     - 0
+     - +11.2 (trial 1); +12.0 flow (trial 2)
+     - 0
+     - 0
+     - -
+     - ``r40_reset_trials.rst``
+   * - r41
+     - 6630ca0
+     - closing run from a fresh clone: six SIGNOFF PASS, the frame-pair derivative with the core reset mend; exit 2 on its hold-cell ceiling (own check)
+     - +76.5 (frame pairs)
+     - 0
+     - +11.1 (frame pairs)
+     - 0
+     - 0
+     - 15,278.9 (frame pairs, placed cells and macros)
+     - ``r41_closing.rst``
+   * - r42
+     - d49e4f4
+     - release run of the frame-pair derivative on run r41's build: SIGNOFF PASS, 29 checks; tagged v1.6
+     - +76.5 (frame pairs)
+     - 0
+     - +11.1 (frame pairs)
+     - 0
+     - 0
+     - 15,278.9 (frame pairs, placed cells and macros)
+     - ``r42_release.rst``

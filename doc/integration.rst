@@ -627,17 +627,19 @@ views is the reference for the chip.
 
 ``pdr_slice_frame_pairs`` is release 1.5's compact slice for a chip whose memory list carries no
 256 x 128 SRAM (*Glencoe-PDR Slice Specification*, section 12). Each pass frame is built from
-two 256 x 64 SRAMs, so the block holds eleven macros of three types. Its function, ports,
-registers, clocks, modes, port budgets, outline and pins are release 1.5's, and its views keep
-the cell name ``pdr_slice`` and the file names of section 2. The abstract equals release 1.5's
-pin for pin, so a chip that placed and routed to release 1.5 takes the derivative in the same
-slot without change at its level. It is a new layout, so the chip takes all its masks, and its
-netlist, parasitics and timing models, from the derivative's views.
+two 256 x 64 SRAMs, so the block holds eleven macros of three types. It also carries the core
+reset mend, which moves the core reset's edges at the ports (section 13.1). Its other function,
+ports, registers, clocks, modes, port budgets, outline and pins are release 1.5's, and its views
+keep the cell name ``pdr_slice`` and the file names of section 2. The abstract equals release
+1.5's pin for pin, so a chip that placed and routed to release 1.5 takes the derivative in the
+same slot without change at its level. It is a new layout, so the chip takes all its masks, and
+its netlist, parasitics and timing models, from the derivative's views.
 
 13.1 What the chip sees differ from release 1.5
 -----------------------------------------------
 
-The differences at the chip are listed below. Everything else in section 12 holds.
+The differences at the chip are listed below, the core reset's as the *Glencoe-PDR Slice
+Interface* gives them in section 5. Everything else in section 12 holds.
 
 ===================================  ==========================  ==============================
 Item                                 Release 1.5                 Frame-pair derivative
@@ -646,6 +648,12 @@ SRAM macros                          nine, of four types         eleven, of thre
 Pass frames                          two ``fakeram_256x128``     four ``fakeram_256x64``, two
                                                                  for each frame
 SRAM planning power                  22.0 mW                     24.0 mW
+Core reset at the ports              registers reset at edges    registers reset at E + 3 to
+                                     E + 2 to F + 1;             F + 2; ``fig_ready`` and
+                                     ``fig_ready`` high from     ``link_valid`` low from E + 2,
+                                     F + 2; a record offered at  ``fig_ready`` high from F + 3;
+                                     E + 2 is accepted in reset  no record accepted in reset
+                                     and lost
 Die, core, pins, supply pins         section 12                  the same, shape for shape
 Views                                ``build/compact/flow/       ``build/frame_pairs/flow/
                                      views``                     views``

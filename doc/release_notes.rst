@@ -8,30 +8,36 @@ Glencoe-PDR Slice Release Notes
 Release 1.6 is ``pdr_slice_frame_pairs``, a derivative of release 1.5's compact slice for a chip
 whose memory list carries no 256 x 128 SRAM: each pass frame is built from two 256 x 64 SRAMs
 (``fakeram_256x64``), bits 63:0 in one and 127:64 in the other, so that the slice holds eleven
-macros of three types (*Glencoe-PDR Slice Specification*, section 12). Its function, clocks,
-constraints, outline (182.736 x 129.600 um) and 305 pins, each with its layer, position and
-size, are release 1.5's, so it drops into release 1.5's slot at the chip. The frozen RTL is
-unchanged; the derivative is built from release 1.5's patched copy, in which only the
-pass-frame wrapper changes. Releases 1.0 to 1.5 stay buildable from their commits and from
-``make signoff``.
+macros of three types (*Glencoe-PDR Slice Specification*, section 12). Its clocks, constraints,
+outline (182.736 x 129.600 um) and 305 pins, each with its layer, position and size, are
+release 1.5's, so it drops into release 1.5's slot at the chip. The frozen RTL is unchanged;
+the derivative is built from release 1.5's patched copy with a new pass-frame wrapper and the
+core reset mend (specification, section 12.10).
 
-Its closing run r36 at commit 963c79f gave SIGNOFF PASS for release 1.1, release 1.2's ECO,
-release 1.4's base and ECO and release 1.5, and SIGNOFF OPEN for the frame-pair derivative, in
-one ``make signoff`` from a fresh clone with exit status 0. Run r38 at commit 895dd76 did the
-same on a replaced machine with the same results, the lock check passing on all six
-configurations. The derivative passed 26 checks;
-its ``power`` and ``ir`` checks stop on the locked planning figure for ``fakeram_256x128``, a
-macro that the derivative does not hold, and stand in ``signoff/pending``. The derivative is
-therefore not signed off, ``signoff run ... --release`` failed on it on those two items alone
-(run r39, in which the release bar passed for the other five configurations), and no ``v1.6``
-tag is made. Every other target of the release is met.
+The mend makes the block keep its rule that no port accepts a transfer while the logic behind
+it is in reset. Release 1.6 is the first release that carries it. Releases 1.0 to 1.5 do not:
+at a core reset they accept a record offered at edge E + 2, which a fracture engine reset by
+the same pin through a synchronizer of its own still offers, while the figure input is already
+in reset, and the record is lost. In release 1.6 the core's registers are reset at edges E + 3
+to F + 2, ``fig_ready`` and ``link_valid`` are cleared from edge E + 2, and ``fig_ready`` rises
+again from edge F + 3 (*Glencoe-PDR Slice Interface*, section 5). Releases 1.0 to 1.5 stay
+buildable as they are from their commits and from ``make signoff``.
+
+Its closing run r41 at commit 6630ca0 gave SIGNOFF PASS for all six configurations in one
+``make signoff`` from a fresh clone: release 1.1, release 1.2's ECO, release 1.4's base and ECO,
+release 1.5 and the frame-pair derivative with the mend. With the new lock the derivative's
+``power`` and ``ir`` checks pass, and ``signoff/pending`` is empty. Release 1.6 is commit
+d49e4f4, tagged ``v1.6``, and the release run r42 passed the release bar on run r41's build.
+``make signoff`` itself ended with exit status 2 on one of the project's own checks: the
+derivative holds 1,338 hold-repair cells against the project's ceiling of 1,249 (section
+1.4). Every other own check, view check and comparison of the run passed.
 
 1.1 Contents
 ------------
 
 The release adds the items listed below. The sources, constraints and layout settings of
 releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild byte for byte
-(run r36).
+(run r41).
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +46,8 @@ releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild by
    * - Item
      - Where
    * - The pass-frame wrapper over two 256 x 64 SRAMs, the derivative's copy (checked to differ
-       from release 1.5's only in that wrapper), its make include, targets and sign-off
-       configuration with the locked limits
+       from release 1.5's only in that wrapper and the files that its patches name), its make
+       include, targets and sign-off configuration with the locked limits
      - ``frame_pairs/``, ``signoff/pdr_slice_frame_pairs.toml``
    * - The wrapper's lockstep test against release 1.5's wrapper, with four bad wrappers
      - ``scripts/frame_pair_tb.sv``, ``frame_pairs/wrapper_test.mk``,
@@ -56,6 +62,21 @@ releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild by
    * - The compact derivative's plane channel stated from its measured contents; its layout is
        unchanged
      - ``flow/compact.tcl``
+   * - The core reset mend on the derivative's copy: a three-flop core reset synchronizer whose
+       second stage clears ``fig_ready`` and ``link_valid``, with the testbench and model moved
+       to the new edges and a ``fig_reset`` phase in three bench runs
+     - ``frame_pairs/rtl.patch``, ``model.patch``, ``tb.patch``, ``runs.txt``,
+       ``frame_pairs/design.py``
+   * - The figure input's reset test, with a monitor inside the block, on the mended copy and on
+       the copy with the mend reversed, with two further bad designs
+     - ``scripts/fig_reset_tb.sv``, ``frame_pairs/reset_test.mk``,
+       ``tests/cases/frame_pairs_reset_*``
+   * - The four-state reset simulation taught a three-flop core synchronizer
+       (``+core_reset_stages=3``), with a bad case for ``link_valid``'s port reset
+     - ``scripts/reset_sim_tb.sv``, ``scripts/checks.mk``,
+       ``tests/cases/frame_pairs_link_valid_port_lost.sed``
+   * - The locked limits without a planning figure for the absent 256 x 128 SRAM
+     - ``signoff/pdr_slice_frame_pairs.limits.toml``
 
 1.2 Build
 ---------
@@ -64,16 +85,18 @@ releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild by
 of the flow on it (``frame-pairs-place``, ``frame-pairs-gds``), ``make frame-pairs-views`` and
 ``make frame-pairs-check-views`` write and check its views, and ``make
 frame-pairs-wrapper-test`` and ``make frame-pairs-wrapper-test-bad`` run the wrapper's lockstep
-test and its bad cases. ``make signoff`` builds and signs off the derivative after release
+test and its bad cases, and ``make frame-pairs-reset-test`` and ``make
+frame-pairs-reset-test-bad`` the figure input's reset test and its bad designs. ``make signoff`` builds and signs off the derivative after release
 1.4's base and ECO, beside releases 1.1, 1.2 and 1.5.
 
 1.3 Targets
 -----------
 
 The targets are listed below with release 1.5's figures and the derivative's, both from the
-closing run r36 at commit 963c79f. Setup, hold, skews, wire length and cells are sign-off's, the
-port, loop and SLVT figures the project's targets check on the sign-off parasitics, and power
-and energy the project's power points on those parasitics at TT.
+closing run r41 at commit 6630ca0, in which release 1.5's layout came out as in runs r33 and
+r36. Setup, hold, skews, wire length and cells are sign-off's, the port, loop and SLVT figures
+the project's targets check on the sign-off parasitics, and power and energy the project's
+power points on those parasitics at TT.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +104,12 @@ and energy the project's power points on those parasitics at TT.
 
    * - Figure
      - Target of 1.6
-     - Release 1.5, r36
-     - Frame-pair derivative, r36
+     - Release 1.5, r41
+     - Frame-pair derivative, r41
    * - Sign-off verdict
      - SIGNOFF PASS, die area at most 23,818 um\ :sup:`2`
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF OPEN, 26 checks passed, ``power`` and ``ir`` open (locked limit)
+     - SIGNOFF PASS, 28 checks
    * - Outline and pins
      - release 1.5's outline and 305 pins, same layer, position and size
      - 182.736 x 129.600 um (23,682.6 um\ :sup:`2`)
@@ -95,50 +118,54 @@ and energy the project's power points on those parasitics at TT.
      - eleven of three types
      - nine of four types
      - eleven of three types
+   * - Core reset
+     - no record accepted while the figure input is in reset
+     - not met (edge E + 2)
+     - met (``make frame-pairs-reset-test``)
    * - Setup at SS, 5% OCV, both modes
      - at least +20 ps
      - +75.1 ps (``shift`` +402.2 ps)
-     - +70.2 ps (``shift`` +388.9 ps)
+     - +76.5 ps (``shift`` +421.6 ps)
    * - Hold at FF, both modes
      - at least 0, repaired to 12 ps
      - +10.8 ps
-     - +10.9 ps
+     - +11.1 ps
    * - ``accum_loop`` setup at SS
      - at least +100 ps
      - +273.0 ps
-     - +274.5 ps
+     - +296.3 ps
    * - ``link_`` outputs and ``link_credit``
      - setup at least +20 ps, hold at least 0
      - setup +126.0 and +144.8 ps, hold +23.5 and +22.9 ps
-     - setup +126.3 and +144.2 ps, hold +35.2 and +23.7 ps
+     - setup +133.7 and +161.6 ps, hold +25.6 and +14.9 ps
    * - ``fig_``, ``fig_ready`` and ``reg_`` ports
      - setup and hold at least 0
      - setup +308.3 ps, hold +10.6 ps at worst
-     - setup +203.4 ps, hold +12.6 ps at worst
+     - setup +280.0 ps, hold +11.9 ps at worst
    * - SLVT share, IR drop, throughput
      - at most 35%, at most 3%, 1.000
      - 13.1%, 0.63%, 1.000
-     - 13.3%, not run (open), 1.000
+     - 10.7%, 0.63%, 1.000
    * - Logic energy per beat, streaming point, TT
      - at most 1.05 times release 1.5's 21.599 pJ
      - 21.599 pJ
-     - 21.734 pJ, 1.006 times
+     - 21.461 pJ, 0.994 times
    * - Total power, streaming point, TT, with the planning figures
      - reported
      - 79.874 mW
-     - 87.649 mW
+     - 87.373 mW (sign-off's ``power``: 87.38 mW)
    * - Clock skew and port registers, SS
      - at most 45 ps
      - 36.2 ps, 17.0 ps
-     - 41.6 ps, 25.9 ps
+     - 25.0 ps, 13.4 ps
    * - Scan
      - 8 ``clk`` chains within 5% and the ``reg_clk`` chain, shift at 100 MHz, gate check
      - 1,303 to 1,310 flops (0.5%) and 86, 61 gates
-     - 1,302 to 1,310 flops (0.6%) and 86, every chain shifts, 61 gates pass
+     - 1,304 to 1,310 flops (0.5%) and 86, every chain shifts, 61 gates pass
    * - Coverage and mutants, all and control
      - 90% and 90%, 85% and 70%
      - 99.8%, 99.5%, 96.7%, 85.0%
-     - 99.8%, 99.5%, 96.7%, 85.0%
+     - 99.8%, 99.6%, 96.7%, 85.0%
    * - Equivalence
      - the netlist proved equal to its RTL
      - proved
@@ -147,54 +174,55 @@ and energy the project's power points on those parasitics at TT.
      - no overflow beyond the listed edges, no marker, DRC and antennas as sign-off requires
      - one listed edge a track over the reserve, no marker, DRC passes
      - no edge over the reserve, no marker, DRC passes
-   * - Utilization, at the floorplan and final
-     - floorplan within one point of the plan's 63.5%; final reported
-     - 63.42%, 68.92%
-     - 63.50%, 68.88%
-   * - Row fill, final cells with taps in the free rows
-     - none set
-     - 70.7% (9,716.5 of 13,746.6 um\ :sup:`2`)
-     - 68.3% (9,708.9 of 14,223.3 um\ :sup:`2`)
+   * - Utilization, final
+     - reported
+     - 68.92%
+     - 68.82%
    * - Spares
      - 0.5% to 2% of cell area, every point within 20 um
      - 55 clusters, 605 cells, 0.73%, worst 15.4 um
-     - 55 clusters, 605 cells, 0.73%, worst 15.5 um
+     - 55 clusters, 605 cells, 0.74%, worst 15.6 um
    * - Wire length; cells synthesized, placed; cell area
      - none set
      - 399,675 um; 56,799, 61,887; 9,618.6 um\ :sup:`2`
-     - 400,158 um; 56,945, 61,922; 9,605.5 um\ :sup:`2`
+     - 401,515 um; 56,746, 61,816; 9,590.7 um\ :sup:`2`
    * - Hold cells
      - ceiling 1,249
      - 1,169 (run r33)
-     - 921
+     - 1,338, over the ceiling (section 1.4)
 
-The derivative's total power counts the SRAMs' views and the locked planning figures, 24.0 mW
-for its eleven macros against 22.0 mW for release 1.5's nine, and the two added clock pins of
-each frame. Sign-off's own power and drop checks did not run on it. Those two checks alone,
-run on run r38's build with a scratch copy of the limits from which only the absent macro's
-figure was removed, read 87.65 mW and a worst drop of 0.633% (4.43 mV on VSS over the east
-lower plane, as in release 1.5), against the plan's estimate of about 0.63% (run r39). That
-run is a diagnostic and signs nothing off.
+The derivative's total power counts the SRAMs' views and the locked planning figures of its
+eleven macros, and the two added clock pins of each frame.
 
 1.4 Known limitations
 ---------------------
 
-- The derivative is not signed off. Its locked limits carry release 1.5's planning figure for
-  ``fakeram_256x128`` (4.0 mW), which sign-off's power check requires to be a macro of the
-  layout, and the project cannot mend a locked file. The static-drop check, which reads the
-  same power map, stops as well. Both stand in ``signoff/pending``; the project's power points
-  stand in for the power, and the plan's scaled estimate of about 0.63% (specification, section
-  12.6) for the drop, which the diagnostic run of run r39 read at 0.633%. Once the limits no
-  longer name the absent macro, the closing and release runs go again.
-- The derivative's worst hold is +10.9 ps at sign-off against the flow's 12 ps repair margin, as
+- The derivative holds 1,338 hold-repair cells, over the project's ceiling of 1,249, so
+  ``make frame-pairs-own-checks`` fails and ``make signoff`` ends with exit status 2. The cells
+  pad wide register-to-register pipelines whose stages hang on different clock-gate branches.
+  At FF the later stage's clock arrives 26 to 35 ps after the earlier one's, and about 30 ps
+  decides whether each bit of such a pipeline takes a delay cell, so the count moved from 921
+  (run r36) to 1,174 and 1,338 between layouts of nearly equal netlists (run r40). Sign-off's
+  hold passes, and the 89 cells over the ceiling are under 0.1% of the cell area. The ceiling
+  is not raised.
+- The mend's property, that no record is accepted while the figure input is in reset, is
+  checked inside the block by ``make frame-pairs-reset-test`` on the RTL only, since its monitor
+  reads the figure input's reset. At the ports a record lost at edge E + 2 looks the same with or
+  without the mend, so the bench tells the two apart by ``fig_ready`` at edge F + 3 and by the
+  stall flags. Only the bench's ``core_reset`` run has link traffic at edges E + 1 and E + 2 of a
+  reset, so the guard against a stale beat at edge F rests on that run.
+- The testbench's figure source in ``fig_reset`` is quiet during the reset, so the port monitor
+  of records taken at edges E + 3 to F + 2 sees traffic there only in ``core_reset``. The phase
+  must stay the last of its run, because the simulator dropped one assignment that ended its
+  source mode (the phase leaves the mode set).
+- Two mutants survive that lose the reset of ``u_fig_buf.write_en_q`` and ``u_split.word_read_q``;
+  no run observes them, as before the mend.
+- The derivative's worst hold is +11.1 ps at sign-off against the flow's 12 ps repair margin, as
   in releases 1.2 to 1.5.
 - The flow's repair timed no net held by case analysis, so the clock gates' test-enable net
   reached 355.8 ps of slew in trial 1 (run r35). The ECO round now lifts the case analysis on
   the ports that a layout's settings name; only the derivative names them, so the older
   releases rebuild unchanged, and sign-off's electrical check passes on each of them.
-- The targets check with the flow's parasitics read the derivative's ``clk`` skew at 53.5 ps in
-  trial 1, over the 45 ps limit; with extracted parasitics it reads 41.6 ps, 3.4 ps under the
-  limit, and ``make signoff`` judges it so.
 - Release 1.5's limitations stand (section 2.4).
 
 2 Release 1.5

@@ -2610,7 +2610,8 @@ informed the plan placed no cell. Trial 1 had no gcell edge over the reserve at 
 and +10.5 ps of setup after the clock tree, so detailed routing went ahead on it. Its sign-off
 run found the test-enable net of the clock gates over the slew limit, which the flow's repair
 had not seen under the case analysis, and trial 2 repaired it in the ECO round. Trial 2, rebuilt
-from a clean tree, is the layout of the closing run r36.
+from a clean tree, is the layout of the closing run r36. The core reset mend needed a new
+layout, and trial 4 is the layout of the closing run r41.
 
 .. list-table::
    :header-rows: 1
@@ -2634,13 +2635,26 @@ from a clean tree, is the layout of the closing run r36.
        ps against 320 ps)
    * - 2 (r35, r36)
      - test-enable nets repaired in the ECO round; settings at the plan's 63.5%
-     - no edge over the reserve (map ``runs/frame_pairs_congestion.png``)
+     - no edge over the reserve
      - +10.5 ps after the tree; +60.9 and +12.1 ps after the ECO stage
      - setup +70.2 ps, hold +10.9 ps, 26 checks passed; ``power`` and ``ir`` open on the
        locked planning figure of the absent 256 x 128 SRAM
+   * - 3 (r40)
+     - the core reset mend of section 12.10, ``fig_ready`` alone cleared one edge ahead
+     - no edge over the reserve
+     - +56.9 ps after the tree; +60.2 and +12.1 ps after the ECO stage
+     - setup +72.4 ps, hold +11.2 ps, 28 checks passed, ``record`` failed on new figures;
+       1,174 hold cells
+   * - 4 (r40, r41)
+     - ``link_valid`` cleared one edge ahead as well
+     - no edge over the reserve (map ``runs/frame_pairs_congestion.png``)
+     - +29.8 ps after the tree; +67.2 and +12.0 ps after the ECO stage
+     - SIGNOFF PASS, 28 checks, setup +76.5 ps, hold +11.1 ps; 1,338 hold cells, over the
+       ceiling of 1,249
 
 Trial 2 ended at 68.88% of the core (sign-off's figure), and its cells with taps fill 68.3% of
-the free rows (9,708.9 of 14,223.3 um\ :sup:`2`), against the plan's 69.0% and 68.5%.
+the free rows (9,708.9 of 14,223.3 um\ :sup:`2`), against the plan's 69.0% and 68.5%. Trial 4
+ended at 68.82%.
 
 12.10 Core reset mend
 ---------------------

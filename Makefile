@@ -564,4 +564,4 @@ include eco/eco2_checks.mk
 include compact/compact.mk
 include frame_pairs/frame_pairs.mk
 include frame_pairs/wrapper_test.mk
-include frame_pairs/reset_test.mk
+include compact/reset_test.mk

@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # The derivative is the patched copy that release 1.4's ECO uses (release
-# 1.2's RASTER_PEAK and release 1.4's stall flags), resynthesized at the
-# requirements' 1.0 GHz and laid out anew in an outline of at most 85% of the
-# frozen die, with release 1.2's pins on the same sides in the same order.
+# 1.2's RASTER_PEAK and release 1.4's stall flags) with the core reset mend of
+# its own patches, resynthesized at the requirements' 1.0 GHz and laid out
+# anew in an outline of at most 85% of the frozen die, with release 1.2's pins
+# on the same sides in the same order.
 # Like the grade, it runs this Makefile's own stages in a make of its own,
 # with its own build folder, settings and sign-off configuration.
 
@@ -16,6 +17,8 @@ COMPACT_DESIGN  := $(COMPACT_SRC)/design.json
 COMPACT_FLOW    := flow/compact.tcl
 COMPACT_SIGNOFF := signoff/pdr_slice_compact.toml
 COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/pdr_slice_compact
+COMPACT_PATCHES := $(wildcard $(addprefix compact/,rtl.patch model.patch tb.patch))
+COMPACT_RUNS    := compact/runs.txt
 COMPACT_VIEWS   := $(COMPACT)/flow/views
 COMPACT_RESULTS := $(COMPACT)/flow/results
 
@@ -33,10 +36,19 @@ compact-source: $(COMPACT_DESIGN) $(COMPACT_PINS)
 # Patched copy and pins
 # ------------------------------------------------------------------------------
 
-$(COMPACT_DESIGN): $(ECO2_DESIGN) compact/design.py
+# Release 1.4's copy with the mend's patches on top, each applied exactly,
+# with no offset or fuzz. design.py stops if any other file differs.
+$(COMPACT_DESIGN): $(ECO2_DESIGN) $(COMPACT_PATCHES) $(COMPACT_RUNS) compact/design.py
 	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(COMPACT_SRC)
-	python3 compact/design.py $(ECO2_DESIGN) $(ECO2_SRC) $(COMPACT_SRC) $(FUNC_SDC) > $@.new && mv $@.new $@
+	@for patch in $(COMPACT_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(COMPACT_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(COMPACT)/patch.log 2>&1 \
+	    || { cat $(COMPACT)/patch.log; exit 1; }; \
+	  if grep -qiE 'offset|fuzz' $(COMPACT)/patch.log; then cat $(COMPACT)/patch.log; exit 1; fi; \
+	done
+	python3 compact/design.py $(ECO2_DESIGN) $(ECO2_SRC) $(COMPACT_SRC) $(FUNC_SDC) $(COMPACT_RUNS) \
+	  $(COMPACT_PATCHES) > $@.new && mv $@.new $@
 
 # The windows of the pins about the middle of their edges, as the Glencoe-PDR
 # Slice Interface gives them in its integration notes
@@ -97,15 +109,22 @@ COMPACT_HOLD_CELLS := $(GRADE_HOLD_CELLS)
 # the grade's credit case names the grade's constraints and is left out
 COMPACT_TARGET_CASES := $(sort $(wildcard tests/cases/targets_*.sed))
 
-# Synthesis keeps the reset synchronizer whole, as for the grade, whose RTL
-# the derivative shares
+# Synthesis keeps both reset synchronizers whole, as the grade keeps its one
+COMPACT_KEEP_MODULES := $(GRADE_KEEP_MODULES) pdr_core_reset_sync
+
+# The reset simulation's cases, with link_valid's early port reset lost in
+# place of its core reset, which the port reset now covers
+COMPACT_RESET_CASES = $(filter-out %/reset_link_valid_kept.sed,$(sort $(wildcard tests/cases/reset_*.sed))) \
+  tests/cases/core_reset_link_valid_port_lost.sed
+
 compact_settings = RTL="$(call compact_list,["files"])" BENCH_FILES="$(call compact_list,["bench"]["files"])" \
   BENCH_RUNS="$(compact_runs)" GATE_TABLE_RUN=+test=workload,+seed=1 \
   GATE_COUNT=$$((4 + $(LANES) + 25 + 23 + 1)) GATE_CASES="$(sort $(wildcard tests/cases/eco1_gates_*.sed))" \
-  FLOW_GRADE=$(COMPACT_FLOW) SIGNOFF=$(COMPACT_SIGNOFF) SYNTH_KEEP_MODULES="$(GRADE_KEEP_MODULES)" \
+  FLOW_GRADE=$(COMPACT_FLOW) SIGNOFF=$(COMPACT_SIGNOFF) SYNTH_KEEP_MODULES="$(COMPACT_KEEP_MODULES)" \
   FLOW_GRADE_INPUTS="$(COMPACT_PINS) flow/spares.tcl" COMPACT_PIN_TABLE=$(abspath $(COMPACT_PINS)) \
   CHECK_TARGETS=compact/targets.tcl CHECK_SHIFT_SDC=$(SHIFT_SDC) \
   TARGET_CASES="$(COMPACT_TARGET_CASES)" HOLD_CELL_LIMIT=$(COMPACT_HOLD_CELLS) LEF_OUTLINE=Compact \
+  RESET_SIM_ARGS=+core_reset_stages=3 RESET_CASES="$(COMPACT_RESET_CASES)" \
   POWER_SPEF=$(wildcard $(COMPACT_SIGNOFF_OUT)/parasitics/TT.spef)
 
 # The derivative's layout runs on 7 threads, as the grade's does

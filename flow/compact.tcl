@@ -79,6 +79,17 @@ set macro_delay_cell  HB1xp67_ASAP7_75t_L
 set pin_side_registers {link_credit}
 
 # ------------------------------------------------------------------------------
+# Last repair round
+# ------------------------------------------------------------------------------
+
+# The test enables' nets are judged against their limits with the case
+# analysis lifted. The frame-pair derivative's first trial layout in this
+# outline routed the ICG test-enable net from one BUFx2 to 26 clock gates, 357
+# ps of slew against 320 in sign-off, which the flow's timer never saw behind
+# the net's case analysis.
+set constant_limit_ports {test_mode scan_en}
+
+# ------------------------------------------------------------------------------
 # Spare cells, as the grade's
 # ------------------------------------------------------------------------------
 

@@ -30,12 +30,3 @@ set frame_pair_gap 0.0
 # halves' smaller keep-outs
 set core_utilization             0.635
 set floorplan_target_utilization 0.635
-
-# ------------------------------------------------------------------------------
-# Last repair round
-# ------------------------------------------------------------------------------
-
-# The first trial routed the ICG test-enable net from one BUFx2 to 26 clock
-# gates, 357 ps of slew against 320 in sign-off, which the flow's timer never
-# saw behind the net's case analysis
-set constant_limit_ports {test_mode scan_en}

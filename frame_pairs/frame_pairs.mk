@@ -1,12 +1,12 @@
 # ==============================================================================
-# frame_pairs.mk  The frame-pair derivative: release 1.5's compact slice with
+# frame_pairs.mk  The frame-pair derivative: the compact slice with
 #                 each pass frame built from two 256 x 64 SRAMs
 # ==============================================================================
 
-# The derivative is release 1.5's copy with a new pass-frame wrapper
-# (frame_pairs/pdr_sram_256x128.sv) and the core reset mend of its patches,
-# resynthesized at 1.0 GHz and laid out anew in release 1.5's outline with
-# release 1.5's pin shapes. Like the compact derivative, it runs this
+# The derivative is the compact derivative's copy, which carries the core
+# reset mend, with a new pass-frame wrapper (frame_pairs/pdr_sram_256x128.sv),
+# resynthesized at 1.0 GHz and laid out anew in the compact outline with the
+# compact derivative's pin shapes. Like the compact derivative, it runs this
 # Makefile's own stages in a make of its own, with its own build folder,
 # settings and sign-off configuration.
 
@@ -17,8 +17,6 @@ PAIRS_WRAPPER := frame_pairs/pdr_sram_256x128.sv
 PAIRS_FLOW    := flow/frame_pairs.tcl
 PAIRS_SIGNOFF := signoff/pdr_slice_frame_pairs.toml
 PAIRS_SIGNOFF_OUT := $(BUILD)/signoff/pdr_slice_frame_pairs
-PAIRS_PATCHES := $(wildcard $(addprefix frame_pairs/,rtl.patch model.patch tb.patch))
-PAIRS_RUNS    := frame_pairs/runs.txt
 PAIRS_VIEWS   := $(PAIRS)/flow/views
 PAIRS_RESULTS := $(PAIRS)/flow/results
 
@@ -32,21 +30,13 @@ frame-pairs-source: $(PAIRS_DESIGN)
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# Release 1.5's copy with the new wrapper in place of its own and the patches
-# on top, each applied exactly, with no offset or fuzz. design.py stops if any
-# other file differs.
-$(PAIRS_DESIGN): $(COMPACT_DESIGN) $(PAIRS_WRAPPER) $(PAIRS_PATCHES) $(PAIRS_RUNS) frame_pairs/design.py
+# The compact derivative's copy with the new wrapper in place of its own.
+# design.py stops if any other file differs.
+$(PAIRS_DESIGN): $(COMPACT_DESIGN) $(PAIRS_WRAPPER) frame_pairs/design.py
 	rm -rf $(PAIRS_SRC) && mkdir -p $(PAIRS_SRC)
 	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/model $(COMPACT_SRC)/tb $(PAIRS_SRC)
 	cp $(PAIRS_WRAPPER) $(PAIRS_SRC)/rtl/$(notdir $(PAIRS_WRAPPER))
-	@for patch in $(PAIRS_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(PAIRS_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(PAIRS)/patch.log 2>&1 \
-	    || { cat $(PAIRS)/patch.log; exit 1; }; \
-	  if grep -qiE 'offset|fuzz' $(PAIRS)/patch.log; then cat $(PAIRS)/patch.log; exit 1; fi; \
-	done
-	python3 frame_pairs/design.py $(COMPACT_DESIGN) $(COMPACT_SRC) $(PAIRS_SRC) $(PAIRS_WRAPPER) $(PAIRS_RUNS) \
-	  $(PAIRS_PATCHES) > $@.new && mv $@.new $@
+	python3 frame_pairs/design.py $(COMPACT_DESIGN) $(COMPACT_SRC) $(PAIRS_SRC) $(PAIRS_WRAPPER) > $@.new && mv $@.new $@
 
 pairs_list = $$(python3 -c 'import json; d = json.load(open("$(PAIRS_DESIGN)")); print(" ".join(d$(1)))')
 
@@ -57,9 +47,9 @@ pairs_runs = $$(python3 -c 'import json; d = json.load(open("$(PAIRS_DESIGN)"));
 # Settings of the derivative's make
 # ------------------------------------------------------------------------------
 
-# Everything is release 1.5's but the sources, which carry the core reset
-# mend, and the layout settings, which read release 1.5's and change the
-# macros. The pins are release 1.5's table, built shape
+# Everything is the compact derivative's but the pass-frame wrapper and the
+# layout settings, which read the compact derivative's and change the
+# macros. The pins are the compact derivative's table, built shape
 # for shape, and the outline is checked against the compact outline's rows of
 # the specification.
 pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_list,["bench"]["files"])" \
@@ -77,13 +67,10 @@ pairs_settings = RTL="$(call pairs_list,["files"])" BENCH_FILES="$(call pairs_li
 PAIRS_FLOORPLAN_CASES = $(filter-out %/floorplan_frame_turned.sed,$(sort $(wildcard tests/cases/floorplan_*.sed))) \
   tests/cases/frame_pairs_floorplan_half_turned.sed
 
-# Synthesis keeps both reset synchronizers whole, as for the grade
-PAIRS_KEEP_MODULES := $(GRADE_KEEP_MODULES) pdr_core_reset_sync
-
-# The reset simulation's cases, with link_valid's early port reset lost in
-# place of its core reset, which the port reset now covers
-PAIRS_RESET_CASES = $(filter-out %/reset_link_valid_kept.sed,$(sort $(wildcard tests/cases/reset_*.sed))) \
-  tests/cases/frame_pairs_link_valid_port_lost.sed
+# Synthesis keeps both reset synchronizers whole, and the reset simulation
+# takes the mend's cases, as on the compact derivative
+PAIRS_KEEP_MODULES := $(COMPACT_KEEP_MODULES)
+PAIRS_RESET_CASES   = $(COMPACT_RESET_CASES)
 
 PAIRS_THREADS := 7
 
@@ -128,8 +115,8 @@ frame-pairs-spare-picture:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The abstract keeps release 1.5's pins shape for shape and its outline, so it
-# is compared with release 1.5's pin for pin
+# The abstract keeps the compact derivative's pins shape for shape and its
+# outline, so it is compared with the compact derivative's pin for pin
 PAIRS_REFERENCE_LEF ?= $(COMPACT_VIEWS)/pdr_slice.lef
 PAIRS_VIEW_CHECKS   := $(PAIRS)/flow/view_checks
 
@@ -163,13 +150,13 @@ frame-pairs-lef-compare-bad: $(PAIRS_REFERENCE_LEF) $(PAIRS_VIEWS)/pdr_slice.lef
 # Energy per beat
 # ------------------------------------------------------------------------------
 
-# Logic energy per beat at the streaming point against release 1.5's on its
-# own layout, at most 1.05 times
+# Logic energy per beat at the streaming point against the compact
+# derivative's on its own layout, at most 1.05 times
 PAIRS_ENERGY_MOST := 1.05
 PAIRS_STREAMING   := $(PAIRS)/power/9_eco/activity/streaming.txt
 
 pairs_energy = python3 scripts/beat_energy.py --most $(PAIRS_ENERGY_MOST) \
-  --point release_1.5 $(COMPACT_SIGNOFF) $(COMPACT_STREAMING) --point frame_pairs $(PAIRS_SIGNOFF) $(1)
+  --point compact $(COMPACT_SIGNOFF) $(COMPACT_STREAMING) --point frame_pairs $(PAIRS_SIGNOFF) $(1)
 
 frame-pairs-energy:
 	@mkdir -p $(PAIRS)/power

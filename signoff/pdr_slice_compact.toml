@@ -64,7 +64,7 @@ model = ["macros/fakeram_256x128.v"]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset pin is released through its own two-flop reset synchronizer"
+reason = "rst_n is released through a three-flop and reg_rst_n through a two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,7 +1,7 @@
 # ==============================================================================
-# frame_pairs_reset_ready_held_low.sed  fig_ready never rises
+# core_reset_link_valid_port_lost.sed  link_valid loses the early port reset
 # ==============================================================================
 
-# expect: not a single record accepted in the run
+# expect: link_valid x
 
-s/^(  assign fig_ready = )ready_q;/\11'b0;/
+s/^(      link_valid  <= read_issue_q) & ~port_rst;/\1;/

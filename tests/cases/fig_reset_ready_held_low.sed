@@ -1,7 +1,7 @@
 # ==============================================================================
-# frame_pairs_link_valid_port_lost.sed  link_valid loses the early port reset
+# fig_reset_ready_held_low.sed  fig_ready never rises
 # ==============================================================================
 
-# expect: link_valid x
+# expect: not a single record accepted in the run
 
-s/^(      link_valid  <= read_issue_q) & ~port_rst;/\1;/
+s/^(  assign fig_ready = )ready_q;/\11'b0;/

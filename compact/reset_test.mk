@@ -1,29 +1,46 @@
 # ==============================================================================
-# reset_test.mk  Frame-pair figure input across core resets
+# reset_test.mk  Figure input across core resets, on the copies that carry the
+#                core reset mend
 # ==============================================================================
 
-.PHONY: frame-pairs-reset-test frame-pairs-reset-test-bad
+# The compact derivative's copy carries the mend's patches, and the frame-pair
+# derivative's copy is that copy with its own pass-frame wrapper. Both run the
+# same test, and the mend reversed on either copy must fail it.
 
-RESET_TEST          := $(PAIRS)/reset_test
+.PHONY: compact-reset-test compact-reset-test-bad frame-pairs-reset-test frame-pairs-reset-test-bad
+
 RESET_TEST_BENCH    := $(abspath scripts/fig_reset_tb.sv)
-RESET_TEST_MEND     := frame_pairs/rtl.patch
-RESET_TEST_REVERSED := tests/cases/frame_pairs_reset_mend_reversed.txt
-RESET_TEST_CASES    := $(sort $(wildcard tests/cases/frame_pairs_reset_*.sed))
+RESET_TEST_MEND     := compact/rtl.patch
+RESET_TEST_REVERSED := tests/cases/fig_reset_mend_reversed.txt
+RESET_TEST_CASES    := $(sort $(wildcard tests/cases/fig_reset_*.sed))
 
 # A run takes about a second. The limit stops a hang that the bench's own
 # watchdog does not reach.
 RESET_TEST_SECONDS := 300
 
-# $(call reset_test_list,folder,file list,reversed patch): the derivative's
-# sources as found in the folder, which holds the copy or a changed copy of it.
-# A source may be missing only where the reversed patch had added it.
+# Each target's copy: its description, its sources and its build folder
+compact-reset-test compact-reset-test-bad: $(COMPACT_DESIGN)
+compact-reset-test compact-reset-test-bad: RESET_TEST_DESIGN := $(COMPACT_DESIGN)
+compact-reset-test compact-reset-test-bad: RESET_TEST_SRC    := $(COMPACT_SRC)
+compact-reset-test compact-reset-test-bad: RESET_TEST        := $(COMPACT)/reset_test
+
+frame-pairs-reset-test frame-pairs-reset-test-bad: $(PAIRS_DESIGN)
+frame-pairs-reset-test frame-pairs-reset-test-bad: RESET_TEST_DESIGN := $(PAIRS_DESIGN)
+frame-pairs-reset-test frame-pairs-reset-test-bad: RESET_TEST_SRC    := $(PAIRS_SRC)
+frame-pairs-reset-test frame-pairs-reset-test-bad: RESET_TEST        := $(PAIRS)/reset_test
+
+reset_test_sources = $$(python3 -c 'import json; print(" ".join(json.load(open("$(RESET_TEST_DESIGN)"))["files"]))')
+
+# $(call reset_test_list,folder,file list,reversed patch): the copy's sources
+# as found in the folder, which holds the copy or a changed copy of it. A
+# source may be missing only where the reversed patch had added it.
 define reset_test_list
-sources="$(call pairs_list,["files"])" && [ -n "$$sources" ] \
-  || { echo "figure reset: no sources read from $(PAIRS_DESIGN)"; exit 1; }; \
+sources="$(reset_test_sources)" && [ -n "$$sources" ] \
+  || { echo "figure reset: no sources read from $(RESET_TEST_DESIGN)"; exit 1; }; \
 root=$$(cd $(1) && pwd) || exit 1; \
 files=""; \
 for source in $$sources; do \
-  path=$${source#$(PAIRS_SRC)/}; \
+  path=$${source#$(RESET_TEST_SRC)/}; \
   if [ -f $$root/$$path ]; then files="$$files $$root/$$path"; \
   elif [ -z "$(3)" ] || ! grep -q "^+++ b/$$path" $(3); then echo "figure reset: $(1)/$$path is missing"; exit 1; fi; \
 done; \
@@ -43,10 +60,10 @@ reset_test_judge = if ! grep -q '^figure reset: [0-9]* failures' $(2); then \
 # Reset test
 # ------------------------------------------------------------------------------
 
-frame-pairs-reset-test: $(PAIRS_DESIGN)
-	@echo "figure reset test on $(PAIRS_SRC)"
+compact-reset-test frame-pairs-reset-test:
+	@echo "figure reset test on $(RESET_TEST_SRC)"
 	@mkdir -p $(RESET_TEST)
-	@$(call reset_test_list,$(PAIRS_SRC),$(RESET_TEST)/files.f)
+	@$(call reset_test_list,$(RESET_TEST_SRC),$(RESET_TEST)/files.f)
 	@$(call reset_test_run,$(RESET_TEST)/files.f,$(RESET_TEST)/test.log); \
 	status=$$?; \
 	$(call report,$(RESET_TEST)/test.log,figure reset) || status=1; \
@@ -56,15 +73,15 @@ frame-pairs-reset-test: $(PAIRS_DESIGN)
 # Bad designs
 # ------------------------------------------------------------------------------
 
-# The mend reversed on a copy, exactly as it is applied, with no offset or
+# The mend reversed on the copy, exactly as it is applied, with no offset or
 # fuzz. Each further case breaks one line of the mended sources.
-frame-pairs-reset-test-bad: $(PAIRS_DESIGN)
+compact-reset-test-bad frame-pairs-reset-test-bad:
 	@fault=$(RESET_TEST_REVERSED); \
 	name=$$(basename $$fault .txt); \
 	folder=$(RESET_TEST)/$$name; \
 	if [ -z "$(call expected_failure,$$fault)" ]; then echo "$$name: no expect line in $$fault"; exit 1; fi; \
 	rm -rf $$folder; mkdir -p $$folder; \
-	cp -r $(PAIRS_SRC)/rtl $$folder; \
+	cp -r $(RESET_TEST_SRC)/rtl $$folder; \
 	patch -d $$folder -R -p1 -F0 -E --no-backup-if-mismatch < $(RESET_TEST_MEND) > $$folder.patch.log 2>&1 \
 	  || { echo "$$name: $(RESET_TEST_MEND) does not reverse"; cat $$folder.patch.log; exit 1; }; \
 	if grep -qiE 'offset|fuzz' $$folder.patch.log; then echo "$$name: $(RESET_TEST_MEND) reverses only inexactly"; cat $$folder.patch.log; exit 1; fi; \
@@ -73,15 +90,15 @@ frame-pairs-reset-test-bad: $(PAIRS_DESIGN)
 	  echo "$$name: the test passed a bad design"; exit 1; \
 	fi; \
 	$(call reset_test_judge,$$name,$$folder.log)
-	@if [ -z "$(RESET_TEST_CASES)" ]; then echo "figure reset: no frame_pairs_reset case in tests/cases"; exit 1; fi
+	@if [ -z "$(RESET_TEST_CASES)" ]; then echo "figure reset: no fig_reset case in tests/cases"; exit 1; fi
 	@for fault in $(RESET_TEST_CASES); do \
 	  name=$$(basename $$fault .sed); \
 	  folder=$(RESET_TEST)/$$name; \
 	  if [ -z "$(call expected_failure,$$fault)" ]; then echo "$$name: no expect line"; exit 1; fi; \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  cp -r $(PAIRS_SRC)/rtl $$folder; \
+	  cp -r $(RESET_TEST_SRC)/rtl $$folder; \
 	  sed -i -E -f $$fault $$folder/rtl/*.sv; \
-	  if diff -rq $(PAIRS_SRC)/rtl $$folder/rtl > /dev/null; then echo "$$name: changes nothing in the RTL"; exit 1; fi; \
+	  if diff -rq $(RESET_TEST_SRC)/rtl $$folder/rtl > /dev/null; then echo "$$name: changes nothing in the RTL"; exit 1; fi; \
 	  $(call reset_test_list,$$folder,$$folder.f); \
 	  if $(call reset_test_run,$$folder.f,$$folder.log); then \
 	    echo "$$name: the test passed a bad design"; exit 1; \

@@ -46,19 +46,19 @@ pdr_slice_1100_eco2,timed_endpoints,43932
 pdr_slice_1100_eco2,wire_length_um,430614
 pdr_slice_compact,bench_cycles,2560
 pdr_slice_compact,bench_sustained_beats_per_cycle,1
-pdr_slice_compact,cell_area_um2,9618.56
+pdr_slice_compact,cell_area_um2,9649.83
 pdr_slice_compact,core_area_um2,22352
 pdr_slice_compact,die_area_um2,23682.6
-pdr_slice_compact,excepted_endpoints,1312
+pdr_slice_compact,excepted_endpoints,1316
 pdr_slice_compact,exceptions,14
-pdr_slice_compact,hold_slack_ns,0.010797
+pdr_slice_compact,hold_slack_ns,0.01081
 pdr_slice_compact,max_delays_ns,1
 pdr_slice_compact,period_ns,1
-pdr_slice_compact,power_mw,79.8778
-pdr_slice_compact,setup_slack_ns,0.07509
-pdr_slice_compact,synth_cells,56799
-pdr_slice_compact,timed_endpoints,43904
-pdr_slice_compact,wire_length_um,399675
+pdr_slice_compact,power_mw,80.0697
+pdr_slice_compact,setup_slack_ns,0.067248
+pdr_slice_compact,synth_cells,57157
+pdr_slice_compact,timed_endpoints,43908
+pdr_slice_compact,wire_length_um,403797
 pdr_slice_eco1,bench_cycles,2560
 pdr_slice_eco1,bench_sustained_beats_per_cycle,1
 pdr_slice_eco1,cell_area_um2,9546.63

@@ -11,6 +11,31 @@ ports and registers are given in the *Glencoe-PDR Slice Specification* and the *
 Slice Interface*. This note gives what the chip level needs to place, route, time and test the
 block. Every figure names the run that measured it (the project's run records).
 
+A chip takes the configuration that its memory list serves, as listed below. Both carry the
+core reset mend, with the core reset's timing at the ports of the *Glencoe-PDR Slice
+Interface*, section 5, and share one outline and one pin table. The README names each
+release's commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 12 18
+
+   * - Memory list
+     - Configuration
+     - Release
+     - Section
+   * - With the 256 x 128 SRAM (``fakeram_256x128``): nine macros
+     - ``pdr_slice_compact``
+     - 1.7
+     - 12
+   * - Without it: eleven macros, each pass frame two ``fakeram_256x64``
+     - ``pdr_slice_frame_pairs``
+     - 1.6
+     - 13
+
+Releases 1.0 to 1.5 hold the 256 x 128 SRAM too but do not carry the mend (*Glencoe-PDR Slice
+Release Notes*, section 1). They stay buildable from their commits.
+
 2 Views
 =======
 
@@ -557,16 +582,19 @@ timer, so they bind nothing at the chip. The spare flops take the clock at every
 the power of the base includes. Scan keeps nine chains; the ECO's two used spare flops shift
 like every other flop, and ``reg_rdata[6:5]`` read 0 in the base.
 
-12 Compact derivative (release 1.5)
-===================================
+12 Compact derivative (releases 1.5 and 1.7)
+============================================
 
 ``pdr_slice_compact`` is release 1.4's function (release 1.2's ``RASTER_PEAK`` and release 1.4's
 stall flags) laid out again at 1.0 GHz in a die of 182.736 x 129.600 um, 84.5% of release 1.2's
 (*Glencoe-PDR Slice Specification*, section 11). Its ports, registers, clocks, modes and port
 budgets are those of release 1.2 with the two flags of section 11 in ``STATUS``, and its views
 keep the cell name ``pdr_slice`` and the file names of section 2. It is a new layout, so a chip
-takes it with all masks and its own abstract. The figures below are those of the closing run
-named in the README.
+takes it with all masks and its own abstract. Release 1.7 is the same derivative with the core
+reset mend, laid out anew in the same outline with the same pins and macros; release 1.5 does
+not carry the mend. Release 1.7's views differ from release 1.5's in everything but the
+abstract's outline and pins. The figures below are those of the closing run named in the
+README.
 
 12.1 What the chip sees differ from release 1.2
 -----------------------------------------------
@@ -585,8 +613,17 @@ Pins                                 305, section 6 of the       the same pins o
 Supply pins                          ``VDD`` and ``VSS`` on      the same, 66 straps of each
                                      71 M9 straps each           net
 ``STATUS[6:5]``                      read 0                      the stall flags
+Core reset at the ports              registers reset at edges    release 1.7: registers reset
+                                     E + 2 to F + 1;             at E + 3 to F + 2;
+                                     ``fig_ready`` high from     ``fig_ready`` and
+                                     F + 2; a record offered at  ``link_valid`` low from E + 2,
+                                     E + 2 is accepted in reset  ``fig_ready`` high from F + 3;
+                                     and lost                    no record accepted in reset.
+                                                                 Release 1.5: as release 1.2
 Views                                ``build/eco1/views``        ``build/compact/flow/views``
 ===================================  ==========================  ==============================
+
+The core reset's timing is the *Glencoe-PDR Slice Interface*'s, section 5.
 
 The clocks (``clk`` at 1.0 ns, ``reg_clk`` at 10 ns, ``shift`` at 100 MHz), the external port
 delays, the reset and crossing rules of section 7, the scan ports and their nine chains (stitched
@@ -625,35 +662,29 @@ views is the reference for the chip.
 13 Frame-pair derivative (release 1.6)
 ======================================
 
-``pdr_slice_frame_pairs`` is release 1.5's compact slice for a chip whose memory list carries no
-256 x 128 SRAM (*Glencoe-PDR Slice Specification*, section 12). Each pass frame is built from
-two 256 x 64 SRAMs, so the block holds eleven macros of three types. It also carries the core
-reset mend, which moves the core reset's edges at the ports (section 13.1). Its other function,
-ports, registers, clocks, modes, port budgets, outline and pins are release 1.5's, and its views
-keep the cell name ``pdr_slice`` and the file names of section 2. The abstract equals release
-1.5's pin for pin, so a chip that placed and routed to release 1.5 takes the derivative in the
-same slot without change at its level. It is a new layout, so the chip takes all its masks, and
-its netlist, parasitics and timing models, from the derivative's views.
+``pdr_slice_frame_pairs`` is the compact slice for a chip whose memory list carries no 256 x
+128 SRAM (*Glencoe-PDR Slice Specification*, section 12). Each pass frame is built from two 256
+x 64 SRAMs, so the block holds eleven macros of three types. It carries the core reset mend, as
+release 1.7 does. Its other function, ports, registers, clocks, modes, port budgets, outline and
+pins are the compact derivative's, and its views keep the cell name ``pdr_slice`` and the file
+names of section 2. The abstract equals the compact derivative's pin for pin, so a chip that
+placed and routed to release 1.5 or 1.7 takes the derivative in the same slot without change at
+its level. It is a new layout, so the chip takes all its masks, and its netlist, parasitics and
+timing models, from the derivative's views.
 
-13.1 What the chip sees differ from release 1.5
+13.1 What the chip sees differ from release 1.7
 -----------------------------------------------
 
-The differences at the chip are listed below, the core reset's as the *Glencoe-PDR Slice
-Interface* gives them in section 5. Everything else in section 12 holds.
+The differences at the chip are listed below. Everything else in section 12 holds, the core
+reset's timing included.
 
 ===================================  ==========================  ==============================
-Item                                 Release 1.5                 Frame-pair derivative
+Item                                 Release 1.7                 Frame-pair derivative
 ===================================  ==========================  ==============================
 SRAM macros                          nine, of four types         eleven, of three types
 Pass frames                          two ``fakeram_256x128``     four ``fakeram_256x64``, two
                                                                  for each frame
 SRAM planning power                  22.0 mW                     24.0 mW
-Core reset at the ports              registers reset at edges    registers reset at E + 3 to
-                                     E + 2 to F + 1;             F + 2; ``fig_ready`` and
-                                     ``fig_ready`` high from     ``link_valid`` low from E + 2,
-                                     F + 2; a record offered at  ``fig_ready`` high from F + 3;
-                                     E + 2 is accepted in reset  no record accepted in reset
-                                     and lost
 Die, core, pins, supply pins         section 12                  the same, shape for shape
 Views                                ``build/compact/flow/       ``build/frame_pairs/flow/
                                      views``                     views``
@@ -663,8 +694,8 @@ Views                                ``build/compact/flow/       ``build/frame_p
 the views: the GDS, the LEF, Liberty at SS and FF in ``func``, each from a session of its own,
 the netlist, SPEF at SS and FF, the SDC of ``func`` and of ``shift``, and the manifest. ``make
 frame-pairs-check-views`` runs the checks of section 2 on them against the compact outline and
-compares the abstract with release 1.5's: the outline and all 305 pins, each with the same
-layer, position and size.
+compares the abstract with the compact derivative's: the outline and all 305 pins, each with the
+same layer, position and size.
 
 13.2 Macros
 -----------
@@ -721,7 +752,5 @@ The low half of each frame holds bits 63:0 of the 128-bit beat and the high half
 The SRAM planning figures of the locked limits give 2.5 mW to each 256 x 64 SRAM, so the frames
 take 10 mW in place of release 1.5's 8 mW. The SRAM views also charge the two added clock pins
 every cycle. The streaming power of the closing run named in the README, split as in section
-12, stands beside release 1.5's in the *Glencoe-PDR Slice Release Notes*, section 1. The
-sign-off power and static-drop checks do not run on the derivative, because its locked limits
-still name the 256 x 128 SRAM's planning figure (the README's list of open items), so its power
-is measured by the project's own power points and its drop is the specification's estimate.
+6, stands beside the compact derivative's in the README's table of targets. Sign-off's power and
+static-drop checks run on the derivative with its locked limits, which name no 256 x 128 SRAM.

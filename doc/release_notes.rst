@@ -2,7 +2,201 @@
 Glencoe-PDR Slice Release Notes
 =================================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 is ``pdr_slice_compact`` with the core reset mend, for a chip whose memory list
+carries the 256 x 128 SRAM: release 1.5's function at 1.0 GHz, its outline (182.736 x 129.600
+um), its 305 pins, each with its layer, position and size, its nine macros of four types and
+its locked limits, laid out anew (*Glencoe-PDR Slice Specification*, sections 11 and 11.10). It
+drops into release 1.5's slot, and the chip takes all its masks and views.
+
+The mend makes the block keep its rule that no port accepts a transfer while the logic behind
+it is in reset. Releases 1.6 and 1.7 carry it. Releases 1.0 to 1.5 do not: at a core reset
+they accept a record offered at edge E + 2, which a fracture engine reset by the same pin
+through a synchronizer of its own still offers, while the figure input is already in reset,
+and the record is lost. With the mend the core's registers are reset at edges E + 3 to F + 2,
+``fig_ready`` and ``link_valid`` are cleared from edge E + 2, and ``fig_ready`` rises again
+from edge F + 3 (*Glencoe-PDR Slice Interface*, section 5). A chip whose memory list carries
+the 256 x 128 SRAM takes release 1.7, and one without it release 1.6 (*Glencoe-PDR Slice
+Integration Notes*, section 1). Releases 1.0 to 1.5 stay buildable from their commits, and
+``make signoff`` rebuilds releases 1.1 to 1.4 and 1.6 beside release 1.7, which takes release
+1.5's place there.
+
+Its closing run r45 at commit 8500642 gave SIGNOFF PASS for all six configurations in one ``make
+signoff`` from a fresh clone: release 1.1, release 1.2's ECO, release 1.4's base and ECO,
+release 1.7 and the frame-pair derivative of release 1.6, whose layout came out as in run r41.
+The release run r46 at commit 02a58d1, which adds only records to it (run r45's rows and
+pictures and trial run r43's record), gave SIGNOFF PASS with 29 checks, lock and record
+included, so that commit is release 1.7. ``make signoff`` itself ended with exit status 2 on one
+of the project's own checks: the frame-pair derivative holds 1,338 hold-repair cells against the
+project's ceiling of 1,249, as in release 1.6 (section 2.4). Release 1.7 holds 1,139, and every
+other own check, view check and comparison of the run passed.
+
+1.1 Contents
+------------
+
+The release changes the items listed below. The sources, constraints and layout settings of
+releases 1.1 to 1.4 keep their content, and the frame-pair derivative's copy comes out file for
+file as in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Where
+   * - The core reset mend's RTL, testbench and model patches and its bench runs, taken by the
+       compact derivative's copy (checked to differ from release 1.4's only in the files that
+       the patches name); the frame-pair derivative's copy is built from it with its wrapper
+     - ``compact/rtl.patch``, ``model.patch``, ``tb.patch``, ``runs.txt``,
+       ``compact/design.py``, ``compact/compact.mk``, ``frame_pairs/design.py``,
+       ``frame_pairs/frame_pairs.mk``
+   * - Synthesis keeping ``pdr_core_reset_sync`` whole, and the reset simulation with three
+       core stages and the port reset's bad case, on the compact derivative
+     - ``compact/compact.mk``, ``tests/cases/core_reset_link_valid_port_lost.sed``
+   * - The figure input's reset test on both mended copies, with the mend reversed and two
+       further bad designs
+     - ``compact/reset_test.mk``, ``scripts/fig_reset_tb.sv``, ``tests/cases/fig_reset_*``
+   * - The ECO round's limit repair on the test enables' nets, named for the compact outline
+     - ``flow/compact.tcl``
+   * - The reset crossing's reason, naming the three-flop synchronizer
+     - ``signoff/pdr_slice_compact.toml``
+
+1.2 Build
+---------
+
+``make compact-source`` makes the derivative's copy with the mend, ``make compact-STAGE`` runs a
+stage of the flow on it (``compact-place``, ``compact-gds``), ``make compact-views`` and ``make
+compact-check-views`` write and check its views, and ``make compact-reset-test`` and ``make
+compact-reset-test-bad`` run the figure input's reset test and its bad designs. ``make signoff``
+builds and signs off the derivative after releases 1.1 and 1.2, beside release 1.4 and the
+frame-pair derivative.
+
+1.3 Targets
+-----------
+
+The targets are listed below with release 1.5's figures from run r41 and release 1.7's from the
+closing run r45 at commit 8500642. Setup, hold, skews, wire length and cells are sign-off's,
+the port, loop and SLVT figures the project's targets check on the sign-off parasitics, and
+power and energy the project's power points on those parasitics at TT. The frame-pair
+derivative's figures from the same run are in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Target of 1.7
+     - Release 1.5, r41
+     - Release 1.7, r45
+   * - Sign-off verdict
+     - SIGNOFF PASS, die area at most 23,818 um\ :sup:`2`
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Outline, pins and macros
+     - release 1.5's outline, 305 pins with the same layer, position and size, nine macros
+     - 182.736 x 129.600 um (23,682.6 um\ :sup:`2`), nine macros of four types
+     - the same; abstract equal pin for pin
+   * - Core reset
+     - no record accepted while the figure input is in reset
+     - not met (edge E + 2)
+     - met (``make compact-reset-test``)
+   * - Setup at SS, 5% OCV, both modes
+     - at least +20 ps
+     - +75.1 ps (``shift`` +402.2 ps)
+     - +67.2 ps (``shift`` +377.8 ps)
+   * - Hold at FF, both modes
+     - at least 0, repaired to 12 ps
+     - +10.8 ps
+     - +10.8 ps
+   * - ``accum_loop`` setup at SS
+     - at least +100 ps
+     - +273.0 ps
+     - +274.8 ps
+   * - ``link_`` outputs and ``link_credit``
+     - setup at least +20 ps, hold at least 0
+     - setup +126.0 and +144.8 ps, hold +23.5 and +22.9 ps
+     - setup +115.6 and +146.7 ps, hold +26.2 and +17.1 ps
+   * - ``fig_``, ``fig_ready`` and ``reg_`` ports
+     - setup and hold at least 0
+     - setup +308.3 ps, hold +10.6 ps at worst
+     - setup +305.0 ps, hold +11.9 ps at worst
+   * - SLVT share, IR drop, throughput
+     - at most 35%, at most 3%, 1.000
+     - 13.1%, 0.63%, 1.000
+     - 13.6%, 0.63%, 1.000
+   * - Logic energy per beat, streaming point, TT
+     - at most 1.05 times release 1.2's 21.549 pJ
+     - 21.599 pJ
+     - 21.789 pJ, 1.011 times release 1.2's
+   * - Total power, streaming point, TT, with the planning figures
+     - reported
+     - 79.874 mW
+     - 80.064 mW (sign-off's power: 80.07 mW)
+   * - Clock skew and port registers, SS
+     - at most 45 ps
+     - 36.2 ps, 17.0 ps
+     - 25.0 ps, 10.8 ps
+   * - Scan
+     - 8 ``clk`` chains within 5% and the ``reg_clk`` chain, shift at 100 MHz, gate check
+     - 1,303 to 1,310 flops (0.5%) and 86, 61 gates
+     - 1,302 to 1,310 flops (0.6%) and 86, every chain shifts, 61 gates pass
+   * - Coverage and mutants, all and control
+     - 90% and 90%, 85% and 70%
+     - 99.8%, 99.5%, 96.7%, 85.0%
+     - 99.8%, 99.6%, 96.7%, 85.0%
+   * - Equivalence
+     - the netlist proved equal to its RTL
+     - proved
+     - proved (sign-off ``equiv`` and ``rtl``; the project's proof in CI)
+   * - Routing
+     - no overflow beyond the listed edges, no marker, DRC and antennas as sign-off requires
+     - one listed edge a track over the reserve, no marker, DRC passes
+     - one listed edge a track over the reserve, no marker, DRC passes
+   * - Utilization, final
+     - reported
+     - 68.92%
+     - 69.06%
+   * - Spares
+     - 0.5% to 2% of cell area, every point within 20 um
+     - 55 clusters, 605 cells, 0.73%, worst 15.4 um
+     - 55 clusters, 605 cells, 0.73%, worst 15.6 um
+   * - Wire length; cells synthesized, placed; cell area
+     - none set
+     - 399,675 um; 56,799, 61,887; 9,618.6 um\ :sup:`2`
+     - 403,797 um; 57,157, 62,048; 9,649.8 um\ :sup:`2`
+   * - Hold cells
+     - ceiling 1,249
+     - 1,169 (run r33)
+     - 1,139
+
+Setup is 7.9 ps lower than release 1.5's, on a new placement of the same logic whose worst path
+ends at the rasterizer's lane coverage registers, 47 ps above the target (run r43).
+
+1.4 Known limitations
+---------------------
+
+- The mend's property, that no record is accepted while the figure input is in reset, is
+  checked inside the block by ``make compact-reset-test`` on the RTL only, since its monitor
+  reads the figure input's reset. At the ports a record lost at edge E + 2 looks the same with or
+  without the mend, so the bench tells the two apart by ``fig_ready`` at edge F + 3 and by the
+  stall flags; on the copy with the mend reversed all twelve bench runs fail (run r43). The
+  bench's guard against a stale beat at edge F rests on its ``core_reset`` run, and its
+  ``fig_reset`` phase must stay the last of its run, as in release 1.6 (section 2.4).
+- Two mutants survive that lose the reset of ``u_fig_buf.write_en_q`` and ``u_split.word_read_q``;
+  no run observes them, as in release 1.6.
+- The worst hold is +10.8 ps at sign-off against the flow's 12 ps repair margin, as in releases
+  1.2 to 1.6.
+- The upper dose-plane macros take their clock 38.2 to 39.9 ps ahead of the register mean at SS
+  by the project's clock check on the sign-off parasitics, against at least 30 ps wanted. With
+  the flow's own parasitics the check read 25.7 to 28.3 ps and failed (run r43).
+- The layout routes with one listed gcell edge a track over the reserve, as release 1.5's did.
+  Release 1.5's row fill and M6 counts over the west lower plane (section 3.4) were not taken
+  again.
+- Release 1.5's other limitations stand (section 3.4).
+
+2 Release 1.6
 =============
 
 Release 1.6 is ``pdr_slice_frame_pairs``, a derivative of release 1.5's compact slice for a chip
@@ -12,7 +206,7 @@ macros of three types (*Glencoe-PDR Slice Specification*, section 12). Its clock
 outline (182.736 x 129.600 um) and 305 pins, each with its layer, position and size, are
 release 1.5's, so it drops into release 1.5's slot at the chip. The frozen RTL is unchanged;
 the derivative is built from release 1.5's patched copy with a new pass-frame wrapper and the
-core reset mend (specification, section 12.10).
+core reset mend (specification, section 11.10).
 
 The mend makes the block keep its rule that no port accepts a transfer while the logic behind
 it is in reset. Release 1.6 is the first release that carries it. Releases 1.0 to 1.5 do not:
@@ -32,7 +226,7 @@ d49e4f4, tagged ``v1.6``, and the release run r42 passed the release bar on run 
 derivative holds 1,338 hold-repair cells against the project's ceiling of 1,249 (section
 1.4). Every other own check, view check and comparison of the run passed.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release adds the items listed below. The sources, constraints and layout settings of
@@ -78,7 +272,7 @@ releases 1.1 to 1.5 keep their content, and releases 1.1 to 1.5 still rebuild by
    * - The locked limits without a planning figure for the absent 256 x 128 SRAM
      - ``signoff/pdr_slice_frame_pairs.limits.toml``
 
-1.2 Build
+2.2 Build
 ---------
 
 ``make frame-pairs-source`` makes the derivative's copy, ``make frame-pairs-STAGE`` runs a stage
@@ -89,7 +283,7 @@ test and its bad cases, and ``make frame-pairs-reset-test`` and ``make
 frame-pairs-reset-test-bad`` the figure input's reset test and its bad designs. ``make signoff`` builds and signs off the derivative after release
 1.4's base and ECO, beside releases 1.1, 1.2 and 1.5.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets are listed below with release 1.5's figures and the derivative's, both from the
@@ -189,12 +383,12 @@ power points on those parasitics at TT.
    * - Hold cells
      - ceiling 1,249
      - 1,169 (run r33)
-     - 1,338, over the ceiling (section 1.4)
+     - 1,338, over the ceiling (section 2.4)
 
 The derivative's total power counts the SRAMs' views and the locked planning figures of its
 eleven macros, and the two added clock pins of each frame.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 - The derivative holds 1,338 hold-repair cells, over the project's ceiling of 1,249, so
@@ -223,9 +417,9 @@ eleven macros, and the two added clock pins of each frame.
   reached 355.8 ps of slew in trial 1 (run r35). The ECO round now lifts the case analysis on
   the ports that a layout's settings name; only the derivative names them, so the older
   releases rebuild unchanged, and sign-off's electrical check passes on each of them.
-- Release 1.5's limitations stand (section 2.4).
+- Release 1.5's limitations stand (section 3.4).
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 is ``pdr_slice_compact``, an area-reduced derivative of the slice: release 1.4's
@@ -240,7 +434,7 @@ release 1.4's base and ECO, and the derivative in one ``make signoff`` from a fr
 exit status 0. The release is commit 2aa3a5f, tagged ``v1.5``, at which ``signoff run ...
 --release`` passed for all five configurations on run r33's build (run r34).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release adds the items listed below. The sources, constraints and layout settings of
@@ -273,7 +467,7 @@ releases 1.1 to 1.4 keep their content, and release 1.1 still rebuilds byte for 
      - ``flow/eco2.tcl``, ``eco/eco2_layout.mk``, ``tests/cases/eco2_routed_*.sed``,
        ``tests/cases/eco2_splice_*.sed``
 
-2.2 Build
+3.2 Build
 ---------
 
 ``make compact-source`` makes the derivative's copy and its pin table, ``make compact-STAGE``
@@ -282,7 +476,7 @@ runs a stage of the flow on it (``compact-place``, ``compact-gds``), ``make comp
 draws its congestion map. ``make signoff`` builds and signs off the derivative after releases
 1.1 and 1.2, beside release 1.4.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets are listed below with release 1.2's figures (run r19) and the derivative's from the
@@ -378,7 +572,7 @@ The derivative meets setup with more margin than release 1.2, because synthesis 
 the same RTL that the 1.1 GHz grade uses leaves short paths, and its wires are 5.5% shorter.
 The hold figure at FF stays under the 12 ps that the flow repairs to, as in every release.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 - The derivative's worst hold is +10.8 ps at sign-off against the flow's 12 ps repair margin,
@@ -401,10 +595,10 @@ The hold figure at FF stays under the 12 ps that the flow repairs to, as in ever
 - The SRAMs' timing views are typical-only and their power planning figures, DRC samples part of
   the die and treats the SRAMs as black boxes, and the locked bench's ``RASTER_PEAK`` sweep
   assumes a fixed clock phase (review finding R17). Release 1.4's other limitations stand
-  (section 3.4), apart from the ECO stage's connectivity and marker checks, which now fail on
+  (section 4.4), apart from the ECO stage's connectivity and marker checks, which now fail on
   their bad cases.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 prepares the 1.1 GHz grade for metal-only changes and makes one. Its base,
@@ -420,7 +614,7 @@ base and the ECO in one ``make signoff`` from a fresh clone, with exit status 0.
 commit c446561, tagged ``v1.4``, at which ``signoff run ... --release`` passed for all four
 configurations on run r29's build (run r30).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release adds the items listed below. Release 1.1's and 1.2's sources, constraints and
@@ -453,7 +647,7 @@ layout scripts keep their content, and release 1.1 still rebuilds byte for byte.
    * - The ECO's sign-off configuration, with ``[frozen]`` and its goals
      - ``signoff/pdr_slice_1100_eco2.toml``
 
-3.2 Build
+4.2 Build
 ---------
 
 ``make grade-gds`` lays out the base. ``make eco2-source`` applies the three patches of
@@ -465,7 +659,7 @@ list. ``make eco2-views`` and ``make eco2-check-views`` write and check the ECO'
 mask list among them. ``make signoff`` builds and signs off releases 1.1 and 1.2 beside the base
 and the ECO.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The targets are listed below with the figures of the closing run r29 at commit 1e5b5f8. Release
@@ -557,7 +751,7 @@ The credit register now stands 3.1 um from ``link_credit`` (47.5 um in run r26),
 rose from +50.0 to +60.6 ps. The ``accum_loop`` group fell from run r26's +236.1 ps, because
 repair after the tree resized fewer cells on the loop than there (run r28).
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 - The ECO's mapping picks the nets that it taps by simulation and by an exhaustive check of each
@@ -576,10 +770,10 @@ repair after the tree resized fewer cells on the loop than there (run r28).
   router markers, have no bad case yet, so neither has been seen to fail on a bad input. The
   edit check, the refusal of nets routed above M5 or of new cells, and the mask comparison
   each fail on their bad cases.
-- Release 1.3's limitations stand (section 4.4), apart from the ``RASTER_PEAK`` sweep, which the
+- Release 1.3's limitations stand (section 5.4), apart from the ``RASTER_PEAK`` sweep, which the
   ECO's copy of the bench makes independent of the clocks' phase. The locked bench is unchanged.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is ``pdr_slice_1100``, a 1.1 GHz grade of release 1.2's function. It is laid out
@@ -593,7 +787,7 @@ a fresh clone. The release is commit b112041, tagged ``v1.3``, at which ``signof
 the hold-cell ceiling alone, and passed on the same build once commit 9edfab5 had allowed for
 the grade's hold margin at macro inputs (run r26's record).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The grade adds the items listed below to release 1.2. Release 1.2's sources, constraints and
@@ -631,7 +825,7 @@ as they are, so the east link leaves the block 259 ps in place of 350 ps and the
 analysis with the clock, to 4.4 mW per 256x128, 2.75 mW per 256x64, 2.2 mW per 128x64 and
 1.1 mW for the 256x32.
 
-4.2 Build
+5.2 Build
 ---------
 
 ``make grade-source`` copies the patched sources that ``make eco1-source`` writes into
@@ -642,7 +836,7 @@ a make of its own on ``build/grade1100``, with the grade's constraints, settings
 configuration. The grade is synthesized and laid out whole, not made by ECO, so it shares no
 database with release 1.2.
 
-4.3 Targets
+5.3 Targets
 -----------
 
 The targets of the grade are listed below beside those of release 1.2, with the grade's
@@ -738,18 +932,18 @@ commit 44344ee, and ``make eco1-power-points`` measured the same 21.549 mW on re
 layout in run r26, where ``make grade-power-points`` measured the grade's 24.000 mW at
 1.1 GHz. Both read their own layout's sign-off parasitics at TT.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 The SRAM models of release 1.2 serve the grade unchanged. Their timing views are typical-only,
 so every slack on an SRAM path is an estimate, and their power for the IR analysis is the
-planning figures scaled with the clock, also an estimate (section 6.3). Sign-off reads the
+planning figures scaled with the clock, also an estimate (section 7.3). Sign-off reads the
 grade's worst hold at +10.1 ps at a register end, under the 12 ps margin that the flow repairs
 to, because the two timers part by 1.5 to 2.4 ps at such ends (runs r23 to r25). The
 testbench's ``RASTER_PEAK`` CLEAR-edge sweep assumes a fixed phase between the two clocks,
 which holds at 1.0 GHz but not in general at 909 ps (run r21).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 adds one read-only register, ``RASTER_PEAK`` at 0x0028, which shows the largest
@@ -773,7 +967,7 @@ checks and ``pdr_slice_eco1`` with 30, the record check included. ``runs/eco1_ce
 shows the ECO's new cells in red over the routed block, and ``runs/eco1_routed.png`` is the
 ECO'd layout (run r19).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -800,12 +994,12 @@ The changes from release 1.1 are listed below.
   configuration's lock, design and bench on the patched copy, and runs the netlist patcher's
   small case and its faults.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.2 beside those of release 1.1 are listed below, all from run r19 at
 commit 44344ee, which rebuilt release 1.1 with run r17's netlist and layout and made the ECO
-on it. The port figures come from the project's targets check (section 6.2).
+on it. The port figures come from the project's targets check (section 7.2).
 
 .. list-table::
    :header-rows: 1
@@ -931,10 +1125,10 @@ registers' distance from the mean arrival and release 1.2's logic power are give
 *Glencoe-PDR Slice Specification*, sections 9.6 and 9.8. The logic power of release 1.2 is the
 sign-off power check's split, and release 1.1's is measured by ``make power-points``.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
-Release 1.1's limitations (section 6.3) all stand. Those of the ECO are listed below. None of
+Release 1.1's limitations (section 7.3) all stand. Those of the ECO are listed below. None of
 them is a failed check.
 
 - The netlist patch chooses which release 1.1 nets to reuse by simulation and by the registers
@@ -949,7 +1143,7 @@ them is a failed check.
   review's cover statement for finding R11 is a printed outcome.
 - One scan chain holds 1,323 flops, 2.2% more than the others.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 recovers power and hold-repair cells from release 1.0, and keeps release 1.0's results
@@ -963,7 +1157,7 @@ sign-off run r17 at commit bdc28f0, SIGNOFF PASS with 28 checks. The release com
 the gated stage planes packed for the sign-off command's RTL check (runs r13 and r16).
 ``runs/floorplan.png``, ``runs/placed.png`` and ``runs/routed.png`` show run r17's layout.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -988,7 +1182,7 @@ The changes from release 1.0 are listed below.
 - The four-state reset check judges each clock gate from the second edge of its own clock, so
   that the gates on ``reg_clk`` are judged from the register-port reset on.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The figures of release 1.1 beside those of release 1.0 are listed below, release 1.1's from run
@@ -1148,7 +1342,7 @@ from run r17 at commit bdc28f0.
      - none set
      - 58.28 mW of 79.76 mW, the views and the planning figures
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 The limitations of release 1.1 are listed below. None of them is a failed check.
@@ -1186,7 +1380,7 @@ The limitations of release 1.1 are listed below. None of them is a failed check.
 - The GDS was not compared with the LEF abstract, the written mode constraints were not read
   back, and ``shift`` mode was not compared between the timing views and the block.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``pdr_slice`` to chip integration. It is the flat ASAP7
@@ -1199,7 +1393,7 @@ netlist, GDS or parasitics file is kept in it. The release commit is 4160e1b, ta
 ``v1.0``, and its release run r12 rebuilt the block from synthesis and passed the release bars
 with 29 checks, the record check included.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release contains the items listed below.
@@ -1236,7 +1430,7 @@ checks on the newest stage, and ``make pictures`` draws the placed and routed la
 floorplan picture. How the chip level uses the views
 is given in the *Glencoe-PDR Slice Integration Notes*.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The figures below come from the closing run of the release, the whole sign-off run r11 at
@@ -1299,7 +1493,7 @@ again unchanged at the release commit.
      - 85%, 70%
      - 96.7%, 85.0%
 
-7.3 Known limitations
+8.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are listed below. None of them is a failed check.

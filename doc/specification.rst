@@ -94,7 +94,7 @@ estimate of 48,000 in the outline (section 6.1).
 
 SRAMs, clock gates and synchronizers are instantiated only through the project's wrappers
 (``pdr_sram_256x64``, ``pdr_sram_256x32``, ``pdr_sram_256x128``, ``pdr_rf_1r1w``,
-``pdr_clock_gate``, ``pdr_sync``, ``pdr_reset_sync`` and, from release 1.6,
+``pdr_clock_gate``, ``pdr_sync``, ``pdr_reset_sync`` and, in releases 1.6 and 1.7,
 ``pdr_core_reset_sync``). The ports, the figure record, the
 link format, the register map and the timing at the pins are specified in the *Glencoe-PDR
 Slice Interface*.
@@ -2028,8 +2028,8 @@ base's, and the list names every layer that differs. Only M1 to M5 and V1 to V4 
 * The spare-cell check reads the placed and the final base: pattern, distance, contents, ties,
   names and do-not-touch, with bad cases that it must fail.
 
-11 Compact derivative (release 1.5)
-===================================
+11 Compact derivative (releases 1.5 and 1.7)
+============================================
 
 Release 1.5 lays release 1.4's function (release 1.2's ``RASTER_PEAK`` and release 1.4's stall
 flags) out again at 1.0 GHz in a smaller outline, as ``pdr_slice_compact``, for a slot in the
@@ -2038,7 +2038,10 @@ resynthesized at 1.0 GHz with the constraints of section 7. The pins keep their 
 order along each edge. This section is the derivative's plan. It was written after the first
 three trial layouts of run r32 (section 11.9), not before any layout. The design review
 (section 6 of the design review) worked cases through it afterwards, and its findings R30 to
-R34 are taken in here, as is the outline of trial 4.
+R34 are taken in here, as is the outline of trial 4. Release 1.7 is the same derivative, for a
+chip whose memory list carries the 256 x 128 SRAM, with the core reset mend of section 11.10,
+laid out anew in release 1.5's outline with its pins, macros, arrangement and locked limits
+(section 11.9).
 
 11.1 Targets
 ------------
@@ -2315,7 +2318,8 @@ cells, taps included, fill 70.7% of them, against 55.0% in release 1.4's base (9
 
 Each trial ran from the derivative's synthesis through global routing and was judged there by
 its congestion map and worst paths, and the trials that routed were taken to the GDS (run r32).
-The trials are listed below.
+Release 1.7's layout, the fifth, was taken to the GDS in one pass (run r43), and the closing
+run r45 rebuilt it byte for byte and signed it off. The trials are listed below.
 
 =====  ==================================================  ==================================
 Trial  Change                                              Result
@@ -2336,7 +2340,73 @@ Trial  Change                                              Result
        follow clock inverters (a ``CKINVDCx20`` from       the four that the route stage
        placement repair had cut chain 7 for the tree       allows; no router marker; setup
        stage's walk)                                       +67.7 ps, hold +12.1 ps (flow)
+5      Release 1.7: trial 4's settings with the core       one edge over the reserve, no
+       reset mend of section 11.10, and the ECO round      router marker; sign-off passed
+       judging the test enables' nets with their case      every check but the record, setup
+       analysis lifted (run r43)                           +67.2 ps, hold +10.8 ps
 =====  ==================================================  ==================================
+
+11.10 Core reset mend
+---------------------
+
+Releases 1.0 to 1.5 let a record be accepted at the first edge of a core reset, E + 2, while the
+figure input was already in reset, and lose it. ``fig_ready`` is a register cleared by the same
+reset as the figure input, so it shows its last normal value through that edge, and a fracture
+engine that takes ``rst_n`` through a two-flop synchronizer of its own still offers a record in
+cycle E + 1. Releases 1.6 and 1.7 mend this with the changes listed below. The compact
+derivative's copy takes them as a patch, and the frame-pair derivative's copy is built from that
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Change
+   * - ``pdr_core_reset_sync``
+     - New. Three flops after ``rst_n``. The third drives the core's reset and the second, one
+       edge ahead, the port reset of ``fig_ready`` and ``link_valid``. Both are bypassed in test
+       mode, and synthesis keeps the module whole, as it keeps ``pdr_reset_sync``.
+   * - ``pdr_slice``
+     - The core's synchronizer is ``pdr_core_reset_sync``. The register port keeps
+       ``pdr_reset_sync``.
+   * - ``pdr_fig_in``
+     - ``ready_q`` is cleared by either reset, so ``fig_ready`` is low from edge E + 2 to F + 2.
+       Every other register keeps the core's reset, at edges E + 3 to F + 2.
+   * - ``pdr_reorder``
+     - ``link_valid`` is cleared by either reset, and ``link_data`` loads only outside both, so
+       no beat leaves at edge E + 2.
+
+The rest of the core's reset moves one edge later (*Glencoe-PDR Slice Interface*, section 5).
+``link_valid`` keeps the timing of releases 1.0 to 1.5, so that a serializer reset by the same
+pin, even without a synchronizer, takes no beat from before the reset at edge F of a
+three-cycle reset. The register port needs no such change. Its reset clears the captured request
+level and ``reg_ack`` at every reset edge, so no access is started or acknowledged at an edge of
+the register-port reset, and the core side starts no access while the core's reset is
+asserted. The scan chains keep each synchronizer's first stage directly ahead of its second,
+and the third stage is an ordinary chain flop.
+
+The copy's testbench and model take patches of their own. Every check of the core reset's
+edges follows the new timing, a monitor at the ports fails on a record taken at edges E + 3 to
+F + 2, and the model's stall flags are reset at E + 3 to F + 2. A new phase, ``fig_reset``, runs
+after the first test of ``+test=figures +seed=2``, ``+test=bypass +seed=1`` and ``+test=faults
++seed=1``. Its figure source takes ``rst_n`` through a two-flop synchronizer of its own, offers
+records up to its own edge E + 2 and restarts at record 0, and 16 resets of 3 to 6 cycles meet
+record 0, record 1, the middle and the last record of a tile, an idle source and a full figure
+input. After each reset the phase checks the records taken at E to E + 2, that the first record
+taken is record 0, and the tiles, counters, ``STATUS`` and ``RASTER_PEAK`` against the model. On
+a copy without the mend every run of the bench fails, on ``fig_ready`` high at edge F + 3 and
+on the stall flags. A record lost at edge E + 2 is the same at the ports with or without the
+mend, so the property itself is checked inside the block.
+
+``make compact-reset-test`` and ``make frame-pairs-reset-test`` check the mend in simulation of
+each copy's RTL. A figure source
+reset through a two-flop synchronizer of its own offers records up to its own edge E + 2 and
+restarts at record 0, and 67 core resets are applied at record 0, early, in the middle and at
+the last record of a tile, between tiles and with the figure buffers full. A monitor inside the
+block fails on any record accepted while the figure input is in reset. With the patch reversed,
+the test fails at E + 2 on either copy (``make compact-reset-test-bad`` and ``make
+frame-pairs-reset-test-bad``).
 
 12 Frame-pair derivative (release 1.6)
 ======================================
@@ -2344,7 +2414,7 @@ Trial  Change                                              Result
 Release 1.6 builds release 1.5's compact slice for a chip whose memory list carries no 256 x 128
 SRAM, as ``pdr_slice_frame_pairs``. Each pass frame is built from two of the figure buffers'
 256 x 64 SRAMs, so the slice holds eleven macros of three types. It also carries the core
-reset mend of section 12.10. The rest of the function, the 1.0 GHz clock, the constraints, the
+reset mend of section 11.10. The rest of the function, the 1.0 GHz clock, the constraints, the
 outline (182.736 x 129.600 um) and the 305 pins, with their layers, positions and sizes, are
 release 1.5's, so the slice drops into release 1.5's slot unchanged and its abstract differs
 from release 1.5's only inside the outline. This section is the plan. It
@@ -2640,7 +2710,7 @@ layout, and trial 4 is the layout of the closing run r41.
      - setup +70.2 ps, hold +10.9 ps, 26 checks passed; ``power`` and ``ir`` open on the
        locked planning figure of the absent 256 x 128 SRAM
    * - 3 (r40)
-     - the core reset mend of section 12.10, ``fig_ready`` alone cleared one edge ahead
+     - the core reset mend of section 11.10, ``fig_ready`` alone cleared one edge ahead
      - no edge over the reserve
      - +56.9 ps after the tree; +60.2 and +12.1 ps after the ECO stage
      - setup +72.4 ps, hold +11.2 ps, 28 checks passed, ``record`` failed on new figures;
@@ -2655,62 +2725,3 @@ layout, and trial 4 is the layout of the closing run r41.
 Trial 2 ended at 68.88% of the core (sign-off's figure), and its cells with taps fill 68.3% of
 the free rows (9,708.9 of 14,223.3 um\ :sup:`2`), against the plan's 69.0% and 68.5%. Trial 4
 ended at 68.82%.
-
-12.10 Core reset mend
----------------------
-
-Releases 1.0 to 1.5 let a record be accepted at the first edge of a core reset, E + 2, while the
-figure input was already in reset, and lose it. ``fig_ready`` is a register cleared by the same
-reset as the figure input, so it shows its last normal value through that edge, and a fracture
-engine that takes ``rst_n`` through a two-flop synchronizer of its own still offers a record in
-cycle E + 1. Release 1.6 mends this with the changes listed below, which the derivative's copy
-takes as a patch.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Module
-     - Change
-   * - ``pdr_core_reset_sync``
-     - New. Three flops after ``rst_n``. The third drives the core's reset and the second, one
-       edge ahead, the port reset of ``fig_ready`` and ``link_valid``. Both are bypassed in test
-       mode, and synthesis keeps the module whole, as it keeps ``pdr_reset_sync``.
-   * - ``pdr_slice``
-     - The core's synchronizer is ``pdr_core_reset_sync``. The register port keeps
-       ``pdr_reset_sync``.
-   * - ``pdr_fig_in``
-     - ``ready_q`` is cleared by either reset, so ``fig_ready`` is low from edge E + 2 to F + 2.
-       Every other register keeps the core's reset, at edges E + 3 to F + 2.
-   * - ``pdr_reorder``
-     - ``link_valid`` is cleared by either reset, and ``link_data`` loads only outside both, so
-       no beat leaves at edge E + 2.
-
-The rest of the core's reset moves one edge later (*Glencoe-PDR Slice Interface*, section 5).
-``link_valid`` keeps the timing of releases 1.0 to 1.5, so that a serializer reset by the same
-pin, even without a synchronizer, takes no beat from before the reset at edge F of a
-three-cycle reset. The register port needs no such change. Its reset clears the captured request
-level and ``reg_ack`` at every reset edge, so no access is started or acknowledged at an edge of
-the register-port reset, and the core side starts no access while the core's reset is
-asserted. The scan chains keep each synchronizer's first stage directly ahead of its second,
-and the third stage is an ordinary chain flop.
-
-The copy's testbench and model take patches of their own. Every check of the core reset's
-edges follows the new timing, a monitor at the ports fails on a record taken at edges E + 3 to
-F + 2, and the model's stall flags are reset at E + 3 to F + 2. A new phase, ``fig_reset``, runs
-after the first test of ``+test=figures +seed=2``, ``+test=bypass +seed=1`` and ``+test=faults
-+seed=1``. Its figure source takes ``rst_n`` through a two-flop synchronizer of its own, offers
-records up to its own edge E + 2 and restarts at record 0, and 16 resets of 3 to 6 cycles meet
-record 0, record 1, the middle and the last record of a tile, an idle source and a full figure
-input. After each reset the phase checks the records taken at E to E + 2, that the first record
-taken is record 0, and the tiles, counters, ``STATUS`` and ``RASTER_PEAK`` against the model. On
-a copy without the mend every run of the bench fails, on ``fig_ready`` high at edge F + 3 and
-on the stall flags. A record lost at edge E + 2 is the same at the ports with or without the
-mend, so the property itself is checked inside the block.
-
-``make frame-pairs-reset-test`` checks the mend in simulation of the copy's RTL. A figure source
-reset through a two-flop synchronizer of its own offers records up to its own edge E + 2 and
-restarts at record 0, and 67 core resets are applied at record 0, early, in the middle and at
-the last record of a tile, between tiles and with the figure buffers full. A monitor inside the
-block fails on any record accepted while the figure input is in reset. With the patch reversed,
-the test fails at E + 2 (``make frame-pairs-reset-test-bad``).

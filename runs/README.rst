@@ -21,7 +21,8 @@ cells (run r26 drew the grade without them). ``grade_spares.png``, drawn by
 ``flow/spare_picture.py``, shows the base's spare clusters in blue on a tint that covers every
 point within 20 um of one, and ``eco2_spares.png`` the stall-flag ECO's changed nets by layer
 with the spares that it uses in red, both from run r29. The ``compact_`` pictures are the compact
-derivative's final layout from run r33, drawn by the same scripts: ``compact_floorplan.png`` by
+derivative's final layout with the core reset mend (release 1.7) from run r45, drawn by the
+same scripts (release 1.5's, from run r33, stay at commit 2aa3a5f): ``compact_floorplan.png`` by
 unit, ``compact_routed.png`` the GDS, ``compact_worst_path.png`` its worst ``clk`` path,
 ``compact_spares.png`` its spare clusters, and ``compact_congestion.png`` its congestion map at
 global routing, drawn by ``flow/congestion_picture.py`` from ``flow/congestion.tcl``'s map.
@@ -467,3 +468,43 @@ clusters and congestion map).
      - 0
      - 15,278.9 (frame pairs, placed cells and macros)
      - ``r42_release.rst``
+   * - r43
+     - eb8bf98
+     - compact derivative with the core reset mend, trial layout in the working build: 28 passed, ``record`` failed on new figures; own checks, reset test and bad cases passed
+     - +67.2 (compact)
+     - 0
+     - +10.8 (compact)
+     - 1 listed edge (compact)
+     - 0
+     - 9,649.8 (compact, cell area)
+     - ``r43_compact_reset_trial.rst``
+   * - r44
+     - 8500642
+     - closing run from a fresh clone, run to its end; its records were lost with the machine before they were copied, and no figure of it is cited
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r45_closing.rst``
+   * - r45
+     - 8500642
+     - closing run from a fresh clone: six SIGNOFF PASS, release 1.7 the compact derivative with the core reset mend; exit 2 on the frame-pair derivative's hold-cell ceiling (own check)
+     - +67.2 (compact)
+     - 0
+     - +10.8 (compact)
+     - 1 listed edge (compact)
+     - 0
+     - 9,649.8 (compact, cell area)
+     - ``r45_closing.rst``
+   * - r46
+     - 02a58d1 (v1.7)
+     - release run of the compact derivative with the core reset mend on run r45's build: SIGNOFF PASS, 29 checks; tagged v1.7
+     - +67.2 (compact)
+     - 0
+     - +10.8 (compact)
+     - 1 listed edge (compact)
+     - 0
+     - 9,649.8 (compact, cell area)
+     - ``r46_release.rst``
